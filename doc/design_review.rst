@@ -1,0 +1,193 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it: ordinary traffic, limits,
+errors and mode changes, and the budgets. A second reading added five cases
+(S1 to S5). Each row gives the failing case, its severity, the fix now in the
+specification and the test or run that covers it. Test names are runs of the
+testbench (``+test=NAME``), models are the protocol models of the Protocol
+models document, and layout runs are recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One tag bank empty and requests back to back: a registered
+       find-first still names the tag taken in the previous cycle, so two
+       requests get one tag, or allocation falls to every other cycle.
+     - serious
+     - Each bank keeps its next tag in a register that is already removed
+       from the free vector, so either bank allocates in every cycle.
+     - ``tags`` run; pipeline model
+   * - R2
+     - A late or unexpected completion is granted, spending an egress credit,
+       and then dropped at the tag check. After as many drops as the port has
+       credits, completions to that port stop.
+     - serious
+     - The owning slice returns one credit for each completion that it drops;
+       the completion credit port carries 0 to 2 credits a cycle.
+     - ``errors`` run (more drops than credits, then a read)
+   * - R3
+     - Two switches linked port to port, both completion queues full and a
+       fence each way: each fence completion waits behind the other switch's
+       full queue.
+     - serious
+     - The slice's own completions have their own register and a seventh
+       request line at its completion arbiter; they never use the queue.
+     - ``fences`` run (full completion queue, fence, busy completion stream)
+   * - R4
+     - A write waits for credits at the crossbar; a fence behind it runs its
+       guard, sees the drain and completes before the write is sent.
+     - serious
+     - The guard starts only when no earlier request of the port is waiting
+       for the crossbar.
+     - ``fences`` run; message model
+   * - R5
+     - A duplicate completion decrements a write counter early, a lost one
+       never does, and after timeouts and reuse a 9-bit counter wraps and
+       releases a fence.
+     - serious
+     - Counters move only on the owner's retirement of a write tag (once per
+       tag, by a passing completion or the timeout); an increment and a
+       decrement together cancel.
+     - ``fences`` run (duplicate, lost and timed-out writes); message model
+   * - R6
+     - A timed-out index is reused at once; four allocations later a late
+       completion matches its generation and reaches the wrong requester.
+     - serious
+     - A timed-out index stays in quarantine for three ticks; the
+       specification states the lateness that is covered.
+     - ``timeouts`` run (late completions at light load); message model
+   * - R7
+     - A completion whose source field is 6 or 7 has no arbiter; it stays in
+       the slice and the port's completion queue fills.
+     - serious
+     - The receiving slice drops it at its first stage, counts it, releases
+       its handle and returns its queue credit.
+     - ``errors`` run (source fields 6 and 7)
+   * - R8
+     - A request decoded to a range waits while software uncommits, rewrites
+       and recommits the range; it leaves with the new target list.
+     - serious
+     - Decoding reads only a decode copy, loaded at commit once the decode
+       stages hold no request.
+     - ``hdm`` run (reprogramming behind a credit-starved port)
+   * - R9
+     - Request, grant and header move in one cycle do not fit the top's
+       budget at SS (613 ps of wire and arbiter against 485 ps).
+     - serious
+     - Arbitration takes its own cycle with one-hot requests and a grant
+       registered at the source and beside the multiplexer; each source holds
+       two headers; slice budgets of 780, 830, 750 and 750 ps.
+     - first top placement at SS (``runs/``); ``workload`` and ``random``
+       runs (exactly-once delivery, one header a cycle)
+   * - R10
+     - Six upright macros do not fit the slice's side edges.
+     - serious
+     - Queue pairs upright on the west and east edges from the south edge;
+       tag banks back to back in the middle of the north half.
+     - floorplan check script; first slice placement
+   * - R11
+     - The top's share of the IR drop fails at a 50 um bump pitch.
+     - serious
+     - Bumps on a 40 um pitch per rail as 16 um pads on M9.
+     - the top's ``ir`` sign-off check with the slices' measured power
+   * - R12
+     - A read answered by several completions loses all but the first.
+     - serious
+     - Payload is carried by handle, so every request gets exactly one
+       completion; a further one is dropped with its credit returned.
+     - ``timeouts`` run (second completion for a retired tag)
+   * - R13
+     - Queue credits returned at the macro write are never returned for a
+       bypassed header; returned at the read, a stalled stage reads an
+       overwritten entry.
+     - minor
+     - The credit is returned when the header leaves the stage after the
+       queue; a stalled stage holds its header in a register.
+     - ``credits`` run
+   * - R14
+     - The first latency table was off by one at the macro read and the
+       pins, and a fence cannot meet 11 cycles.
+     - minor
+     - Latency is counted from the input transfer to the output-valid cycle;
+       fences are exempt.
+     - ``workload`` run (``latency_max_cycles``)
+   * - R15
+     - 256 tags sustain one request a cycle only up to a round trip of about
+       240 cycles.
+     - minor
+     - The specification states the bound and the rate beyond it.
+     - ``workload`` run; ``tags`` run (long round trip)
+   * - R16
+     - The link-layer budgets left the top 20 ps.
+     - minor
+     - Slice link-layer budgets of 450 ps.
+     - flat timing across the levels
+   * - R17
+     - The credit interfaces were undefined.
+     - minor
+     - One credit per cycle per credit port; initial credits as pulses after
+       reset; counters sized for 128 and more.
+     - ``reset_core`` and ``credits`` runs
+   * - R18
+     - A decode miss with a handle and a dropped completion release two
+       handles in one cycle.
+     - minor
+     - One release channel per header kind and slice.
+     - ``errors`` run
+   * - R19
+     - The top's synthesized cell count is well below the estimate, which
+       counts repeaters and port buffers.
+     - minor
+     - Both counts are recorded.
+     - first synthesis and placement (``runs/``)
+   * - S1
+     - A request waits for credit at the crossbar until its tag times out,
+       and is sent afterwards under an index that is later reused; its
+       completion then matches the reused tag, and a retire pulse reaches the
+       target's counter before its increment.
+     - serious
+     - A request whose tag times out before it is granted is discarded in
+       its slice (handle released), and a retirement is sent only for a
+       write that was granted.
+     - ``timeouts`` run; message model
+   * - S2
+     - After a core reset alone, generations restart and an old completion
+       from a device that was not reset matches a new request's tag.
+     - serious
+     - After a core reset every index stays in quarantine for three ticks.
+     - ``reset_core`` run; message model
+   * - S3
+     - Initial credit pulses are lost when the block and the link layer
+       leave reset at different times.
+     - serious
+     - The link layer is out of reset before ``rst_core_n`` rises and
+       returns egress credits only after it has seen the first ingress
+       credit pulse.
+     - ``reset_core`` and ``credits`` runs; integration notes
+   * - S4
+     - Chains that run from ``clk_core`` flip-flops into ``clk_axil`` and
+       ``clk_ref`` flip-flops lose a bit when those clock pins are skewed in
+       shift, while timing with one shift clock shows nothing.
+     - serious
+     - The top's own flip-flops are chained by clock domain, with a lock-up
+       latch at every change of domain, which gives half a shift period of
+       skew allowance.
+     - scan shift simulation through every chain; shift-mode timing
+   * - S5
+     - A reset asserted asynchronously just before a clock edge reaches
+       synchronous-reset flip-flops inside their setup window, so part of a
+       command is reset and the rest is not.
+     - serious
+     - Each reset synchronizer is followed by two plain flip-flops, so
+       assertion also reaches the logic synchronously; the minimum reset
+       length counts them.
+     - ``reset_other`` and ``reset_all`` runs; crossing check

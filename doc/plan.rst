@@ -1,0 +1,266 @@
+Implementation plan
+===================
+
+The router forwards unordered-I/O request and completion headers between the
+six x16 ports of a CXL 3 switch. It is built on ASAP7 at 1.06 GHz as two
+levels: ``upr_slice``, one hardened partition placed six times (``u_slice0``
+to ``u_slice5``, one per port), and ``upr_top``, which holds the two 6x6 header
+crossbars with their arbiters, the fence-drain aggregation, the
+completion-timeout tick and the AXI4-Lite register block. What is seen at the
+pins and registers is in the Interface specification. This document gives the
+structure behind it, the floorplans, the clocking and the budgets.
+
+Slice
+-----
+
+A header enters the slice from its link layer, passes the queue of its
+channel and leaves through a crossbar source slot. Headers that arrive
+through a crossbar pass the egress stage and leave to the link layer. The
+register listed at cycle ``k`` holds the header during cycle ``k``; cycle 0 is
+the transfer on the input pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Request path
+     - Completion path
+   * - 1
+     - input register
+     - input register
+   * - 2
+     - queue write, or bypass register when the queue is empty
+     - queue write or bypass
+   * - 3
+     - macro read
+     - macro read
+   * - 4
+     - decode 1: base and limit compares of every committed range
+     - request slot, routed by the tag's source field
+   * - 5
+     - decode 2: lowest hit, interleave way
+     - send slot, crossbar traversal
+   * - 6
+     - request slot: target port, tag allocation, tag table write
+     - owner's crossbar input register
+   * - 7
+     - send slot, crossbar traversal
+     - tag table read and check
+   * - 8
+     - target's crossbar input register
+     - egress register, valid on the pins
+   * - 9
+     - egress register, valid on the pins
+     -
+
+The request and send registers of each crossbar source are two slots that
+swap roles on a grant, so the grant pin drives only a few control flip-flops
+and the 128-bit header is never reloaded under it.
+
+Memories
+~~~~~~~~
+
+All 36 macros are the kit's two-port register file ``fakeregfile_128x64``
+(8.36 x 33.6 um, pins on one long edge on M4), behind the wrapper
+``upr_rf128x64``. Its Liberty view is typical only, so the constraints derate
+it by 10% and every figure that rests on it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros per slice
+     - Organization
+   * - request queue
+     - 2
+     - 128 entries, bits 63:0 and 127:64
+   * - completion queue
+     - 2
+     - as above
+   * - tag table
+     - 2
+     - bank 0 holds index 0 to 127, bank 1 index 128 to 255
+
+The queue entries are the 128 credits per channel that the slice gives its
+link layer.
+
+Top
+---
+
+Each crossbar has, per destination, one round-robin arbiter with the
+destination's egress credit counter, and one 6-input AND-OR multiplexer
+selected by the grant registered beside it. In cycle ``n`` the sources'
+registered requests reach the twelve arbiters in the middle of the spine, and
+the grant returns to the source and is registered at the source and beside
+the destination's multiplexer. In cycle ``n + 1`` the header moves from the
+source's send slot to the destination slice's crossbar input register, with no
+top register in between. The completion arbiter of each destination has a
+seventh requester, the destination slice's own completions, which stay inside
+that slice.
+
+The register block is an AXI4-Lite slave on ``clk_axil``. It reaches the
+slices over a core-domain register bus with a select per slice and a
+registered read-back. The timeout tick is made from a toggle flip-flop on
+``clk_ref``, synchronized into the core domain and divided by ``CTO_DIVIDER``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Use
+   * - ``core_clk``
+     - ``clk_core``
+     - 943 ps
+     - both levels
+   * - ``axil_clk``
+     - ``clk_axil``
+     - 1886 ps
+     - register interface; core clock divided by two outside the block,
+       rising edges aligned, timed as synchronous
+   * - ``ref_clk``
+     - ``clk_ref``
+     - 10 ns
+     - timeout reference, asynchronous
+   * - ``scan_clk``
+     - every clock port
+     - 10 ns
+     - shift mode only
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode``
+are 1 and ``scan_clk`` is applied to every clock port. In ``func`` both are 0 by
+case analysis.
+
+Each domain has its own reset port. A reset synchronizer of two flip-flops
+with asynchronous reset (``DFFASRHQNx1``) is followed by two plain flip-flops,
+so that both assertion and release reach the domain's logic synchronously.
+Every other flip-flop is a plain scannable flip-flop with a synchronous reset.
+In ``test_mode`` the synchronizers are bypassed. The slices get the core
+domain's reset from the top and register it once more.
+
+Clock trees
+~~~~~~~~~~~
+
+The slice's tree is built from ``clk_core`` at the middle of its north edge,
+with the macros' clock pins on the register tree. At the top, ``clk_core``
+enters at the west end and a trunk runs to the middle of the spine, then
+branches east and west with matched length to each slice's clock pin and to
+the top's register groups. The top's own registers are balanced to the slice
+pins plus the slice's insertion delay. The slice clock pins should arrive
+within 15 ps of each other, because every crossbar path runs from one slice
+to another.
+
+Budgets
+-------
+
+At SS, 0.63 V and 100 C, a cycle of 943 ps less 28 ps of setup uncertainty
+leaves 915 ps, of which the 5% OCV derate takes about 45 ps on a full path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Edge
+     - Outside the slice
+     - Inside the slice
+   * - ``lnk_*``
+     - south
+     - 450 ps in and out
+     - 465 ps
+   * - ``xrq_req_*``, ``xcp_req_*``
+     - north
+     - 780 ps
+     - 135 ps, register to pin
+   * - ``xrq_gnt``, ``xcp_gnt``
+     - north
+     - 830 ps
+     - 85 ps, pin to register
+   * - ``xrq_out_*``, ``xcp_out_*``
+     - north
+     - 750 ps
+     - 165 ps
+   * - ``xrq_in_*``, ``xcp_in_*``
+     - north
+     - 750 ps
+     - 165 ps
+   * - ``xrq_credit``, ``xcp_credit``, ``fence_*``, ``cto_tick``, ``cfg_*``,
+       ``pb_*``, ``rst_n``
+     - north
+     - 500 ps, registered at both ends
+     -
+
+The budgets count from the mean clock arrival at the slice's registers. They
+leave the top about 665 ps for the request and grant (about 555 um of
+repeated wire at 0.42 to 0.62 ps/um and an arbiter of at most 7 gate levels)
+and about 555 ps for the traversal (up to 600 um of wire and the multiplexer),
+after the uncertainty and the OCV on the clock that the two slices do not
+share. The top's own ports are held to 380 ps for the link layers, 425 ps for
+the payload-buffer handles and 1,040 ps of the 1,886 ps AXI4-Lite period.
+
+Each stage of the flow must meet a setup margin before the next one starts:
+60 ps after placement, 40 ps after the clock tree, 20 ps after global route,
+and 0 ps on the extracted layout.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is near square at 52% starting utilization (synthesized cell area
+with scan, over the core less the macros and their halos). Link-layer pins are
+on the south edge and everything that goes to the top on the north edge, so
+requests flow from south to north and leave again southwards at the egress.
+The request queue pair stands upright on the west edge and the completion
+queue pair on the east edge, both from the south edge (about 71 um with
+halos), pins facing the logic. Three upright macros would need 108.8 um with
+halos on an edge of about 97 um, which is why the tag-table banks stand back to
+back in the middle of the north half, pins facing west and east. Signals use
+M1 to M6, and the power pins are on M6.
+
+Top
+~~~
+
+The top is a strip of about 4:1. The six slices stand in one row along the
+south edge, all in the same orientation, with channels of 10 um (at most
+12 um). The spine along the north edge carries the crossbars. Its height is
+set by wiring: at its middle about 1,620 crossbar wires (six buses of about
+135 bits each way, two crossbars) run east to west. M4 has 20.8 tracks/um and
+M6 15.6 tracks/um, so at 70% use they carry 25.5 wires/um and the spine needs
+about 64 um. With slices of about 97 um the strip is about 632 x 162 um
+(3.9:1). The register block, the clock and reset logic and the tick sit at the
+west end beside their pins, the arbiters and the fence aggregation in the
+middle, and each crossbar multiplexer above its destination slice. Signals use
+M1 to M7, and M8 and M9 carry power only.
+
+Power
+-----
+
+Static IR drop is at most 2% per rail, shared as 0.5% inside the slice and
+1.5% at the top, because the drops of the two levels add. The top is fed from
+bumps on a 40 um pitch per rail, each a 16 um pad on M9 whose straps
+beneath it are the feed points. Each macro counts 2 mW. The top's M7 straps
+join the slices' M6 pins to the M8 and M9 mesh.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is scanned except the reset and clock-domain synchronizer
+stages. Each slice has four chains. The top has four chains, each through
+chain ``k`` of every slice in port order and then through the top's own
+flip-flops grouped by clock domain, with a lock-up latch (``DLLx1``) at each
+change of domain. Register banks of 16 bits or more with a load enable get a
+clock gate (``ICGx1``, test enable on ``scan_en``) through ``upr_clock_gate``.
+Synchronizers are behind ``upr_sync``.
+
+Size
+----
+
+``HDM_RANGES`` (4 to 12) sets the number of HDM ranges per slice and is chosen
+after the first synthesis to bring the slice nearest 24,000 cells. The top's
+own logic is estimated at 14,000 cells placed, of which about 8,000 come from
+synthesis and the rest are repeaters and port buffers added in placement.
