@@ -1,0 +1,46 @@
+// Reset synchronizer
+
+module upr_reset_sync (
+  input  logic clk,
+  input  logic rst_async_n,
+  input  logic test_mode,
+  output logic rst_early_n,
+  output logic rst_n
+);
+
+  logic pending_q;
+  logic sync_n;
+  logic hold_n_q;
+  logic release_n_q;
+
+  // Asynchronous assertion, release two edges after the port rises.
+  // The first cell is cleared through RESETN and the second set through
+  // SETN, because both only have an inverted output.
+  DFFASRHQNx1_ASAP7_75t_R u_stage0 (
+    .CLK    (clk),
+    .D      (1'b1),
+    .RESETN (rst_async_n),
+    .SETN   (1'b1),
+    .QN     (pending_q)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_R u_stage1 (
+    .CLK    (clk),
+    .D      (pending_q),
+    .RESETN (1'b1),
+    .SETN   (rst_async_n),
+    .QN     (sync_n)
+  );
+
+  // Plain flops so that assertion also reaches the logic on the clock
+  always_ff @(posedge clk) begin
+    hold_n_q <= sync_n;
+    release_n_q <= hold_n_q;
+  end
+
+  // Bypass in test mode. The early copy asserts one cycle ahead of rst_n
+  // and releases with it, for a domain that must see this reset first.
+  assign rst_early_n = test_mode ? rst_async_n : hold_n_q & release_n_q;
+  assign rst_n = test_mode ? rst_async_n : release_n_q;
+
+endmodule
