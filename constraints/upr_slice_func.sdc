@@ -1,0 +1,58 @@
+# Slice constraints, functional mode
+
+# Core clock
+create_clock -name core_clk -period 943 [get_ports clk_core]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Test controls
+# The layout flow may set upr_test_free to leave scan enable and test mode free, so that the
+# shift paths are timed and repaired in the same run.
+if {![info exists ::upr_test_free] || !$::upr_test_free} {
+  # Scan enable and test mode are static and low in functional operation.
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# Environment
+source [file join [file dirname [info script]] upr_common.sdc]
+
+# The register file has a typical Liberty view only, so its delays carry 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Port budgets, counted from the mean clock arrival at the slice's registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# Link layer, south edge
+set link_inputs [get_ports -filter "direction == input" lnk_*]
+set link_outputs [get_ports -filter "direction == output" lnk_*]
+set_input_delay {*}$core -max 450 $link_inputs
+set_input_delay {*}$core -min 0 $link_inputs
+set_output_delay {*}$core -max 450 $link_outputs
+set_output_delay {*}$core -min 0 $link_outputs
+
+# Crossbar requests and grants, north edge
+set requests [get_ports {xrq_req_* xcp_req_*}]
+set grants [get_ports {xrq_gnt xcp_gnt xcp_gnt_local}]
+set_output_delay {*}$core -max 780 $requests
+set_output_delay {*}$core -min 0 $requests
+set_input_delay {*}$core -max 830 $grants
+set_input_delay {*}$core -min 0 $grants
+
+# Crossbar headers, north edge
+set headers_out [get_ports {xrq_out_* xcp_out_*}]
+set headers_in [get_ports {xrq_in_* xcp_in_*}]
+set_output_delay {*}$core -max 750 $headers_out
+set_output_delay {*}$core -min 0 $headers_out
+set_input_delay {*}$core -max 750 $headers_in
+set_input_delay {*}$core -min 0 $headers_in
+
+# Credits, fence, tick, registers, handle release, reset and scan, north edge
+set north_inputs [get_ports {fence_dec* fence_drained cto_tick cfg_sel cfg_write cfg_addr* cfg_wdata* cfg_port_id*
+                             rst_n scan_in* scan_en test_mode}]
+set north_outputs [get_ports {xrq_credit xcp_credit* fence_retire_* fence_busy* cfg_ack cfg_rdata* pb_* scan_out*}]
+set_input_delay {*}$core -max 500 $north_inputs
+set_input_delay {*}$core -min 0 $north_inputs
+set_output_delay {*}$core -max 500 $north_outputs
+set_output_delay {*}$core -min 0 $north_outputs
