@@ -1,0 +1,71 @@
+# Team tools and their command lines
+
+# Tools
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# ---------------------------------------------------------------------------
+# Synthesis: gatesyn, at the slow corner, one level at a time
+# ---------------------------------------------------------------------------
+
+SYNTH_THREADS ?= 8
+SYNTH_SOURCES := tools/synth.tcl $(wildcard rtl/*.sv) constraints/upr_common.sdc
+
+build/upr_slice/synth/upr_slice.v: $(SYNTH_SOURCES) constraints/upr_slice_func.sdc $(TECH_OUTPUTS)
+	@mkdir -p $(@D)
+	@echo "synth: upr_slice, log in $(@D)/synth.log"
+	@$(GATESYN) tools/synth.tcl upr_slice $(@D) $(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -E "FLOW-040|^(cells|LVT|RVT|SLVT|macro|other|worst)" $(@D)/synth.log
+
+build/upr_top/synth/upr_top.v: $(SYNTH_SOURCES) constraints/upr_top_func.sdc $(TECH_OUTPUTS)
+	@mkdir -p $(@D)
+	@echo "synth: upr_top, log in $(@D)/synth.log"
+	@$(GATESYN) tools/synth.tcl upr_top $(@D) $(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -E "FLOW-040|^(cells|LVT|RVT|SLVT|macro|other|worst)" $(@D)/synth.log
+
+.PHONY: synth synth-slice synth-top
+synth-slice: build/upr_slice/synth/upr_slice.v
+synth-top: build/upr_top/synth/upr_top.v
+synth: synth-slice synth-top
+
+# ---------------------------------------------------------------------------
+# Equivalence: eqcheck, synthesized netlist against the RTL
+# ---------------------------------------------------------------------------
+
+# eqcheck refuses paths through the build link and inputs in its working
+# folder, so each job runs in the real folder with its inputs in in/.
+EQUIV_THREADS ?= 8
+EQUIV_BUDGET_S ?= 3600
+EQUIV_CLOCKS_upr_slice := 'clk_core'
+EQUIV_CLOCKS_upr_top := 'clk_core', 'clk_axil', 'clk_ref'
+EQUIV_CONTROL_upr_slice := on
+EQUIV_CONTROL_upr_top := off
+
+define equiv_job
+	@dir=$$(realpath -m build/$(1)/equiv) && rm -rf $$dir && mkdir -p $$dir/in && \
+	cp build/$(1)/synth/$(1).v build/$(1)/synth/reference.v build/$(1)/synth/reference.v.boxes $$dir/in/ && \
+	cp -r build/$(1)/synth/stages $$dir/in/stages && \
+	libs=$$(sed "s/.*/'&'/" build/tech/libs_ss.txt | paste -sd, - | sed 's/,/, /g') && \
+	sed -e "s|@TOP@|$(1)|g" -e "s|@LIBS@|$$libs|" -e "s|@CLOCKS@|$(EQUIV_CLOCKS_$(1))|" \
+	    -e "s|@CONTROL_RULE@|$(EQUIV_CONTROL_$(1))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	    -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" tools/eqcheck_job.yaml > $$dir/job.yaml && \
+	echo "equiv: $(1) in $$dir" && cd $$dir && $(EQCHECK) --config job.yaml
+endef
+
+.PHONY: equiv-slice equiv-top
+equiv-slice: build/upr_slice/synth/upr_slice.v
+	$(call equiv_job,upr_slice)
+
+equiv-top: build/upr_top/synth/upr_top.v
+	$(call equiv_job,upr_top)
+
+# ---------------------------------------------------------------------------
+# Layout: laypnr runs the stages of flow/, floorplan to placement
+# ---------------------------------------------------------------------------
+
+LAYOUT_THREADS ?= 8
+PNR = $(LAYPNR)
+PNR_RUN = $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS)
+LAYOUT_HOOKS ?= tools/hooks
