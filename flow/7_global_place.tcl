@@ -1,0 +1,26 @@
+# Global placement and scan stitching
+
+source [file dirname [info script]]/common.tcl
+source $flow_dir/macro_plan.tcl
+source $flow_dir/scan_stitch.tcl
+
+load_stage 6_scan
+
+global_placement -timing_driven {*}$place_options -density $place_density
+
+# Stitch the chains by where the flip-flops landed
+if {$level eq "upr_slice"} {
+  set lengths [stitch_slice $scan_chains]
+} else {
+  set lengths [stitch_top $scan_chains]
+}
+puts "scan chain lengths: $lengths"
+set report [open $reports/scan_chains.txt w]
+set chain 0
+foreach length $lengths {
+  puts $report "chain $chain $length"
+  incr chain
+}
+close $report
+
+save_stage 7_global_place

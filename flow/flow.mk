@@ -1,0 +1,69 @@
+# Layout stages, floorplan to placement
+
+BUILD ?= build
+LAYOUT_THREADS ?= 8
+LAYOUT_HOOKS ?= tools/hooks
+PYTHON ?= python3
+
+SLICE_NETLIST ?= $(BUILD)/upr_slice/synth/upr_slice.v
+SLICE_SDC ?= constraints/upr_slice_func.sdc
+TOP_NETLIST ?= $(BUILD)/upr_top/synth/upr_top.v
+TOP_SDC ?= constraints/upr_top_func.sdc
+
+LAYOUT_STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_power 6_scan 7_global_place 8_place
+LAYOUT_SETTINGS = flow/common.tcl flow/settings/kit.tcl flow/macro_plan.tcl flow/scan_cells.tcl \
+  $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+
+layout_env = FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_TECH=$(BUILD)/tech \
+  FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_THREADS=$(LAYOUT_THREADS) FLOW_BUILD=$(BUILD)
+
+SLICE_ENV = $(call layout_env,upr_slice) FLOW_NETLIST=$(SLICE_NETLIST) FLOW_SDC=$(SLICE_SDC)
+TOP_ENV = $(call layout_env,upr_top) FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) FLOW_BLOCKS=upr_slice
+
+.PHONY: slice-place top-place layout-place slice-views slice-check top-check layout-pictures
+slice-place: $(BUILD)/upr_slice/8_place.odb
+top-place: $(BUILD)/upr_top/8_place.odb
+layout-place: slice-place top-place
+slice-views: $(BUILD)/upr_slice/views/upr_slice.lef
+
+# Stage chains
+define layout_chain
+$(BUILD)/$(1)/1_floorplan.odb: flow/1_floorplan.tcl $(2) $(3)
+	@mkdir -p $(BUILD)/$(1)/logs
+	$(4) $(PNR_RUN) -log $(BUILD)/$(1)/logs/1_floorplan.log flow/1_floorplan.tcl
+
+$(BUILD)/$(1)/2_macros.odb: $(BUILD)/$(1)/1_floorplan.odb flow/2_macros.tcl
+$(BUILD)/$(1)/3_pins.odb: $(BUILD)/$(1)/2_macros.odb flow/3_pins.tcl
+$(BUILD)/$(1)/4_taps.odb: $(BUILD)/$(1)/3_pins.odb flow/4_taps.tcl
+$(BUILD)/$(1)/5_power.odb: $(BUILD)/$(1)/4_taps.odb flow/5_power.tcl
+$(BUILD)/$(1)/6_scan.odb: $(BUILD)/$(1)/5_power.odb flow/6_scan.tcl
+$(BUILD)/$(1)/7_global_place.odb: $(BUILD)/$(1)/6_scan.odb flow/7_global_place.tcl flow/scan_stitch.tcl
+$(BUILD)/$(1)/8_place.odb: $(BUILD)/$(1)/7_global_place.odb flow/8_place.tcl
+
+$(addprefix $(BUILD)/$(1)/,$(addsuffix .odb,$(filter-out 1_floorplan,$(LAYOUT_STAGES)))): $(BUILD)/$(1)/%.odb:
+	$(4) $(PNR_RUN) -log $(BUILD)/$(1)/logs/$$*.log flow/$$*.tcl
+
+$(addprefix $(BUILD)/$(1)/,$(addsuffix .odb,$(LAYOUT_STAGES))): flow/settings/$(1).tcl $(LAYOUT_SETTINGS)
+endef
+
+$(eval $(call layout_chain,upr_slice,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_ENV)))
+$(eval $(call layout_chain,upr_top,$(TOP_NETLIST),$(TOP_SDC),$(TOP_ENV)))
+
+# The top reads the placed slice's views
+$(BUILD)/upr_top/1_floorplan.odb: $(BUILD)/upr_slice/views/upr_slice.lef
+
+# Placed abstract and slow timing view of the slice
+$(BUILD)/upr_slice/views/upr_slice.lef: $(BUILD)/upr_slice/8_place.odb flow/views.tcl
+	$(SLICE_ENV) $(PNR_RUN) -log $(BUILD)/upr_slice/logs/views.log flow/views.tcl
+
+# Floorplan and scan targets of the placed design
+slice-check: $(BUILD)/upr_slice/8_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level upr_slice --results $(BUILD)/upr_slice
+
+top-check: $(BUILD)/upr_top/8_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level upr_top --results $(BUILD)/upr_top
+
+# Pictures of the placed levels
+layout-pictures: $(BUILD)/upr_slice/8_place.odb $(BUILD)/upr_top/8_place.odb
+	scripts/layout_picture.sh upr_slice $(BUILD)/upr_slice
+	scripts/layout_picture.sh upr_top $(BUILD)/upr_top

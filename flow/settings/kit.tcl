@@ -1,0 +1,42 @@
+# Kit settings
+
+set tech_dir $::env(FLOW_TECH)
+foreach file {lefs.txt libs_ss.txt dont_use.txt scan_twins.txt layer_rc.tcl} {
+  if {![file exists $tech_dir/$file]} {
+    puts "ERROR: the technology set-up has no $tech_dir/$file"
+    exit 1
+  }
+}
+
+proc read_list {path} {
+  set handle [open $path]
+  set words [split [string trim [read $handle]] \n]
+  close $handle
+  return $words
+}
+
+# Layers, cells and macros
+set lefs [read_list $tech_dir/lefs.txt]
+set tech_lef [lindex $lefs 0]
+set cell_lefs [lrange $lefs 1 end]
+set place_site asap7sc7p5t
+set site_width 0.054
+
+# Slow corner
+set slow_libs [read_list $tech_dir/libs_ss.txt]
+set dont_use_cells [read_list $tech_dir/dont_use.txt]
+
+# Scan twins, plain master to scan master
+set scan_flop_map [dict create]
+foreach line [read_list $tech_dir/scan_twins.txt] {
+  dict set scan_flop_map {*}$line
+}
+
+# Layer values and tracks of the level
+set rc_script $tech_dir/layer_rc.tcl
+set layers_script $tech_dir/$::env(FLOW_LEVEL)/set_layers.tcl
+set tracks_script $tech_dir/$::env(FLOW_LEVEL)/make_tracks.tcl
+
+# Cells the flow adds
+set tap_master TAPCELL_ASAP7_75t_R
+set lockup_master DLLx1_ASAP7_75t_L

@@ -1,0 +1,80 @@
+# Slice settings
+
+# Floorplan
+set utilization 0.52
+set aspect_ratio 1.0
+# The core edge stays on a multiple of 2.16 um, where site, row and M4 track grids meet.
+set core_margin 2.16
+set grid_step 2.16
+
+# Macros
+set macro_master fakeregfile_128x64
+set macro_halo 2.16
+set macro_groups {
+  request_queue    {^request_queue[./]}
+  completion_queue {^completion_queue[./]}
+  tag_table        {^tag_table[./]}
+}
+# Request queue on the west edge with pins east, completion queue on the
+# east edge with pins west, tag banks back to back in the north half.
+set orient_pins_east MY
+set orient_pins_west R0
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_edges {
+  bottom {lnk_rq_in_* lnk_rq_out_* lnk_cp_out_* lnk_cp_in_*}
+  top {scan_in* scan_en test_mode rst_n cfg_sel cfg_write cfg_addr* cfg_wdata* cfg_port_id*
+       xrq_req_* xrq_gnt xrq_out_* xrq_in_* xrq_credit
+       clk_core
+       xcp_in_* xcp_out_* xcp_gnt xcp_gnt_local xcp_req_* xcp_credit*
+       fence_* cto_tick cfg_ack cfg_rdata* pb_rq_rel_* pb_cp_rel_* scan_out*}
+}
+set clock_port clk_core
+
+# Taps
+set tap_distance 25
+set tap_halo_x $macro_halo
+set tap_halo_y $macro_halo
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set power_pin_layers M6
+set grid_rails {M1 0.018 M2 0.018}
+set grid_straps {
+  M5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
+  M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+}
+set grid_connects {
+  {M1 M2} {}
+  {M2 M5} {}
+  {M5 M6} {}
+}
+set macro_grid_cells fakeregfile_128x64
+set macro_grid_straps {}
+set macro_grid_connects {
+  {M4 M5} {}
+}
+
+# Scan
+set scan_chains 4
+# Both stages of a synchronizer wrapper stay plain flip-flops
+set scan_skip {_sync[./](meta|sync)_q}
+set scan_enable_port scan_en
+
+# Placement
+# Pack the cells tighter than the utilization asks, so that the tag allocator's
+# paths to both queues and the completion egress stay short.
+set place_density 0.70
+set place_options {}
+set congestion_check 0
+set setup_margin 0.0
+
+# Reports
+set path_reports {
+  link_inputs  {lnk_*_in_*}
+  grants       {xrq_gnt xcp_gnt xcp_gnt_local}
+  requests     {xrq_req_* xcp_req_*}
+}

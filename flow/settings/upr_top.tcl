@@ -1,0 +1,87 @@
+# Top settings
+
+# Floorplan
+set core_margin 2.16
+set grid_step 2.16
+set block_master upr_slice
+set channel_width 10.0
+# Slices step on 0.432 um, where the site and M5 track grids meet, so their pins stay on the top's tracks.
+set block_step 0.432
+# The spine carries each slice's crossbar outputs end to end on M4 and M6 at 70% use.
+set spine_pattern {^x(rq|cp)_(out_hdr|req_valid|req_dest)}
+set spine_layers {M4 M6}
+set spine_track_use 0.70
+
+# Macros
+set macro_halo 1.08
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+# Ports of slice k stand straight south or north of the slice's own pins
+set aligned_ports {lnk bottom pb top}
+set pin_edges {
+  left {clk_core clk_axil clk_ref rst_core_n rst_axil_n rst_ref_n scan_en test_mode scan_in* scan_out*
+        axil_aw* axil_w* axil_b* axil_ar* axil_r*}
+}
+
+# Taps
+set tap_distance 25
+# The slice channels lose their rows, since rows under 14 um beside a macro get no taps.
+set tap_halo_x [expr {$channel_width / 2.0}]
+set tap_halo_y 1.08
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set power_pin_layers M9
+set grid_rails {M1 0.018 M2 0.018}
+set grid_straps {
+  M5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
+  M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+  M7 {-width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0}
+  M8 {-width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0}
+  M9 {-width 1.6 -spacing 18.4 -pitch 40.0 -offset 12.0}
+}
+# Vias from M6 up keep the deck's cut spacing only at these pitches.
+set grid_connects {
+  {M1 M2} {}
+  {M2 M5} {}
+  {M5 M6} {}
+  {M6 M7} {-cut_pitch 0.078}
+  {M7 M8} {}
+  {M8 M9} {-cut_pitch 0.114}
+}
+set macro_grid_cells upr_slice
+set macro_grid_straps {}
+set macro_grid_connects {
+  {M6 M7} {-cut_pitch 0.078}
+}
+set bump_pitch 40.0
+set bump_size 16.0
+
+# Scan
+set scan_chains 4
+# Both stages of a synchronizer wrapper stay plain flip-flops
+set scan_skip {_sync[./](meta|sync)_q}
+set scan_enable_port scan_en
+set scan_clock_order {core_clk axil_clk ref_clk}
+
+# Placement
+# The spine holds about 14 times the area of its cells. A low target spreads the
+# multiplexers and repeaters over its height, and the crossbar wires with them.
+set place_density 0.35
+set place_options {-routability_driven}
+set congestion_check 1
+set setup_margin 0.0
+
+# Reports
+set path_reports {
+  crossbar_request_grant {u_slice*/xrq_req_* u_slice*/xcp_req_*}
+  crossbar_traversal     {u_slice*/xrq_out_hdr* u_slice*/xcp_out_hdr*}
+}
+
+# Routing layers of the crossbar nets, which run most of the strip and are
+# kept off M2 and M3, whose resistance is half as high again
+set crossbar_pins {u_slice*/xrq_* u_slice*/xcp_*}
+set crossbar_layers M4-M7
