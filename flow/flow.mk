@@ -28,22 +28,22 @@ slice-views: $(BUILD)/upr_slice/views/upr_slice.lef
 
 # Stage chains
 define layout_chain
-$(BUILD)/$(1)/1_floorplan.odb: flow/1_floorplan.tcl $(2) $(3)
+$(BUILD)/$(1)/1_floorplan.odb: $(call src,flow/1_floorplan.tcl) $(2) $(call src,$(3))
 	@mkdir -p $(BUILD)/$(1)/logs
 	$(4) $(PNR_RUN) -log $(BUILD)/$(1)/logs/1_floorplan.log flow/1_floorplan.tcl
 
-$(BUILD)/$(1)/2_macros.odb: $(BUILD)/$(1)/1_floorplan.odb flow/2_macros.tcl
-$(BUILD)/$(1)/3_pins.odb: $(BUILD)/$(1)/2_macros.odb flow/3_pins.tcl
-$(BUILD)/$(1)/4_taps.odb: $(BUILD)/$(1)/3_pins.odb flow/4_taps.tcl
-$(BUILD)/$(1)/5_power.odb: $(BUILD)/$(1)/4_taps.odb flow/5_power.tcl
-$(BUILD)/$(1)/6_scan.odb: $(BUILD)/$(1)/5_power.odb flow/6_scan.tcl
-$(BUILD)/$(1)/7_global_place.odb: $(BUILD)/$(1)/6_scan.odb flow/7_global_place.tcl flow/scan_stitch.tcl
-$(BUILD)/$(1)/8_place.odb: $(BUILD)/$(1)/7_global_place.odb flow/8_place.tcl
+$(BUILD)/$(1)/2_macros.odb: $(BUILD)/$(1)/1_floorplan.odb $(call src,flow/2_macros.tcl)
+$(BUILD)/$(1)/3_pins.odb: $(BUILD)/$(1)/2_macros.odb $(call src,flow/3_pins.tcl)
+$(BUILD)/$(1)/4_taps.odb: $(BUILD)/$(1)/3_pins.odb $(call src,flow/4_taps.tcl)
+$(BUILD)/$(1)/5_power.odb: $(BUILD)/$(1)/4_taps.odb $(call src,flow/5_power.tcl)
+$(BUILD)/$(1)/6_scan.odb: $(BUILD)/$(1)/5_power.odb $(call src,flow/6_scan.tcl)
+$(BUILD)/$(1)/7_global_place.odb: $(BUILD)/$(1)/6_scan.odb $(call src,flow/7_global_place.tcl) $(call src,flow/scan_stitch.tcl)
+$(BUILD)/$(1)/8_place.odb: $(BUILD)/$(1)/7_global_place.odb $(call src,flow/8_place.tcl)
 
 $(addprefix $(BUILD)/$(1)/,$(addsuffix .odb,$(filter-out 1_floorplan,$(LAYOUT_STAGES)))): $(BUILD)/$(1)/%.odb:
 	$(4) $(PNR_RUN) -log $(BUILD)/$(1)/logs/$$*.log flow/$$*.tcl
 
-$(addprefix $(BUILD)/$(1)/,$(addsuffix .odb,$(LAYOUT_STAGES))): flow/settings/$(1).tcl $(LAYOUT_SETTINGS)
+$(addprefix $(BUILD)/$(1)/,$(addsuffix .odb,$(LAYOUT_STAGES))): $(call src,flow/settings/$(1).tcl) $(call src,$(LAYOUT_SETTINGS))
 endef
 
 $(eval $(call layout_chain,upr_slice,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_ENV)))
@@ -53,7 +53,7 @@ $(eval $(call layout_chain,upr_top,$(TOP_NETLIST),$(TOP_SDC),$(TOP_ENV)))
 $(BUILD)/upr_top/1_floorplan.odb: $(BUILD)/upr_slice/views/upr_slice.lef
 
 # Placed abstract and slow timing view of the slice
-$(BUILD)/upr_slice/views/upr_slice.lef: $(BUILD)/upr_slice/8_place.odb flow/views.tcl
+$(BUILD)/upr_slice/views/upr_slice.lef: $(BUILD)/upr_slice/8_place.odb $(call src,flow/views.tcl)
 	$(SLICE_ENV) $(PNR_RUN) -log $(BUILD)/upr_slice/logs/views.log flow/views.tcl
 
 # Floorplan and scan targets of the placed design
