@@ -78,3 +78,12 @@ set_false_path -hold -from [get_ports rst_ref_n]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk]
 # The clocks are unrelated, so a hold check across the synchronizer has no meaning.
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
+
+# Core and register clocks to the reference clock
+# No functional path leaves the core or register domain for the reference domain. The only
+# paths are the scan chains' lock-up latches into the reference flip-flops' scan inputs, which
+# shift mode times with one clock. They are bounded here to one core period like the crossing
+# above.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks {core_clk axil_clk}] -to [get_clocks ref_clk]
+# Scan data into the reference domain is captured only in shift mode, so hold is not checked here.
+set_false_path -hold -from [get_clocks {core_clk axil_clk}] -to [get_clocks ref_clk]
