@@ -8,6 +8,7 @@ SIGNOFF_JOBS ?= 8
 
 .DEFAULT_GOAL := help
 .PHONY: help FORCE
+.DELETE_ON_ERROR:
 
 help:
 	@echo "make ci        checks that CI runs (the test command)"

@@ -23,4 +23,9 @@ foreach length $lengths {
 }
 close $report
 
+# Tie the supply pins of the lock-up latches that stitching added
+global_connect
+
+source $flow_dir/stage_checks.tcl
+
 save_stage 7_global_place

@@ -31,17 +31,19 @@ define layout_chain
 $(BUILD)/$(1)/1_floorplan.odb: $(call src,flow/1_floorplan.tcl) $(2) $(call src,$(3))
 	@mkdir -p $(BUILD)/$(1)/logs
 	$(4) $(PNR_RUN) -log $(BUILD)/$(1)/logs/1_floorplan.log flow/1_floorplan.tcl
+	@! grep -E "\[WARNING STA-[0-9]+\] .* not found" $(BUILD)/$(1)/logs/1_floorplan.log || { echo "ERROR: a constraint matches nothing"; exit 1; }
 
 $(BUILD)/$(1)/2_macros.odb: $(BUILD)/$(1)/1_floorplan.odb $(call src,flow/2_macros.tcl)
 $(BUILD)/$(1)/3_pins.odb: $(BUILD)/$(1)/2_macros.odb $(call src,flow/3_pins.tcl)
 $(BUILD)/$(1)/4_taps.odb: $(BUILD)/$(1)/3_pins.odb $(call src,flow/4_taps.tcl)
 $(BUILD)/$(1)/5_power.odb: $(BUILD)/$(1)/4_taps.odb $(call src,flow/5_power.tcl)
 $(BUILD)/$(1)/6_scan.odb: $(BUILD)/$(1)/5_power.odb $(call src,flow/6_scan.tcl)
-$(BUILD)/$(1)/7_global_place.odb: $(BUILD)/$(1)/6_scan.odb $(call src,flow/7_global_place.tcl) $(call src,flow/scan_stitch.tcl)
+$(BUILD)/$(1)/7_global_place.odb: $(BUILD)/$(1)/6_scan.odb $(call src,flow/7_global_place.tcl) $(call src,flow/scan_stitch.tcl) $(call src,flow/stage_checks.tcl)
 $(BUILD)/$(1)/8_place.odb: $(BUILD)/$(1)/7_global_place.odb $(call src,flow/8_place.tcl)
 
 $(addprefix $(BUILD)/$(1)/,$(addsuffix .odb,$(filter-out 1_floorplan,$(LAYOUT_STAGES)))): $(BUILD)/$(1)/%.odb:
 	$(4) $(PNR_RUN) -log $(BUILD)/$(1)/logs/$$*.log flow/$$*.tcl
+	@! grep -E "\[WARNING STA-[0-9]+\] .* not found" $(BUILD)/$(1)/logs/$$*.log || { echo "ERROR: a constraint matches nothing"; exit 1; }
 
 $(addprefix $(BUILD)/$(1)/,$(addsuffix .odb,$(LAYOUT_STAGES))): $(call src,flow/settings/$(1).tcl) $(call src,$(LAYOUT_SETTINGS))
 endef
