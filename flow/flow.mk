@@ -56,7 +56,9 @@ $(BUILD)/upr_top/1_floorplan.odb: $(BUILD)/upr_slice/views/upr_slice.lef
 
 # Placed abstract and slow timing view of the slice
 $(BUILD)/upr_slice/views/upr_slice.lef: $(BUILD)/upr_slice/8_place.odb $(call src,flow/views.tcl)
-	$(SLICE_ENV) $(PNR_RUN) -log $(BUILD)/upr_slice/logs/views.log flow/views.tcl
+	$(SLICE_ENV) FLOW_CORNER=ss $(PNR_RUN) -log $(BUILD)/upr_slice/logs/views_ss.log flow/views.tcl
+	$(SLICE_ENV) FLOW_CORNER=tt $(PNR_RUN) -log $(BUILD)/upr_slice/logs/views_tt.log flow/views.tcl
+	$(SLICE_ENV) FLOW_CORNER=ff $(PNR_RUN) -log $(BUILD)/upr_slice/logs/views_ff.log flow/views.tcl
 
 # Floorplan and scan targets of the placed design
 slice-check: $(BUILD)/upr_slice/8_place.odb

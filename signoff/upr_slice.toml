@@ -1,0 +1,88 @@
+include = "signoff/upr_slice.limits.toml"
+design = "designs/upr_slice.json"
+
+[files]
+synth = "build/upr_slice/synth/upr_slice.v"
+def = "build/upr_slice/final/upr_slice.def"
+gds = "build/upr_slice/final/upr_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/upr_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/upr_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# Slice port budgets, from the plan's budget table
+[[timing.port]]
+name = "lnk_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "xrq_req_*"
+modes = ["func"]
+output_ns = [0.0, 0.780]
+
+[[timing.port]]
+name = "xcp_req_*"
+modes = ["func"]
+output_ns = [0.0, 0.780]
+
+[[timing.port]]
+name = "xrq_gnt"
+modes = ["func"]
+input_ns = [0.0, 0.830]
+
+[[timing.port]]
+name = "xcp_gnt*"
+modes = ["func"]
+input_ns = [0.0, 0.830]
+
+[[timing.port]]
+name = "xrq_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "xcp_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "xrq_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "xcp_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by the layout flow"
