@@ -69,3 +69,26 @@ LAYOUT_THREADS ?= 8
 PNR = $(LAYPNR)
 PNR_RUN = $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS)
 LAYOUT_HOOKS ?= tools/hooks
+
+# ---------------------------------------------------------------------------
+# Equivalence: eqcheck, the globally placed slice netlist against the RTL
+# ---------------------------------------------------------------------------
+
+# The placed netlist has scan flip-flops and stitched chains. Scan enable and
+# test mode are held at 0, and the scan outputs, which the RTL ties low, are
+# taken off the reference and off a copy of the netlist.
+SLICE_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/upr_slice.json'))['files']))")
+
+.PHONY: equiv-slice-placed
+equiv-slice-placed: build/upr_slice/7_global_place.odb
+	@dir=$$(realpath -m build/upr_slice/equiv_placed) && rm -rf $$dir && mkdir -p $$dir/in && \
+	$(GATESYN) ref --top upr_slice $$(sed 's/^/--lib /' build/tech/libs_ss.txt) --remove-port scan_out \
+	    -o $$dir/in/reference.v $(SLICE_RTL) > $$dir/reference.log 2>&1 && \
+	$(PYTHON) scripts/drop_output_port.py --top upr_slice --port scan_out build/upr_slice/7_global_place.v $$dir/in/upr_slice.v && \
+	cp -r build/upr_slice/synth/stages $$dir/in/stages && \
+	libs=$$(sed "s/.*/'&'/" build/tech/libs_ss.txt | paste -sd, - | sed 's/,/, /g') && \
+	sed -e "s|@TOP@|upr_slice|g" -e "s|@LIBS@|$$libs|" -e "s|@CLOCKS@|$(EQUIV_CLOCKS_upr_slice)|" \
+	    -e "s|@CONTROL_RULE@|$(EQUIV_CONTROL_upr_slice)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	    -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" tools/eqcheck_job.yaml > $$dir/job.yaml && \
+	echo "constants: {scan_en: 0, test_mode: 0}" >> $$dir/job.yaml && \
+	echo "equiv: placed upr_slice in $$dir" && cd $$dir && $(EQCHECK) --config job.yaml
