@@ -29,3 +29,6 @@ global_connect
 source $flow_dir/stage_checks.tcl
 
 save_stage 7_global_place
+
+# Keep the netlist for the equivalence check against the RTL
+write_verilog $results/7_global_place.v
