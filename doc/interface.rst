@@ -52,8 +52,10 @@ port of the level.
      - ``clk_ref``
      - 16 cycles of ``clk_ref``
 
-Each reset is asserted asynchronously and released synchronously in its own
-domain. The clock of the domain must run during the minimum low time.
+A reset port may fall and rise at any time. Both edges are synchronized to
+the domain's clock before they reach its logic: the logic enters reset on the
+second clock edge after the port falls, and leaves it as the Resets section
+states. The clock of the domain must run during the minimum low time.
 
 Top-level ports
 ---------------
