@@ -28,3 +28,31 @@ include tech/tech.mk
 include tools/tools.mk
 include flow/flow.mk
 -include model/model.mk
+
+# Checks that CI runs
+CI_OUT := $(BUILD)/signoff/ci
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-model ci-bench ci-flow ci-early ci-equiv ci-floorplan
+ci: ci-model ci-bench ci-flow ci-early ci-equiv ci-floorplan
+	@echo "ci: every check passed"
+
+ci-model:
+	@echo "ci: reference model tests"
+	$(PYTEST) -q tests
+
+ci-bench:
+	@echo "ci: function checks of both levels"
+	$(SIGNOFF) run signoff/upr_slice.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/upr_slice_function
+	$(SIGNOFF) run signoff/upr_top.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/upr_top_function
+
+ci-flow: slice-place slice-views top-place
+
+ci-early: ci-flow
+	@echo "ci: early sign-off of both placed levels"
+	$(SIGNOFF) run signoff/upr_slice.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/upr_slice/7_global_place.def --out $(CI_OUT)/upr_slice_early
+	$(SIGNOFF) run signoff/upr_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/upr_top/7_global_place.def --out $(CI_OUT)/upr_top_early
+
+ci-equiv: equiv-slice-placed
+
+ci-floorplan: slice-check top-check

@@ -40,23 +40,21 @@
     "inc": [
       "tb"
     ],
-    "data": [
-      "tests/cases/hdm_vectors.txt"
-    ],
+    "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +seed=1",
       "+test=random +seed=1",
-      "+test=fences",
-      "+test=timeouts",
-      "+test=errors",
-      "+test=hdm",
-      "+test=tags",
-      "+test=registers",
-      "+test=reset_core",
-      "+test=reset_other",
-      "+test=reset_all",
-      "+test=credits"
+      "+test=fences +seed=2",
+      "+test=timeouts +seed=3",
+      "+test=errors +seed=4",
+      "+test=hdm +seed=5",
+      "+test=tags +seed=6",
+      "+test=registers +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_other +seed=9",
+      "+test=reset_all +seed=10",
+      "+test=credits +seed=11"
     ],
     "timescale": "1ns/1ps",
     "files": [

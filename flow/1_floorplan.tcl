@@ -20,8 +20,10 @@ if {$level eq "upr_slice"} {
   set keepout [expr {[llength [find_macros $macro_master]] * ($macro_width + 2 * $macro_halo) * ($macro_height + 2 * $macro_halo)}]
   for {set round 0} {$round < 6} {incr round} {
     set core_area [expr {$cell_area / $utilization + $keepout}]
-    set core_width [expr {ceil(sqrt($core_area / $aspect_ratio) / $grid_step) * $grid_step}]
-    set core_height [expr {ceil($core_width * $aspect_ratio / $grid_step) * $grid_step}]
+    # Round the width down and the height up, so that the grid steps cost
+    # the least utilization while the core stays near square
+    set core_width [expr {floor(sqrt($core_area / $aspect_ratio) / $grid_step) * $grid_step}]
+    set core_height [expr {ceil($core_area / $core_width / $grid_step) * $grid_step}]
     set core_lx $core_margin
     set core_ly $core_margin
     set core_ux [expr {$core_lx + $core_width}]
