@@ -92,3 +92,10 @@ equiv-slice-placed: build/upr_slice/7_global_place.odb
 	    -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" tools/eqcheck_job.yaml > $$dir/job.yaml && \
 	echo "constants: {scan_en: 0, test_mode: 0}" >> $$dir/job.yaml && \
 	echo "equiv: placed upr_slice in $$dir" && cd $$dir && $(EQCHECK) --config job.yaml
+
+# ---------------------------------------------------------------------------
+# Simulation: poppy, in four states, through tools/simulate.sh
+# ---------------------------------------------------------------------------
+
+# The checks call $(SIMULATE) FILE_LIST TOP SEED [gate].
+SIMULATE ?= env POPPY=$(POPPY) tools/simulate.sh
