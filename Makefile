@@ -56,3 +56,4 @@ ci-early: ci-flow
 ci-equiv: equiv-slice-placed
 
 ci-floorplan: slice-check top-check
+include scripts/checks.mk
