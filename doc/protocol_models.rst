@@ -1,0 +1,298 @@
+Protocol models
+===============
+
+The tag, completion, timeout and fence rules of the router are checked with
+two Murphi models in ``model/murphi``. The message model
+(``upr_messages.m``) follows headers between slices, completers and
+requesters, with each step as one atomic event. The pipeline model
+(``upr_pipeline.m``) follows one slice cycle by cycle, from decode stage 2
+through the request and send registers, the crossbar and the target's egress
+register, and back through the completion input register and the tag check.
+Both were run with Rumur 2025.02.02 (Debian package ``rumur``
+2025.02.02-1), which translates a model into C. The C is compiled with
+``-O2 -mcx16`` and run on two threads.
+
+Running the models
+------------------
+
+``make model`` runs three checks and fails if one of them finds an error,
+runs longer than five minutes, or cannot run because ``rumur`` or the C
+compiler is missing. ``make model-original`` runs the same models with one
+rule at a time put back as the plan first had it, or as the Interface
+specification states it where the models needed a change (see Changes to
+the specification), and fails unless every run reports its counterexample.
+The generated C, the verifiers and the full traces are written to
+``build/model``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Model and setting
+     - States
+     - Time
+   * - ``messages``
+     - message model, specification rules
+     - 3,931,782
+     - 169 s
+   * - ``pipeline_fence``
+     - pipeline model without ticks
+     - 643,777
+     - 109 s
+   * - ``pipeline_timeout``
+     - pipeline model without fences, two indices
+     - 365,184
+     - 46 s
+
+Each counterexample run of ``make model-original`` ends within 10 s.
+
+Message model
+-------------
+
+The model has two ports. Port 0 issues requests from two requester slots
+(reads, writes and fences), and both ports are targets. Port 0 owns two tag
+indices with a 1-bit generation, which is the smallest width at which reuse
+shows. Three headers can be outside the block at once. A tag times out three
+ticks after allocation and a timed-out index stays in quarantine for three
+more ticks. The request register holds one request. A core reset can happen
+once in a run.
+
+The environment can do any of these at any time:
+
+* give the request register its crossbar grant,
+* answer a request once or twice, or lose a request or a completion,
+* deliver a completion to its owner,
+* send a timeout tick, and
+* reset the core.
+
+It checks:
+
+* a completion is delivered only to the request that it answers (every
+  header carries a ghost field that says whether its use of the tag is still
+  current),
+* every request gets at most one completion, and from every state a state
+  in which every request has been answered can be reached,
+* a fence completes only when no earlier write of its port is still
+  allocated,
+* a write counter never falls below zero, never exceeds the tags of its
+  source, and always equals the writes sent and not retired.
+
+Pipeline model
+--------------
+
+The pipeline model contains one source slice and its target port. Each
+``clock`` rule computes the next value of every register from the present
+ones. The model has these tables and registers:
+
+* the free vector, with bank 0 holding indices 0 and 1 and bank 1 index 2,
+* each bank's next-tag register,
+* valid, generation, age, quarantine, kind and sent for every index,
+* decode stage 2, the request register, the send register and the target's
+  crossbar input register,
+* the own completion register and the completion input register,
+* the write counter at the target, the three-register retire path and the
+  three-register drain path (``fence_busy``, the aggregation register and
+  ``fence_drained``), and
+* the fence guard counter of 8 cycles.
+
+The only stalls are those of the plan. Decode stage 2 holds its request
+while the request register is occupied or no next tag is ready, the request
+register holds a request until it is granted, and a fence holds later
+requests in decode stage 2. A header that has been granted always moves on.
+Ticks, grants and the choice of the completion that enters the input
+register are free inputs in every cycle.
+
+Beside the properties of the message model, it checks that no index is
+handed out while it is valid or in quarantine (R1), that a bank with a free
+index has a next tag in the following cycle, and that a request that finds
+a next tag is allocated in that cycle.
+
+The full model does not end within five minutes, so ``make model`` runs it
+twice:
+
+* ``pipeline_fence`` has fences and three indices but no ticks. No tag
+  times out and completers never lose a request.
+* ``pipeline_timeout`` has ticks, the sweep, quarantine and late completions
+  but no fences, and two indices (one per bank).
+
+What the models leave out
+-------------------------
+
+* Only one port issues requests. The counters of different sources are
+  independent, and the six-port cases are left to the testbench.
+* Decode misses, payload handles, ingress credits and completion egress
+  credits are not modelled. The arbiter is a free choice, not round robin.
+* The pipeline model has no core reset and no duplicate completions, and
+  holds one late completion at a time. A second stale header while that
+  register is full is treated as lost.
+* In the message model a grant moves the write straight to the target's
+  counter and a retire pulse reaches the counter at once. The pipeline model
+  checks both paths with their registers.
+* Ticks can come in any cycle, so one tick period is shorter than any real
+  setting of ``CTO_DIVIDER`` allows. This only adds behaviour.
+
+Decisions in the models
+-----------------------
+
+The following had to be decided to write the models. Each is either in the
+Interface specification already or listed under Changes to the
+specification.
+
+* Lateness is counted in ticks. A completion that is still outside the block
+  at the sixth tick after its tag was allocated (the third tick after its
+  timeout) is beyond the bound, and the model removes it.
+* A timed-out request that is still in the request register stops requesting
+  the crossbar. The grant is only registered at the slice edge, so the tag
+  check of the timeout completion cannot see a grant in its own cycle. A
+  request that was granted before that cycle has been sent, and its retire
+  pulse is sent.
+* A timeout completion passes the tag check only while the entry's age is at
+  the limit.
+* After a core reset no tag is allocated for six ticks.
+* A second completion is dropped as long as its index has not come round to
+  the same generation. The message model removes it at that allocation.
+* Allocation takes bank 0's next tag when it has one, and bank 1's
+  otherwise. Each next-tag register is loaded from the lowest free index of
+  its bank.
+* The fence guard counts only in cycles in which the send register is
+  empty. With the latencies above, 4 cycles are enough and 3 are not, so
+  the guard of 8 cycles has a margin of 4.
+
+Counterexamples with the plan's first rules
+-------------------------------------------
+
+Each run below puts back one rule and finds the error shown. The testbench
+case named in the last column repeats the trace on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rule put back
+     - Trace
+     - Answered by
+     - Testbench case
+   * - ``messages_no_quarantine``, ``pipeline_no_quarantine``
+     - timed-out index freed at once
+     - write sent, 3 ticks, timeout; index reused by a fence and a read;
+       the late completion of the write is delivered to the read
+     - quarantine of three ticks (Completion timeout)
+     - ``late_completion_after_timeout``
+   * - ``messages_retire_unsent``, ``pipeline_retire_unsent``
+     - retire pulse for every timed-out write
+     - write waits for credit, 3 ticks, timeout; the retire pulse reaches a
+       counter at zero
+     - retire only a write sent through the crossbar (Fences)
+     - ``write_timeout_waiting_for_credit``
+   * - ``messages_no_discard``, ``pipeline_no_discard``
+     - request waiting for credit kept after its timeout
+     - write waits for credit, 3 ticks, timeout, then granted; the counter
+       keeps a write that no tag will retire
+     - discard in the slice (Completion timeout)
+     - ``write_timeout_waiting_for_credit``
+   * - ``messages_reset_generation``
+     - generations reset, no quarantine after reset
+     - write sent, completer answers, core reset; the first new read takes
+       the same index and generation and gets the old completion
+     - quarantine after reset (Completion timeout)
+     - ``completion_across_core_reset``
+   * - ``pipeline_find_first``
+     - registered find-first instead of a next-tag register
+     - two reads in back-to-back cycles both get index 0
+     - next-tag register per bank (Tags)
+     - ``back_to_back_single_bank``
+   * - ``pipeline_short_guard``
+     - fence guard of 3 cycles
+     - write granted, fence enters the request register in the same
+       cycle; ``fence_drained`` still shows the counter before the write
+       and the fence completes
+     - guard of 8 cycles (Fences)
+     - ``fence_after_last_write_grant``
+
+Changes to the specification
+----------------------------
+
+Four runs fail with the rules as the Interface specification now states
+them. The models pass with the rule given for each, and the specification
+must be changed to match it.
+
+Reset quarantine of three ticks (``messages_reset_three_ticks``). The
+specification says all tags are in quarantine for three ticks after a core
+reset. The trace is a write sent just before the reset, three ticks, a new
+read that takes the same index with generation 1 again, and the old
+completion, which arrives at the time the write would have timed out and is
+delivered to the read::
+
+    Rule "core reset" fired.
+    network[MessageSlot_2].use:Expired
+    reset_hold[0]:3
+    Rule "tick" fired.   (three times, reset_hold[0] 2, 1, 0)
+    Rule "request allocates a tag", p: 0, r: 0, i: 0, k: Read, t: 0 fired.
+    tag[0][0].generation:1
+    Rule "completion reaches its owner", m: MessageSlot_2 fired.
+    completion of an earlier use of the tag is delivered
+
+Three ticks cover only a completion that comes back before its request
+would have timed out. The rule should be six ticks (the timeout and the
+quarantine), which gives a request caught by the reset the same lateness
+bound as one that timed out. Testbench case
+``completion_across_core_reset``, with the completion two ticks after the
+reset quarantine of three ticks would have ended.
+
+Second completion after reuse (``messages_unbounded_second``). The
+specification says a second completion for a retired tag is always
+dropped. A tag retired by a real completion goes back to the free vector at
+once, and find-first hands the same index out again at light load. After
+one reuse in the model (four with the 2-bit generation) the duplicate
+matches::
+
+    Rule "completer answers twice", m: MessageSlot_2 fired.
+    Rule "completion reaches its owner", m: MessageSlot_2 fired.
+    Rule "request allocates a tag", p: 0, r: 0, i: 0, k: Fence, t: 0 fired.
+    Rule "fence completes", p: 0, i: 0 fired.
+    Rule "request allocates a tag", p: 0, r: 0, i: 0, k: Read, t: 0 fired.
+    Rule "completion reaches its owner", m: MessageSlot_0 fired.
+    completion of an earlier use of the tag is delivered
+
+The specification should say that a second completion is dropped if it
+arrives before its index has been allocated four more times, and can
+otherwise be delivered to the request that holds the index, as it already
+says for a completion more than two tick periods late. Testbench case
+``duplicate_completion_after_reuse``.
+
+Grant in the timeout cycle (``pipeline_grant_at_timeout``). The
+specification does not say what happens when a request in the request
+register is granted in the cycle in which its timeout completion passes the
+tag check. The check reads ``sent`` as 0, sends no retire pulse and discards
+the request, while the granted header leaves and is counted at the target::
+
+    Rule "clock", arrival: 0, grant: false, ticked: true, pick: 0 fired.   (age 3)
+    Rule "clock", arrival: 0, grant: false, ticked: false, pick: 1 fired.  (timeout into check)
+    Rule "clock", arrival: 0, grant: true, ticked: false, pick: 0 fired.   (grant, retire, no pulse)
+    invariant "counter matches the writes sent and not retired while none is in flight" failed
+
+The specification should say that a request whose tag has timed out no
+longer requests the crossbar. Testbench case
+``grant_in_timeout_cycle``: a write waits for credit, and the credit
+arrives in the cycle after the tick that times it out.
+
+Stale timeout in the own register (``pipeline_stale_timeout``). The sweep
+loads a timeout completion into the own register in the cycle in which a
+real completion retires the same tag. While the timeout completion waits
+for the completion egress arbiter, the index is reused until the generation
+matches, and the stale timeout then retires the new request with a timeout
+status::
+
+    Rule "clock", arrival: 0, grant: false, ticked: true, pick: 3 fired.   (completion in, age 3)
+    Rule "clock", arrival: 1, grant: false, ticked: false, pick: 0 fired.  (tag retired, timeout loaded)
+    Rule "clock", arrival: 0, grant: true, ticked: false, pick: 0 fired.   (index 0 reused, generation 0)
+    Rule "clock", arrival: 0, grant: false, ticked: false, pick: 3 fired.  (its completion retires it)
+    Rule "clock", arrival: 1, grant: false, ticked: false, pick: 0 fired.  (index 0 reused, generation 1)
+    Rule "clock", arrival: 0, grant: false, ticked: false, pick: 1 fired.  (stale timeout into check)
+    completion of an earlier use of the tag is delivered
+
+The specification should say that a timeout completion passes the tag check
+only while the tag has reached the timeout age. Testbench case
+``stale_timeout_after_completion``: a completion arrives in the tick that
+times its tag out, the completion egress is held without credit, and the
+index is reused four times before the credit returns.
