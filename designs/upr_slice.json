@@ -40,7 +40,9 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases/hdm_vectors.txt"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
@@ -48,7 +50,7 @@
       "+test=fences +seed=2",
       "+test=timeouts +seed=3",
       "+test=errors +seed=4",
-      "+test=hdm +seed=5",
+      "+test=hdm +seed=5 +hdm_vectors=tests/cases/hdm_vectors.txt",
       "+test=tags +seed=6",
       "+test=registers +seed=7",
       "+test=reset_core +seed=8",

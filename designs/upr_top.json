@@ -59,7 +59,9 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases/hdm_vectors.txt"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
@@ -67,7 +69,7 @@
       "+test=fences +seed=2",
       "+test=timeouts +seed=3",
       "+test=errors +seed=4",
-      "+test=hdm +seed=5",
+      "+test=hdm +seed=5 +hdm_vectors=tests/cases/hdm_vectors.txt",
       "+test=tags +seed=6",
       "+test=registers +seed=7",
       "+test=reset_core +seed=8",
@@ -84,7 +86,8 @@
   "spec": "doc/interface.rst",
   "model": "model/upr_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "upr_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,310 @@
+Verification
+============
+
+The router is verified at its top level by one self-checking testbench,
+``upr_tb`` in ``tb/``. The bench was written from the Interface specification
+alone and sees the block only at its pins. It drives the six link layers, the
+payload-buffer release channels, the AXI4-Lite register interface, the three
+clocks and the three resets, and it checks every header that leaves the block
+against its own reference of the decode, the tag check and the routing.
+
+Running the bench
+-----------------
+
+The bench builds with the package, the RTL, the register-file model
+``sim/fakeregfile_128x64.sv`` and the files in ``tb/``, with ``tb/`` on the
+include path and a time scale of 1 ns / 1 ps. You select a run with plusargs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - one of the twelve runs below (default ``workload``)
+   * - ``+seed=N``
+     - seed of the bench's own random sequence, the same in every simulator
+   * - ``+period_ns=P``
+     - core clock period (default 0.943); ``clk_axil`` follows at twice it
+   * - ``+hdm_vectors=FILE``
+     - in the ``hdm`` run, also decode the vectors of the reference model
+   * - ``+errors=N``
+     - stop after N failed checks instead of the first
+   * - ``+verbose=N``
+     - 1 prints every header event, 2 also the pins of port 0 each cycle
+
+Each run prints a line per phase and ends with ``BENCH PASS``. A failed check
+prints ``BENCH FAIL`` with the cycle and the reason, and the run stops with
+``$error``. A watchdog stops any run that exceeds its cycle budget. All twelve
+runs together take about 11 s in Verilator, and each prints
+``FIGURE cycles N`` before its last line.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Generated as
+   * - ``clk_core``
+     - period from ``+period_ns``, high for the shorter half at 1 ps resolution
+   * - ``clk_axil``
+     - toggled at every rising edge of ``clk_core`` in the same process, so
+       that the rising edges coincide
+   * - ``clk_ref``
+     - 10.0 ns, first rising edge at 3.217 ns, which no core edge shares
+
+The bench drives the link-layer inputs on the falling edge of ``clk_core`` and
+samples the outputs 1 ps later, so every transfer is counted in the cycle that
+ends at the next rising edge. Register accesses are driven and sampled at the
+falling core edge just before a rising edge of ``clk_axil``.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Behaviour
+   * - Link layer, ingress
+     - counts the credit pulses of each channel and sends a header only while
+       it holds a credit; a held header that is not taken is an error
+   * - Link layer, egress
+     - gives the block its initial credits as pulses, from the cycle after it
+       saw the slice's first ingress credit pulse, then returns one credit for
+       each header it receives; it can hold credits back, return them at a
+       random rate, or pulse credits during a core reset
+   * - Completer
+     - answers each forwarded request after a fixed or random delay, with a
+       new requester ID, a payload handle for reads and a unique serial in the
+       reserved bits; on request it holds, drops or duplicates a completion,
+       sends it after the timeout, or corrupts its source field
+   * - Register master
+     - AXI4-Lite accesses with optional delays between the address and data
+       channels, and a monitor for responses that no access waits for
+   * - Scoreboard
+     - one record per request and per completion; the decode, the expected
+       outcome and the fence rules are computed in the bench
+   * - Release monitor
+     - matches each handle on ``pb<k>_rq_rel`` and ``pb<k>_cp_rel`` with the
+       header that carried it
+
+Every request carries a serial number in its requester ID, tag and handle
+fields, so a forwarded request and a restored completion can be traced back
+to it. The completer's serial in the reserved bits identifies each completion,
+including duplicates.
+
+Checks in every run
+-------------------
+
+These rules are applied to every header in every run:
+
+* A request is forwarded once, to a port of its expected set, with every bit
+  except ``hdr[45:32]`` unchanged. The forwarded tag has the write bit of the
+  opcode and the request's source port, and no other outstanding request of
+  the same source holds its index.
+* The generation of an index advances by one at each allocation. The check is
+  skipped while a fence or a discarded request may have taken the index
+  unseen.
+* Every request gets exactly one completion at its own port, with its
+  requester ID and tag restored. A completion from a completer is delivered
+  bit for bit apart from those two fields.
+* Completions made by the block are completions without data and carry no
+  handle. Decode misses have status unsupported request, completer ID
+  ``{13'b0, port}``, length and byte count 0, and release the request's handle.
+  Completion timeouts have status completion timeout and completer ID
+  ``{13'b0, port}``. Fences complete with status successful.
+* No header leaves a port without an egress credit, and no link layer is
+  returned more than 128 ingress credits per channel.
+* A handle is released exactly once, on the channel and at the port of the
+  slice that dropped it, and only for a header that was dropped.
+* A completion timeout comes no earlier than two tick periods after the
+  request entered the block. A timed-out index is not reused within four tick
+  periods of its request, and no request is forwarded within two tick periods
+  of the end of a core reset.
+* A fence is answered at least 8 cycles after it entered the block, and only
+  once every earlier write of its port is retired. No later request of the
+  port is forwarded before that.
+* At the end of each run every request is answered, every handle of a dropped
+  header is released, the link layers hold all 128 credits per channel again,
+  ``TAGS_IN_USE`` is 0 and the four counters of every slice match the bench's
+  tallies.
+
+The tick period in these bounds is taken from the smallest ``CTO_DIVIDER``
+that was in effect, and an allowance of 30 ns plus 8 cycles covers the
+reference-clock synchronizer.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - Review findings and cases
+   * - ``workload``
+     - Each slice sends requests back to back to port k+1, then k+2 up to
+       k+5, and the completers answer at once. In a window of 1,000 cycles per
+       phase every slice must accept one request and one completion per
+       cycle, every egress must send one request and one completion per
+       cycle, and the latencies must not exceed 9 cycles for requests and 8
+       for completions.
+     - R9, R14, R15
+   * - ``random``
+     - 12,000 cycles of random requests from every port, with contention,
+       decode misses, fences, random egress credit rates and completer delays
+       of up to 300 cycles. Then all six ports send to port 4 for 600 cycles,
+       which must forward one request a cycle and grant every port at least
+       80 times.
+     - exactly-once delivery, arbitration
+   * - ``fences``
+     - A fence from port 0 while the completion queue of slice 0 is full and
+       completions stream to port 0; a write to a credit-starved port followed
+       by a fence; a duplicate completion, a lost completion and a completion
+       after the timeout for writes before fences; fences afterwards still wait
+       for their writes.
+     - R3, R4, R5
+   * - ``timeouts``
+     - From every port, a read answered 3.5 tick periods late under light
+       load while the port keeps allocating; reads with a second completion;
+       reads held for 1.6 tick periods twice over, which must not time out;
+       all 256 tags of every slice timing out together, then all 256 in use
+       again once the quarantine is over; requests that wait for credit past
+       their timeout; reads answered near the timeout.
+     - R6, R12, timeout while waiting for credit
+   * - ``errors``
+     - 48 decode misses of every kind without contention (latency at most 11);
+       160 stray completions to one idle owner, more than its egress credits,
+       then a plain read; 200 completions with source fields 6 and 7; stray
+       and malformed completions swept around decode misses of the same slice.
+     - R2, R7, R18
+   * - ``hdm``
+     - Every way count and granularity code in 144 ranges over all slices,
+       with random upper address bits;
+       lowest-hit priority; commit and uncommit; a range reprogrammed while
+       eight writes are held behind a credit-starved port; a committed range
+       rewritten without a commit; the reference model's vectors when given.
+     - R8
+   * - ``tags``
+     - A completer holds every completion of one tag bank while port 0 sends
+       back to back; once 128 are held, 300 cycles must each forward one
+       request. Then every slice sends with a round trip of 400 cycles and
+       must reach between 85% and 102% of 256 / (400 + 16) requests a cycle.
+     - R1, R15
+   * - ``registers``
+     - Reset values, read-only registers, every write strobe, unmapped
+       addresses, every range register of every slice, the counters and their
+       clearing, ``TAGS_IN_USE``, split address and data, one access at a
+       time, and reads during traffic.
+     - register map
+   * - ``reset_core``
+     - A 16-cycle core reset in mid-traffic with credits pulsed during it,
+       a read presented from the first cycle after it, requests queued for the
+       first credit, and completions held from before the reset sent during
+       the quarantine; then a 16-cycle reset at rest with the initial credits
+       counted.
+     - R17, old completion after a core reset, reset assertion
+   * - ``reset_other``
+     - ``rst_axil_n`` for 16 cycles during an access and traffic, then the
+       first access from the first cycle; ``rst_ref_n`` for 16 cycles during
+       traffic; ``rst_ref_n`` held for four tick periods while a request
+       waits for its timeout.
+     - reset assertion
+   * - ``reset_all``
+     - All three resets together at their minimum lengths in mid-traffic;
+       then each reset alone and all together placed in every cycle of a
+       register read and a register write.
+     - reset assertion
+   * - ``credits``
+     - 300 requests and 300 completions into idle slices; full request and
+       completion queues stalled and released; after a core reset with
+       credits pulsed during it, initial egress credits of 1 to 255 per
+       channel, each of which must be used exactly.
+     - R13, R17, initial credits counted once
+
+The four further cases are covered as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run and check
+   * - A request still waiting for credit times out and is discarded, never
+       sent under a reused tag
+     - ``timeouts``: the request gets a completion timeout, its handle is
+       released, and it is never forwarded after the credits return
+   * - After a core reset an old completion does not match a new tag, because
+       every tag stays in quarantine for three ticks
+     - ``reset_core``: completions for requests from before the reset are sent
+       after it and must be dropped, and no request is forwarded within two
+       tick periods of the reset
+   * - Initial credits are counted exactly once, with the reset order of the
+       specification
+     - ``credits`` and ``reset_core``: egress credits start in the cycle after
+       the first ingress credit pulse, credits pulsed during the reset are
+       lost, and exactly 128 ingress credits return per channel
+   * - Reset assertion is synchronous inside each domain
+     - all reset runs: the reset ports fall at an arbitrary phase, and the
+       ports of the domain must be quiet from the fifth edge of its clock on
+
+Figures
+-------
+
+The ``workload`` run prints the figures that the limits of the top level
+name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+     - Limit
+   * - ``req_per_kcycle``
+     - requests accepted per slice per 1,000 cycles, lowest slice and phase
+     - at least 1000
+   * - ``cpl_per_kcycle``
+     - completions accepted per slice per 1,000 cycles, lowest slice and phase
+     - at least 1000
+   * - ``latency_max_cycles``
+     - largest latency of a request or a completion, pins to pins
+     - at most 11
+   * - ``cycles``
+     - length of the run in core cycles
+     -
+
+Every other run prints ``cycles`` too. The ``workload`` run also gives the
+switching activity for power, with every slice active as source, target,
+completer and owner.
+
+Choices where the specification is open
+---------------------------------------
+
+The bench takes these positions where the Interface specification leaves
+room. Each is a question for the specification's owner.
+
+* A completion timeout made by the block is a completion without data
+  (opcode ``4'h8``).
+* The ports of a domain may stay active for up to four edges of its clock
+  after the reset port falls. No transfer may be accepted in the cycle in
+  which the reset port rises or in the three cycles after it, and the slices
+  must be ready 32 cycles after it.
+* An access that the register block accepted before the core reset and
+  answers more than two register cycles after it must end with ``SLVERR``.
+* A fence with no writes outstanding is answered within 64 cycles, also
+  behind a full completion queue.
+* Requests from one port leave its request queue in order, so the ingress
+  credit pulses tell which requests had entered decode before a range
+  changed.
+* With a round trip of 400 cycles the rate reaches at least 85% of the stated
+  bound.
+
+Not checked
+-----------
+
+Counter saturation at ``0xFFFF_FFFF`` would need 2\ :sup:`32` events and is
+not checked. Scan shift and ``test_mode`` are left to the scan simulation.
+Two accesses presented on the read and write channels in the same cycle, and
+misaligned addresses, are not tried.
