@@ -477,7 +477,10 @@ field is forwarded unchanged.
 A completion that fails the check is dropped by the owner: it is counted in
 ``CPL_DROP_COUNT``, its handle is released on ``pb<s>_cp_rel``, and the egress
 credit that the crossbar spent on it is given back. Every request gets exactly
-one completion, so a second completion for a retired tag is always dropped.
+one completion, so a second completion for a retired tag is dropped. Note
+that the index can be allocated again at once, and after four more
+allocations its generation repeats: a duplicate that arrives that late is
+delivered to the request that then holds the index.
 
 Tags
 ----
@@ -511,12 +514,19 @@ the tag retired and is dropped. A later one can meet a reused tag of the same
 generation.
 
 A request whose tag times out while the request is still waiting in its
-slice for the crossbar (no egress credit at the target) is discarded there. Its
-handle is released on ``pb<k>_rq_rel``. The requester still gets exactly one
-completion, the timeout completion.
+slice for the crossbar (no egress credit at the target) stops requesting in
+the cycle after the tick and is discarded there. Its handle is released on
+``pb<k>_rq_rel``. The requester still gets exactly one completion, the
+timeout completion. A request granted before that cycle is sent, and its
+write is retired like any other.
+
+A timeout completion passes the tag check only while its tag is still
+allocated and three ticks old. One that waited for the egress while its tag
+was retired by the real completion and allocated again is dropped.
 
 After a core reset, every index is in quarantine: no tag is allocated until
-three ticks have passed. Requests wait in the request queue meanwhile. This
+six ticks have passed, which covers a request sent just before the reset,
+answered at its timeout and up to two tick periods late. Requests wait in the request queue meanwhile. This
 keeps a completion for a request from before the reset from matching a new
 tag.
 
@@ -772,7 +782,7 @@ Resets
        layer ``ready`` is low and no credit is returned while the core domain
        is in reset, and ``axil_awready`` and ``axil_arready`` are low. After
        it ends, each slice returns 128 credits per channel, and all tags are
-       in quarantine for three ticks. The ref domain and the AXI4-Lite
+       in quarantine for six ticks. The ref domain and the AXI4-Lite
        interface keep their state; an access in progress when the core
        domain enters reset ends with ``SLVERR``.
    * - ``rst_axil_n``

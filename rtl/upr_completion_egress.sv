@@ -16,6 +16,7 @@ module upr_completion_egress
   output logic                check_valid,
   output logic [7:0]          check_index,
   output logic [1:0]          check_generation,
+  output logic                check_timeout,
   input  logic                check_pass,
   input  logic                check_sent,
 
@@ -78,6 +79,10 @@ module upr_completion_egress
   assign check_valid = input_valid && input_checked;
   assign check_index = input_hdr[TAG_LSB + FTAG_INDEX_LSB +: 8];
   assign check_generation = input_hdr[TAG_LSB + FTAG_GENERATION_LSB +: 2];
+
+  // Let an own timeout completion pass only while its tag is still timed out,
+  // so that one that waited for credit never retires a later request
+  assign check_timeout = input_local && (input_hdr[STATUS_LSB +: 3] == STATUS_CTO);
   assign table_read_enable = check_valid;
   assign table_read_index = check_index;
 

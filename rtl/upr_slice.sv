@@ -105,6 +105,7 @@ module upr_slice
   logic                  check_valid;
   logic [7:0]            check_index;
   logic [1:0]            check_generation;
+  logic                  check_timeout;
   logic                  check_pass;
   logic                  check_sent;
   logic                  table_read_enable;
@@ -263,6 +264,7 @@ module upr_slice
     .check_valid        (check_valid),
     .check_index        (check_index),
     .check_generation   (check_generation),
+    .check_timeout      (check_timeout),
     .check_pass         (check_pass),
     .check_sent         (check_sent),
     .sent_valid         (sent_valid),
@@ -434,6 +436,7 @@ module upr_slice
     .check_valid         (check_valid),
     .check_index         (check_index),
     .check_generation    (check_generation),
+    .check_timeout       (check_timeout),
     .check_pass          (check_pass),
     .check_sent          (check_sent),
     .table_read_enable   (table_read_enable),

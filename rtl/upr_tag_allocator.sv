@@ -16,6 +16,7 @@ module upr_tag_allocator
   input  logic       check_valid,
   input  logic [7:0] check_index,
   input  logic [1:0] check_generation,
+  input  logic       check_timeout,
   output logic       check_pass,
   output logic       check_sent,
 
@@ -59,6 +60,9 @@ module upr_tag_allocator
   logic            timeout_bank;
 
   logic            alloc_bank;
+  logic [1:0]      reset_ticks;
+  logic            reset_hold;
+  logic            quarantine_tick;
   logic            retire;
   logic [7:0]      retire_index;
 
@@ -75,6 +79,7 @@ module upr_tag_allocator
   assign check_pass = check_valid
                    && valid[check_index]
                    && (generation[check_index] == check_generation)
+                   && (!check_timeout || (age[check_index] == 2'(TAG_AGE_LIMIT)))
                    && !(retire && (retire_index == check_index));
   assign check_sent = sent[check_index];
 
@@ -89,6 +94,20 @@ module upr_tag_allocator
   always_ff @(posedge clk) begin
     if (check_pass) begin
       retire_index <= check_index;
+    end
+  end
+
+  // Hold the quarantine of every index for three more ticks after reset
+  // A completion from before a core reset can arrive as late as the timeout
+  // plus the covered lateness, six ticks in all.
+  assign reset_hold = (reset_ticks != 2'(TAG_AGE_LIMIT));
+  assign quarantine_tick = tick && !reset_hold;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_ticks <= 2'd0;
+    end else if (tick && reset_hold) begin
+      reset_ticks <= reset_ticks + 2'd1;
     end
   end
 
@@ -197,7 +216,7 @@ module upr_tag_allocator
             if (valid[tag] && (age[tag] != 2'd3)) begin
               age[tag] <= age[tag] + 2'd1;
             end
-            if (!valid[tag] && quarantine[tag]) begin
+            if (!valid[tag] && quarantine[tag] && !reset_hold) begin
               if (age[tag] == 2'd2) begin
                 quarantine[tag] <= 1'b0;
               end else begin
@@ -209,7 +228,7 @@ module upr_tag_allocator
 
         free[tag] <= (free[tag] && !free_clear[tag])
                   || (retire_hit && !quarantined)
-                  || (tick && !valid[tag] && quarantine[tag] && (age[tag] == 2'd2));
+                  || (quarantine_tick && !valid[tag] && quarantine[tag] && (age[tag] == 2'd2));
       end
     end
   end
