@@ -1,4 +1,4 @@
-# Layout stages, floorplan to placement
+# Layout stages, floorplan to GDS
 
 BUILD ?= build
 LAYOUT_THREADS ?= 8
@@ -21,10 +21,16 @@ SLICE_ENV = $(call layout_env,upr_slice) FLOW_NETLIST=$(SLICE_NETLIST) FLOW_SDC=
 TOP_ENV = $(call layout_env,upr_top) FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) FLOW_BLOCKS=upr_slice
 
 .PHONY: slice-place top-place layout-place slice-views slice-check top-check layout-pictures
+.PHONY: slice-route top-route slice-final top-final layout-final
 slice-place: $(BUILD)/upr_slice/8_place.odb
 top-place: $(BUILD)/upr_top/8_place.odb
 layout-place: slice-place top-place
 slice-views: $(BUILD)/upr_slice/views/upr_slice.lef
+slice-route: $(BUILD)/upr_slice/12_eco.odb
+top-route: $(BUILD)/upr_top/12_eco.odb
+slice-final: $(BUILD)/upr_slice/final/upr_slice.gds slice-views
+top-final: $(BUILD)/upr_top/final/upr_top.gds
+layout-final: slice-final top-final
 
 # Stage chains
 define layout_chain
@@ -51,11 +57,65 @@ endef
 $(eval $(call layout_chain,upr_slice,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_ENV)))
 $(eval $(call layout_chain,upr_top,$(TOP_NETLIST),$(TOP_SDC),$(TOP_ENV)))
 
-# The top reads the placed slice's views
-$(BUILD)/upr_top/1_floorplan.odb: $(BUILD)/upr_slice/views/upr_slice.lef
+# Stage setup margins at the slow corner, in ps. A stage that misses its margin
+# stops the flow before the next one starts, unless MARGINS=report, which
+# records the miss and goes on.
+MARGINS ?= stop
+MARGIN_8_place := 60
+MARGIN_9_cts := 40
+MARGIN_10_global_route := 20
+MARGIN_13_final := 0
+ROUTE_SOURCES := flow/corners.tcl flow/report_stage.tcl
 
-# Placed abstract and slow timing view of the slice
-$(BUILD)/upr_slice/views/upr_slice.lef: $(BUILD)/upr_slice/8_place.odb $(call src,flow/views.tcl)
+check_margin = $(PYTHON) scripts/stage_margins.py --stage $(2) --figures $(BUILD)/$(1)/reports/$(3) \
+  --margin $(MARGIN_$(2)) --tsv $(BUILD)/$(1)/reports/stage_margins.tsv --mode $(MARGINS)
+
+# Clock tree to final views
+define route_chain
+$(BUILD)/$(1)/9_cts.odb: $(BUILD)/$(1)/8_place.odb $(call src,flow/9_cts.tcl flow/clock_trunk.tcl)
+	$(call check_margin,$(1),8_place,place_figures.txt)
+	$(2) $(PNR_RUN) -log $(BUILD)/$(1)/logs/9_cts.log flow/9_cts.tcl
+
+$(BUILD)/$(1)/10_global_route.odb: $(BUILD)/$(1)/9_cts.odb $(call src,flow/10_global_route.tcl)
+	$(call check_margin,$(1),9_cts,9_cts_figures.txt)
+	$(2) $(PNR_RUN) -log $(BUILD)/$(1)/logs/10_global_route.log flow/10_global_route.tcl
+
+$(BUILD)/$(1)/11_detail_route.odb: $(BUILD)/$(1)/10_global_route.odb $(call src,flow/11_detail_route.tcl)
+	$(call check_margin,$(1),10_global_route,10_global_route_figures.txt)
+	$(2) $(PNR_RUN) -log $(BUILD)/$(1)/logs/11_detail_route.log flow/11_detail_route.tcl
+
+$(BUILD)/$(1)/12_eco.odb: $(BUILD)/$(1)/11_detail_route.odb $(call src,flow/12_eco.tcl)
+	$(2) $(PNR_RUN) -log $(BUILD)/$(1)/logs/12_eco.log flow/12_eco.tcl
+
+$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/12_eco.odb $(call src,flow/13_final.tcl)
+	$(2) $(PNR_RUN) -log $(BUILD)/$(1)/logs/13_final.log flow/13_final.tcl
+
+$(addprefix $(BUILD)/$(1)/,9_cts.odb 10_global_route.odb 11_detail_route.odb 12_eco.odb final/$(1).odb): \
+  $(call src,flow/settings/$(1).tcl $(LAYOUT_SETTINGS) $(ROUTE_SOURCES))
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final/$(1).odb
+
+# GDS from the final DEF and the kit's cell layouts. The register file has no layout in the kit.
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(call src,scripts/def_to_gds.py) $(3)
+	$(call check_margin,$(1),13_final,13_final_figures.txt)
+	kit=$$$$(dirname $$$$(dirname $$$$(head -1 $(BUILD)/tech/lefs.txt))) && \
+	$(GDS_PYTHON) scripts/def_to_gds.py --def $(BUILD)/$(1)/final/$(1).def --top $(1) --tech $$$$kit/KLayout/asap7.lyt \
+	  $$$$(sed 's/^/--lef /' $(BUILD)/tech/lefs.txt) $(4) \
+	  $$$$(ls $$$$kit/gds/asap7sc7p5t_28_[LRS]*_*.gds | grep -v SRAM | sed 's/^/--gds /') \
+	  --allow-empty 'fakeregfile_.*' --out $$@
+endef
+
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SLICE_BLOCK_LEF := $(BUILD)/upr_slice/views/upr_slice.lef
+SLICE_GDS := $(BUILD)/upr_slice/final/upr_slice.gds
+
+$(eval $(call route_chain,upr_slice,$(SLICE_ENV)))
+$(eval $(call route_chain,upr_top,$(TOP_ENV),$(SLICE_GDS) $(SLICE_BLOCK_LEF),--lef $(SLICE_BLOCK_LEF) --block-gds $(SLICE_GDS)))
+
+# The top reads the routed slice's views
+$(BUILD)/upr_top/1_floorplan.odb: $(SLICE_BLOCK_LEF)
+
+# Routed abstract and timing views of the slice, one corner per session
+$(SLICE_BLOCK_LEF): $(BUILD)/upr_slice/final/upr_slice.odb $(call src,flow/views.tcl)
 	$(SLICE_ENV) FLOW_CORNER=ss $(PNR_RUN) -log $(BUILD)/upr_slice/logs/views_ss.log flow/views.tcl
 	$(SLICE_ENV) FLOW_CORNER=tt $(PNR_RUN) -log $(BUILD)/upr_slice/logs/views_tt.log flow/views.tcl
 	$(SLICE_ENV) FLOW_CORNER=ff $(PNR_RUN) -log $(BUILD)/upr_slice/logs/views_ff.log flow/views.tcl

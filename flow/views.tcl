@@ -1,4 +1,4 @@
-# Placed abstract and timing view of one corner
+# Routed abstract and timing view of one corner
 
 source [file dirname [info script]]/common.tcl
 
@@ -6,11 +6,21 @@ source [file dirname [info script]]/common.tcl
 # does not take the slow clock-to-output of another corner
 set corner $::env(FLOW_CORNER)
 set slow_libs [read_list $tech_dir/libs_$corner.txt]
+set final $results/final
 
 # Leave the outside drivers out, which the view would count into every arc
 set ::upr_no_drivers 1
-load_stage 8_place
-estimate_parasitics -placement
+set ::clock_tree_built 1
+
+# Parasitics go in ahead of the SDC, whose port budgets time the tree
+read_libraries
+read_db $final/$level.odb
+read_spef $final/${level}_$corner.spef
+read_timing
+set_propagated_clock [all_clocks]
+read_layers
+run_hook after_load
+report_clock_latency -digits 1
 
 set views $results/views
 file mkdir $views
@@ -18,4 +28,4 @@ if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
-puts "wrote the $corner views of $level"
+puts "wrote the routed $corner views of $level"

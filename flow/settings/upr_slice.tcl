@@ -78,3 +78,30 @@ set path_reports {
   grants       {xrq_gnt xcp_gnt xcp_gnt_local}
   requests     {xrq_req_* xcp_req_*}
 }
+
+# Clock tree
+# Clock wires are estimated on M5, whose resistance is about a third of the platform's clock estimate.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_sink_cluster 20
+# The register files join the register tree after it is built, since the tree
+# builder would give them a tree of their own that arrives far earlier.
+set macro_clock_pins {rclk wclk}
+
+# Repair after the tree and at global route
+set cts_setup_margin 45
+set route_setup_margin 25
+# The register files need about 50 ps of hold at every corner, and hold inside the
+# slice reads a few picoseconds worse in flat timing than alone.
+set hold_margin 6
+
+# Global route
+set route_layer_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.15}
+
+# Filler cells, widest first
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Detailed route
+set route_threads 8

@@ -85,3 +85,36 @@ set path_reports {
 # kept off M2 and M3, whose resistance is half as high again
 set crossbar_pins {u_slice*/xrq_* u_slice*/xcp_*}
 set crossbar_layers M4-M7
+
+# Clock tree
+set clock_port clk_core
+set other_clock_ports {clk_axil clk_ref}
+set clock_wire_layer M5
+# Trunk repeaters stand at most this far apart, in um, and branch repeaters one slice pitch apart.
+set clock_trunk_step 120.0
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_tap_buffer BUFx8_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 25
+set clock_sink_cluster 20
+# Taps are delayed in steps of one delay cell to match the slice pins and to
+# balance the top's registers to the slices' registers.
+set clock_delay_cell BUFx2_ASAP7_75t_R
+set clock_delay_step 15.0
+set clock_delay_limit 24
+
+# Repair after the tree and at global route
+set cts_setup_margin 45
+set route_setup_margin 25
+set hold_margin 6
+
+# Global route
+# The spine is sized for 70% track use on M4 and M6, so the upper layers keep little back.
+set route_layer_adjustments {M2 0.20 M3 0.15 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
+
+# Detailed route
+set route_threads 8
+
+# Filler cells, widest first
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

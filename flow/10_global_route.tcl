@@ -1,0 +1,43 @@
+# Global route and repair on routed wires
+
+source [file dirname [info script]]/common.tcl
+source $flow_dir/corners.tcl
+set stage 10_global_route
+
+set ::clock_tree_built 1
+load_corner_stage 9_cts
+set block [ord::get_db_block]
+
+# Route with room kept on the lower layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $reports/${stage}_congestion.rpt
+estimate_parasitics -global_routing
+
+# Repair on the routed estimate, then route the touched nets again
+run_hook before_repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+check_placement
+estimate_parasitics -global_routing
+
+# Global route stops on overflow of the real tracks. Gcells over the capacity
+# that the adjustments leave are counted here and reported.
+set over_adjusted 0
+if {[file exists $reports/${stage}_congestion.rpt]} {
+  set handle [open $reports/${stage}_congestion.rpt]
+  set over_adjusted [llength [regexp -all -inline {violation type} [read $handle]]]
+  close $handle
+}
+
+# Antenna count on the global routes
+set antennas [check_antennas -report_file $reports/${stage}_antenna.rpt]
+
+save_stage $stage
+set stage_figures [list overflow 0 over_adjusted_gcells $over_adjusted antenna_nets $antennas]
+source $flow_dir/report_stage.tcl

@@ -1,0 +1,31 @@
+# Final database, netlist and parasitics
+
+source [file dirname [info script]]/common.tcl
+source $flow_dir/corners.tcl
+set stage 13_final
+
+set ::clock_tree_built 1
+load_corner_stage 12_eco
+set final $results/final
+file mkdir $final
+
+# Layout and netlist, written ahead of extraction
+write_db $final/$level.odb
+write_def $final/$level.def
+write_verilog -remove_cells [list {*}$filler_cells $tap_master] $final/$level.v
+
+# Parasitics of each corner. The kit has one set of extraction rules, so the
+# corners share one extraction and differ in their libraries alone.
+extract_parasitics -ext_model_file $rcx_rules
+foreach corner {ss tt ff} {
+  write_spef $final/${level}_$corner.spef
+}
+read_spef $final/${level}_ss.spef
+set_propagated_clock [all_clocks]
+
+# Constraints as timed, for the hand-off
+write_sdc $final/$level.sdc
+
+set stage_figures {}
+source $flow_dir/report_stage.tcl
+report_checks -path_delay max -corner ss -group_path_count 500 -format end > $reports/${stage}_endpoints_ss.rpt
