@@ -448,9 +448,11 @@ The target port is entry ``way`` of the range's target list. A request with no
 hit, a target port above 5 or an unsupported opcode is a decode miss. A fence
 is not decoded.
 
+Requests of one port are decoded in the order in which they arrived.
+
 Decode miss. The slice answers the request itself with a completion without
-data, status unsupported request, requester ID and tag copied from the
-request, completer ID ``{13'b0, port}``, length and byte count 0. A handle that
+data, status unsupported request, requester ID, tag and traffic class copied
+from the request, completer ID ``{13'b0, port}``, length and byte count 0. A handle that
 the request carried is released on ``pb<k>_rq_rel``. The miss is counted in
 ``UR_COUNT``. No tag is allocated.
 
@@ -537,7 +539,10 @@ A fence from port ``s`` is answered once every write that port ``s`` sent
 before it has been retired. It is not forwarded. It takes a tag, and holds
 every later request of port ``s`` in the slice. When no earlier request of
 ``s`` is still waiting for the crossbar, the slice waits 8 cycles and then for
-``fence_drained``, and makes a completion without data, status successful. A
+``fence_drained``, and makes a completion without data, status successful,
+with the fields of an own completion (see Own completions). With no write of
+``s`` outstanding and the completion egress free, a fence completes within 64
+cycles. A
 fence that is still waiting when its tag times out gets the timeout completion
 instead, and the hold is released.
 
@@ -555,8 +560,10 @@ completions from several completers, leave in any order.
 Own completions
 ---------------
 
-Completions that a slice makes itself (decode miss, fence, timeout) wait in
-one register of their own and request the slice's completion egress as a
+Completions that a slice makes itself (decode miss, fence, timeout) have
+opcode ``4'h8``, no handle, length and byte count 0, completer ID
+``{13'b0, port}``, and the requester ID, tag and traffic class of the request
+that they answer. They wait in one register of their own and request the slice's completion egress as a
 seventh requester, beside the six crossbar sources. They never occupy the
 completion queue. A fence or timeout completion is checked against the tag
 table like any other completion, so a timeout and a real completion for the
@@ -634,8 +641,9 @@ Registers
 ---------
 
 The register block is an AXI4-Lite slave with 32-bit data and a 16-bit byte
-address, on ``clk_axil``. Accesses must be aligned words. A write is performed
-only with ``wstrb = 4'hF``. The block takes one access at a time: it accepts
+address, on ``clk_axil``. Accesses must be aligned words; an unaligned address
+gets ``DECERR``. A write is performed only with ``wstrb = 4'hF``. Bits that the
+tables below do not list read 0. The block takes one access at a time: it accepts
 the next address only after the response of the previous one has been taken.
 A write whose address and data arrive on different cycles is accepted once
 both have arrived.
@@ -652,6 +660,13 @@ both have arrived.
        core domain is in reset or enters reset during the access
    * - ``DECERR``
      - an address that maps to no register (read data 0)
+
+When more than one row applies, the first row that applies in this order
+gives the response: core domain in reset (``SLVERR``), a partial strobe
+(``SLVERR``), an unmapped address (``DECERR``). A response that is already
+valid on the bus when the core domain enters reset is kept. ``CTO_DIVIDER``
+takes effect at once; when it is lowered below the count already reached,
+one tick comes early.
 
 Address map
 ~~~~~~~~~~~
@@ -714,7 +729,7 @@ A write to a counter clears it. Counters saturate at ``0xFFFF_FFFF``.
    * - ``0x000``
      - ``TAGS_IN_USE``
      - RO
-     - bits 8:0: allocated tags
+     - bits 8:0: allocated tags (an index in quarantine is not counted)
    * - ``0x004``
      - ``UR_COUNT``
      - RO, a write clears
@@ -796,10 +811,11 @@ Resets
 
 Each reset must be held low for the minimum time given in Clocks and resets,
 with its clock running. The internal reset of a domain rises four cycles of
-that domain's clock after the port rises (five for the slices), so the first
-access after a reset is accepted at the earliest in the fifth cycle after
-``rst_core_n`` or ``rst_axil_n`` rises; ``ready`` and the AXI ready signals show
-when.
+that domain's clock after the port rises (five for the slices). The
+link-layer ``ready`` and credit outputs and the AXI4-Lite ready outputs rise no
+earlier than the fifth and no later than the eighth clock edge after their
+reset port rises, so you can make the first access in the cycle in which
+``ready`` is seen high.
 
 Test ports
 ----------
