@@ -813,7 +813,7 @@ Each reset must be held low for the minimum time given in Clocks and resets,
 with its clock running. The internal reset of a domain rises four cycles of
 that domain's clock after the port rises (five for the slices). The
 link-layer ``ready`` and credit outputs and the AXI4-Lite ready outputs rise no
-earlier than the fifth and no later than the eighth clock edge after their
+earlier than the fifth and no later than the sixteenth clock edge after their
 reset port rises, so you can make the first access in the cycle in which
 ``ready`` is seen high.
 
