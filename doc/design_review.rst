@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it: ordinary traffic, limits,
 errors and mode changes, and the budgets. A second reading added five cases
-(S1 to S5). Each row gives the failing case, its severity, the fix now in the
+(S1 to S5), and the protocol models added four more (P1 to P4). Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. Test names are runs of the
 testbench (``+test=NAME``), models are the protocol models of the Protocol
 models document, and layout runs are recorded under ``runs/``.
@@ -163,7 +163,8 @@ models document, and layout runs are recorded under ``runs/``.
      - After a core reset alone, generations restart and an old completion
        from a device that was not reset matches a new request's tag.
      - serious
-     - After a core reset every index stays in quarantine for three ticks.
+     - After a core reset every index stays in quarantine for six ticks
+       (three were shown too short by the message model, see P1).
      - ``reset_core`` run; message model
    * - S3
      - Initial credit pulses are lost when the block and the link layer
@@ -191,3 +192,33 @@ models document, and layout runs are recorded under ``runs/``.
        assertion also reaches the logic synchronously; the minimum reset
        length counts them.
      - ``reset_other`` and ``reset_all`` runs; crossing check
+   * - P1
+     - A write sent just before a core reset is answered at its timeout and
+       two tick periods late; after a quarantine of three ticks the first new
+       read of that index has the same generation and takes the old
+       completion.
+     - serious
+     - The quarantine after a core reset lasts six ticks.
+     - message model (``completion_across_core_reset``); ``reset_core`` run
+   * - P2
+     - A duplicate completion that arrives after its index has been allocated
+       four more times matches the generation again.
+     - minor
+     - None in the design: the generation has two bits. The specification
+       states the lateness for which a duplicate is dropped.
+     - message model (``duplicate_completion_after_reuse``)
+   * - P3
+     - A waiting write granted in the cycle in which its tag times out could
+       be sent without a retirement, so the target's counter leaks.
+     - serious
+     - A request stops requesting in the cycle after the tick that times its
+       tag out; a grant before that is sent and retired normally.
+     - pipeline model (``grant_in_timeout_cycle``); ``timeouts`` run
+   * - P4
+     - An own timeout completion waits for the egress while the real
+       completion retires its tag; the index is reused and the stale timeout
+       retires the new request.
+     - serious
+     - A timeout completion passes the tag check only while its tag is
+       allocated and three ticks old.
+     - message model (``stale_timeout_after_completion``); ``timeouts`` run
