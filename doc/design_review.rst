@@ -213,7 +213,7 @@ models document, and layout runs are recorded under ``runs/``.
      - serious
      - A request stops requesting in the cycle after the tick that times its
        tag out; a grant before that is sent and retired normally.
-     - pipeline model (``grant_in_timeout_cycle``); ``timeouts`` run
+     - pipeline model (``grant_in_timeout_cycle``); no testbench case yet
    * - P4
      - An own timeout completion waits for the egress while the real
        completion retires its tag; the index is reused and the stale timeout
@@ -221,4 +221,5 @@ models document, and layout runs are recorded under ``runs/``.
      - serious
      - A timeout completion passes the tag check only while its tag is
        allocated and three ticks old.
-     - message model (``stale_timeout_after_completion``); ``timeouts`` run
+     - message model (``stale_timeout_after_completion``); no testbench
+       case yet
