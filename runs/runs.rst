@@ -1,0 +1,101 @@
+Runs
+====
+
+Each row is one run of the flow. Setup and hold are the worst slack at SS
+(hold also at FF where given), in ps, as the flow's own reports give them;
+sign-off figures are in the records. Overflow is the global router's, DRC the
+detailed router's marker count, and area the standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - ``29ec45f``
+     - slice
+     - synthesis
+     - -37.7
+     -
+     -
+     -
+     -
+     - 5190
+   * - r01
+     - ``29ec45f``
+     - top
+     - synthesis
+     - +6.1
+     -
+     -
+     -
+     -
+     - 1279
+   * - r02
+     - ``c12f25e``
+     - slice
+     - placement
+     - -1.6
+     - -1.6
+     - +5.4
+     -
+     -
+     - 4071
+   * - r03
+     - ``2e513c8``
+     - top
+     - placement
+     - -99.0
+     - -377.5
+     - +8.1
+     -
+     -
+     - 2364
+   * - r04
+     - ``59b8a04``
+     - top
+     - placement
+     - -2.9
+     - -8.6
+     - +8.1
+     -
+     -
+     - 2364
+   * - r05
+     - ``d5de52a``
+     - slice
+     - placement
+     - +2.0
+     - 0.0
+     - +5.0
+     -
+     -
+     - 4071
+   * - r06
+     - ``43883c6``
+     - slice
+     - GDS
+     - -23.5
+     - -582.6
+     - -42.4 (FF -29.1)
+     - 0
+     - 0
+     - 4335
+   * - r06
+     - ``43883c6``
+     - top
+     - detailed route
+     - -171
+     -
+     - -15.9 (FF, global route)
+     - 0
+     - 99173
+     -
