@@ -131,3 +131,11 @@ top-check: $(BUILD)/upr_top/8_place.odb
 layout-pictures: $(BUILD)/upr_slice/8_place.odb $(BUILD)/upr_top/8_place.odb
 	scripts/layout_picture.sh upr_slice $(BUILD)/upr_slice
 	scripts/layout_picture.sh upr_top $(BUILD)/upr_top
+
+# Placed views of the slice, for the top's early checks before the slice is routed
+SLICE_PLACED_LEF := $(BUILD)/upr_slice/placed_views/upr_slice.lef
+slice-placed-views: $(SLICE_PLACED_LEF)
+$(SLICE_PLACED_LEF): $(BUILD)/upr_slice/8_place.odb $(call src,flow/views.tcl)
+	$(SLICE_ENV) FLOW_VIEW_STAGE=placed FLOW_CORNER=ss $(PNR_RUN) -log $(BUILD)/upr_slice/logs/placed_views_ss.log flow/views.tcl
+	$(SLICE_ENV) FLOW_VIEW_STAGE=placed FLOW_CORNER=tt $(PNR_RUN) -log $(BUILD)/upr_slice/logs/placed_views_tt.log flow/views.tcl
+	$(SLICE_ENV) FLOW_VIEW_STAGE=placed FLOW_CORNER=ff $(PNR_RUN) -log $(BUILD)/upr_slice/logs/placed_views_ff.log flow/views.tcl

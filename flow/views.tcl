@@ -12,17 +12,26 @@ set final $results/final
 set ::upr_no_drivers 1
 set ::clock_tree_built 1
 
-# Parasitics go in ahead of the SDC, whose port budgets time the tree
-read_libraries
-read_db $final/$level.odb
-read_spef $final/${level}_$corner.spef
-read_timing
-set_propagated_clock [all_clocks]
-read_layers
-run_hook after_load
-report_clock_latency -digits 1
+# Take the placed database with estimated wires when asked, for the checks
+# that run before the slice is routed
+if {[info exists ::env(FLOW_VIEW_STAGE)] && $::env(FLOW_VIEW_STAGE) eq "placed"} {
+  set ::clock_tree_built 0
+  load_stage 8_place
+  estimate_parasitics -placement
+  set views $results/placed_views
+} else {
+  # Parasitics go in ahead of the SDC, whose port budgets time the tree
+  read_libraries
+  read_db $final/$level.odb
+  read_spef $final/${level}_$corner.spef
+  read_timing
+  set_propagated_clock [all_clocks]
+  read_layers
+  run_hook after_load
+  report_clock_latency -digits 1
+  set views $results/views
+}
 
-set views $results/views
 file mkdir $views
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef

@@ -2,6 +2,9 @@ include = "signoff/upr_top.limits.toml"
 design = "designs/upr_top.json"
 related_clocks = [["core_clk", "axil_clk"]]
 
+[vars]
+slice_views = "build/upr_slice/views"
+
 [files]
 synth = "build/upr_top/synth/upr_top.v"
 def = "build/upr_top/final/upr_top.def"
@@ -21,9 +24,9 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "upr_slice"
-lef = "build/upr_slice/views/upr_slice.lef"
+lef = "$slice_views/upr_slice.lef"
 gds = "build/upr_slice/final/upr_slice.gds"
-lib = { slow = "build/upr_slice/views/upr_slice_ss.lib", typical = "build/upr_slice/views/upr_slice_tt.lib", fast = "build/upr_slice/views/upr_slice_ff.lib" }
+lib = { slow = "$slice_views/upr_slice_ss.lib", typical = "$slice_views/upr_slice_tt.lib", fast = "$slice_views/upr_slice_ff.lib" }
 
 [[crossing]]
 scheme = "synchroniser"
