@@ -173,12 +173,12 @@ leaves 915 ps, of which the 5% OCV derate takes about 45 ps on a full path.
      - 465 ps
    * - ``xrq_req_*``, ``xcp_req_*``
      - north
-     - 780 ps
-     - 135 ps, register to pin
+     - 765 ps
+     - 150 ps, register to pin
    * - ``xrq_gnt``, ``xcp_gnt``
      - north
-     - 830 ps
-     - 85 ps, pin to register
+     - 790 ps
+     - 125 ps, pin to register
    * - ``xrq_out_*``, ``xcp_out_*``
      - north
      - 750 ps
@@ -193,10 +193,15 @@ leaves 915 ps, of which the 5% OCV derate takes about 45 ps on a full path.
      - 500 ps, registered at both ends
      -
 
-The budgets count from the mean clock arrival at the slice's registers. They
-leave the top about 665 ps for the request and grant (about 555 um of
-repeated wire at 0.42 to 0.62 ps/um and an arbiter of at most 7 gate levels)
-and about 555 ps for the traversal (up to 600 um of wire and the multiplexer),
+The budgets count from the mean clock arrival at the slice's registers. The
+request and grant budgets inside the slice were first 135 and 85 ps. The
+slice's clock tree of about 190 ps makes early and late arrivals differ by
+about 17% at SS, with no pessimism removed against the reference register, so
+a grant flip-flop could not meet setup and the padded fast-corner hold within
+85 ps. The slice now has 150 and 125 ps. That leaves the top about 610 ps
+for the request and grant (about 555 um of repeated wire at 0.42 to 0.62
+ps/um and an arbiter of at most 7 gate levels), where its first placement had
+75 ps to spare, and about 555 ps for the traversal (up to 600 um of wire and the multiplexer),
 after the uncertainty and the OCV on the clock that the two slices do not
 share. The top's own ports are held to 380 ps for the link layers, 425 ps for
 the payload-buffer handles and 1,040 ps of the 1,886 ps AXI4-Lite period.

@@ -79,11 +79,17 @@ set path_reports {
   requests     {xrq_req_* xcp_req_*}
 }
 
+# Port buffers
+set port_buffer BUFx2_ASAP7_75t_SL
+
 # Clock tree
 # Clock wires are estimated on M5, whose resistance is about a third of the platform's clock estimate.
 set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+# Port paths get no pessimism removal on the clock, so every picosecond of insertion
+# delay costs them about 0.36 ps of their setup and hold window. The SLVT buffers
+# take about 15% off the insertion delay of the LVT ones.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 25
 set clock_sink_cluster 20
 # The register files join the register tree after it is built, since the tree
@@ -104,4 +110,4 @@ set route_layer_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.15}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Detailed route
-set route_threads 8
+set route_threads 6
