@@ -56,8 +56,17 @@ if {$level eq "upr_slice"} {
   }
   puts "register file clock pins taken off the tree: [llength $macro_clock_iterms]"
 
+  # Buffer the inputs ahead of the tree
+  buffer_ports -inputs -buffer_cell $port_buffer
+  detailed_placement
+
+  # Let the tool set add options of its own tree builder. The slice's copies its
+  # clock gates down to the leaf clusters there, because a single gate in front
+  # of a 130-register bank gets its clock about 100 ps ahead of the registers.
+  set clock_tree_options {}
+  run_hook before_clock_tree
   clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-    -sink_clustering_size $clock_sink_cluster -apply_ndr none
+    -sink_clustering_size $clock_sink_cluster -apply_ndr none {*}$clock_tree_options
 
   # Hang each register file clock pin on the nearest ungated leaf of the register tree
   set leaves {}
@@ -152,6 +161,19 @@ read_clocked_timing
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 report_clock_latency -digits 1
+
+if {$level eq "upr_top"} {
+  # Keep repair off the link-layer nets. Each runs a few microns from its port to the slice pin
+  # above it, and the nearest rows lie in the spine, so a buffer there would add two wires across the slice.
+  set link_nets 0
+  foreach bterm [$block getBTerms] {
+    if {[string match lnk* [$bterm getName]]} {
+      [$bterm getNet] setDoNotTouch 1
+      incr link_nets
+    }
+  }
+  puts "link-layer nets kept from repair: $link_nets"
+}
 
 # Repair setup and hold at both corners, then legalize
 run_hook before_repair
