@@ -41,8 +41,6 @@ module upr_completion_egress
   logic [HDR_W-1:0] input_hdr;
   logic             input_checked;
   logic             input_local;
-  logic             input_clk;
-  logic             input_load;
 
   logic             check_valid_q;
   logic             check_hdr_valid;
@@ -59,17 +57,10 @@ module upr_completion_egress
 
   // Crossbar input register, own completions included
   // The arbiter grants the own completion and the crossbar sources in
-  // different cycles, so both never arrive together.
-  assign input_load = xcp_in_valid || local_valid;
-
-  upr_clock_gate input_gate (
-    .clk         (clk),
-    .enable      (input_load),
-    .test_enable (scan_en),
-    .gated_clk   (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
+  // different cycles, so both never arrive together. The register takes its
+  // input in every cycle, because it never stalls and a clock gate enabled
+  // from the port could not meet its setup within the port's budget.
+  always_ff @(posedge clk) begin
     input_hdr <= local_valid ? local_hdr : xcp_in_hdr;
     input_checked <= local_valid ? local_checked : 1'b1;
     input_local <= local_valid;
@@ -106,7 +97,7 @@ module upr_completion_egress
       input_valid <= 1'b0;
       check_hdr_valid <= 1'b0;
     end else begin
-      input_valid <= input_load;
+      input_valid <= xcp_in_valid || local_valid;
       check_hdr_valid <= input_valid;
     end
   end

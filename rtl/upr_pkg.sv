@@ -3,7 +3,7 @@
 package upr_pkg;
 
   // Build options
-  localparam int HDM_RANGES = 8;
+  localparam int HDM_RANGES = 4;
   localparam int PORTS = 6;
 
   // Header fields

@@ -21,18 +21,12 @@ module upr_request_egress
 
   logic             input_valid;
   logic [HDR_W-1:0] input_hdr;
-  logic             input_clk;
   logic             output_clk;
 
   // Crossbar input register
-  upr_clock_gate input_gate (
-    .clk         (clk),
-    .enable      (xrq_in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
+  // It takes its input in every cycle, as on the completion side: it never
+  // stalls, and a clock gate enabled from the port misses its setup.
+  always_ff @(posedge clk) begin
     input_hdr <= xrq_in_hdr;
   end
 
