@@ -36,7 +36,7 @@ include path and a time scale of 1 ns / 1 ps. You select a run with plusargs:
 Each run prints a line per phase and ends with ``BENCH PASS``. A failed check
 prints ``BENCH FAIL`` with the cycle and the reason, and the run stops with
 ``$error``. A watchdog stops any run that exceeds its cycle budget. All twelve
-runs together take about 11 s in Verilator, and each prints
+runs together take about 14 s in Verilator, and each prints
 ``FIGURE cycles N`` before its last line.
 
 Clocks
@@ -121,9 +121,11 @@ These rules are applied to every header in every run:
 * A handle is released exactly once, on the channel and at the port of the
   slice that dropped it, and only for a header that was dropped.
 * A completion timeout comes no earlier than two tick periods after the
-  request entered the block. A timed-out index is not reused within four tick
-  periods of its request, and no request is forwarded within two tick periods
-  of the end of a core reset.
+  request entered the block. A timed-out index is not reused within five tick
+  periods of its request, and no request is forwarded within five tick periods
+  of the end of a core reset. Both bounds follow from the third tick that
+  times a tag out and the three further ticks of quarantine (six ticks after a
+  core reset), less one period for the phase of the first tick.
 * A fence is answered at least 8 cycles after it entered the block, and only
   once every earlier write of its port is retired. No later request of the
   port is forwarded before that.
@@ -165,28 +167,44 @@ Runs
        completions stream to port 0; a write to a credit-starved port followed
        by a fence; a duplicate completion, a lost completion and a completion
        after the timeout for writes before fences; fences afterwards still wait
-       for their writes.
+       for their writes. Then every slice sends writes alone in flight, each
+       followed by held reads so that the next write takes a new tag index,
+       until nearly every index has carried a lone write, and a fence from
+       every port must then complete successfully within 64 cycles.
      - R3, R4, R5
    * - ``timeouts``
      - From every port, a read answered 3.5 tick periods late under light
        load while the port keeps allocating; reads with a second completion;
        reads held for 1.6 tick periods twice over, which must not time out;
-       all 256 tags of every slice timing out together, then all 256 in use
-       again once the quarantine is over; requests that wait for credit past
-       their timeout; reads answered near the timeout.
+       all 256 tags of every slice timing out together, with requests waiting
+       during the quarantine for the first index that leaves it; all 256 in
+       use again once the quarantine is over; every fourth index timing out
+       among answered ones, then all 256 in use again; requests that wait for
+       credit past their timeout; two such requests per port discarded while
+       the port streams decode misses that carry handles; 80 timeouts per
+       port behind a starved completion egress for five tick periods, which
+       must all be answered within 500 cycles of the credits returning, and a
+       fence behind an unanswered write among them must release the port's
+       later read at its own timeout, before the credits return;
+       reads answered near the timeout.
      - R6, R12, timeout while waiting for credit
    * - ``errors``
      - 48 decode misses of every kind without contention (latency at most 11);
        160 stray completions to one idle owner, more than its egress credits,
-       then a plain read; 200 completions with source fields 6 and 7; stray
+       then a plain read; 200 completions with source fields 6 and 7; for
+       each owner in turn, stray completions from the five other ports beside
+       100 completions with source fields 6 and 7 at the owner's own port, so
+       that both release causes meet while the release channel is busy; stray
        and malformed completions swept around decode misses of the same slice.
      - R2, R7, R18
    * - ``hdm``
-     - Every way count and granularity code in 144 ranges over all slices,
-       with random upper address bits;
-       lowest-hit priority; commit and uncommit; a range reprogrammed while
+     - Every way count and granularity code, in three batches over every range
+       of every slice, with random upper address bits; lowest-hit priority; commit and uncommit; a range reprogrammed while
        eight writes are held behind a credit-starved port; a committed range
-       rewritten without a commit; the reference model's vectors when given.
+       rewritten without a commit; requests one granule below the base, at
+       the base, at the limit and one granule above the limit of every range
+       of every slice, in two rounds whose limits are bitwise complements;
+       the reference model's vectors when given.
      - R8
    * - ``tags``
      - A completer holds every completion of one tag bank while port 0 sends
@@ -237,9 +255,9 @@ The four further cases are covered as follows:
      - ``timeouts``: the request gets a completion timeout, its handle is
        released, and it is never forwarded after the credits return
    * - After a core reset an old completion does not match a new tag, because
-       every tag stays in quarantine for three ticks
+       every tag stays in quarantine for six ticks
      - ``reset_core``: completions for requests from before the reset are sent
-       after it and must be dropped, and no request is forwarded within two
+       after it and must be dropped, and no request is forwarded within five
        tick periods of the reset
    * - Initial credits are counted exactly once, with the reset order of the
        specification
@@ -300,6 +318,9 @@ room. Each is a question for the specification's owner.
   changed.
 * With a round trip of 400 cycles the rate reaches at least 85% of the stated
   bound.
+* A tag that has timed out stays timed out. When its timeout completion has
+  to wait for egress credits across further ticks, it is still delivered once
+  the credits return, and no new timeout period starts.
 
 Not checked
 -----------
@@ -308,3 +329,26 @@ Counter saturation at ``0xFFFF_FFFF`` would need 2\ :sup:`32` events and is
 not checked. Scan shift and ``test_mode`` are left to the scan simulation.
 Two accesses presented on the read and write channels in the same cycle, and
 misaligned addresses, are not tried.
+
+A few faults inside the slice leave the pins unchanged in every run, or
+change them in a way that the specification does not fix:
+
+* Bit 25 and above of an event counter would need 2\ :sup:`25` events.
+* A request in the wait register whose tag times out in the cycle in which the
+  request ahead of it is granted may be granted one cycle late and sent. The
+  pins show the same sequence as a legal grant in the tick cycle, because the
+  cycle in which a tick reaches the slices is not visible.
+* A second request-handle release held for one cycle is lost only if a decode
+  miss is released two cycles after a miss and a discard met. The own
+  completion register then serves the pending timeout completion first, so
+  the bench has not produced that sequence.
+* The generation of an index after a core reset is not checked, because the
+  specification does not state the first generation after a reset.
+* Tags time out together either all at once or every fourth index. Other
+  sets of timed-out indices, which a fault in the search for the next
+  timed-out tag can stall, are not tried.
+* A delay of a cycle in offering a timeout of bank 1 is not fixed by the
+  specification.
+* A decode copy register clocked on the wrong edge, and a register select
+  that comes out of reset high (it starts one read of ``TAGS_IN_USE`` that
+  nothing waits for), leave the pins unchanged.
