@@ -38,12 +38,12 @@ set grants [get_ports {xrq_gnt xcp_gnt xcp_gnt_local}]
 # The grant and request registers see the clock through about 190 ps of tree,
 # whose early and late arrivals differ by about 17% at the slow corner with no
 # pessimism removed against the reference register. A grant then needs about
-# 40 ps more than its 85 ps inside the slice once hold is padded for the fast
+# 50 ps more than its 85 ps inside the slice once hold is padded for the fast
 # corner, and a request about 15 ps more than its 135 ps. The top gives these
-# 55 ps out of its 665 ps request-grant loop.
+# 65 ps out of its 665 ps request-grant loop.
 set_output_delay {*}$core -max 765 $requests
 set_output_delay {*}$core -min 0 $requests
-set_input_delay {*}$core -max 790 $grants
+set_input_delay {*}$core -max 780 $grants
 set_input_delay {*}$core -min 0 $grants
 
 # Crossbar headers, north edge

@@ -177,8 +177,8 @@ leaves 915 ps, of which the 5% OCV derate takes about 45 ps on a full path.
      - 150 ps, register to pin
    * - ``xrq_gnt``, ``xcp_gnt``
      - north
-     - 790 ps
-     - 125 ps, pin to register
+     - 780 ps
+     - 135 ps, pin to register
    * - ``xrq_out_*``, ``xcp_out_*``
      - north
      - 750 ps
@@ -198,7 +198,7 @@ request and grant budgets inside the slice were first 135 and 85 ps. The
 slice's clock tree of about 190 ps makes early and late arrivals differ by
 about 17% at SS, with no pessimism removed against the reference register, so
 a grant flip-flop could not meet setup and the padded fast-corner hold within
-85 ps. The slice now has 150 and 125 ps. That leaves the top about 610 ps
+85 ps. The slice now has 150 and 135 ps. That leaves the top about 600 ps
 for the request and grant (about 555 um of repeated wire at 0.42 to 0.62
 ps/um and an arbiter of at most 7 gate levels), where its first placement had
 75 ps to spare, and about 555 ps for the traversal (up to 600 um of wire and the multiplexer),

@@ -37,7 +37,7 @@ if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {
   # Repair on the extracted wires
   run_hook before_repair
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $hold_margin
 

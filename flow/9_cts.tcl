@@ -56,8 +56,8 @@ if {$level eq "upr_slice"} {
   }
   puts "register file clock pins taken off the tree: [llength $macro_clock_iterms]"
 
-  # Buffer the inputs ahead of the tree
-  buffer_ports -inputs -buffer_cell $port_buffer
+  # Buffer the ports ahead of the tree
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer
   detailed_placement
 
   # Let the tool set add options of its own tree builder. The slice's copies its

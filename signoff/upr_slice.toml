@@ -38,12 +38,12 @@ output_ns = [0.0, 0.765]
 [[timing.port]]
 name = "xrq_gnt"
 modes = ["func"]
-input_ns = [0.0, 0.790]
+input_ns = [0.0, 0.780]
 
 [[timing.port]]
 name = "xcp_gnt*"
 modes = ["func"]
-input_ns = [0.0, 0.790]
+input_ns = [0.0, 0.780]
 
 [[timing.port]]
 name = "xrq_out_*"
@@ -80,6 +80,11 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer to bypass; the port keeps the partitions' test interface alike"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

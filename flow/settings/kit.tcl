@@ -40,3 +40,6 @@ set tracks_script $tech_dir/$::env(FLOW_LEVEL)/make_tracks.tcl
 # Cells the flow adds
 set tap_master TAPCELL_ASAP7_75t_R
 set lockup_master DLLx1_ASAP7_75t_L
+
+# Slew margin of design repair, in percent of the Liberty limit
+set slew_margin 0

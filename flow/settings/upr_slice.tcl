@@ -101,7 +101,7 @@ set cts_setup_margin 45
 set route_setup_margin 25
 # The register files need about 50 ps of hold at every corner, and hold inside the
 # slice reads a few picoseconds worse in flat timing than alone.
-set hold_margin 6
+set hold_margin 10
 
 # Global route
 set route_layer_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.15}
@@ -111,3 +111,7 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 
 # Detailed route
 set route_threads 6
+
+# Repair slew with a margin, because sign-off's extraction reads the repair
+# buffers' input slew up to 17% above the flow's
+set slew_margin 20
