@@ -1,0 +1,85 @@
+# AZALEA-UPR: unordered-I/O peer-to-peer router
+
+The router forwards unordered-I/O request and completion headers between the
+six x16 ports of a CXL 3 switch. Each port has a slice that decodes requests
+against its HDM ranges, allocates tags, checks completions against them and
+holds fences until the port's writes have drained. The top joins the six
+slices with a request crossbar and a completion crossbar, aggregates the
+fence drain, makes the completion-timeout tick and holds the AXI4-Lite
+register block. It is built on ASAP7 at 1.06 GHz as two levels: the hardened
+slice `upr_slice`, placed six times, and the top `upr_top`.
+
+![Routed slice, 99.4 x 101.5 um](runs/pictures/upr_slice_routed.png)
+
+**Status: not signed off.** The slice reaches GDS and passes most of its
+sign-off; the top is placed but not yet routed. Every open item stands in
+`signoff/pending`, and the records of the runs are in `runs/`.
+
+## Targets and results
+
+Figures come from the commit and run named; runs are listed in
+`runs/runs.rst`, sign-off runs as `so` with their date of record.
+
+| Target | Requirement | Measured | Commit, run | Status |
+|---|---|---|---|---|
+| Slice setup at SS, extracted, OCV 5% | >= 0 at 943 ps | +0.1 ps | `f395612`, sign-off slack | met |
+| Slice hold at SS / TT / FF | >= 0 | +17.8 / >= 0 / -2.9 ps (1 endpoint) | `f395612`, sign-off slack | open |
+| Top setup at SS | >= 0 at 943 ps | -36.8 ps placed | `43883c6`, r06 | open |
+| Top routed, GDS | routed, clean | detailed route not converged | `43883c6`, r06 | open |
+| Slice cells, synthesized | about 24,000 | 24,412 (HDM_RANGES = 4) | `f395612`, synthesis | met |
+| Top own cells, synthesized | about 8,000 (14,000 placed) | 9,137 | `f395612`, synthesis | noted |
+| Slice starting utilization | 52%, near square | 51.6%, 95.0 x 97.2 um core | `f395612`, floorplan | met |
+| Top strip | about 4:1, channels at most 12 um | 3.9:1, channels 9.9 um | `0a388d1`, check-targets | met |
+| SLVT share | at most 35% | slice 3.5%, top 11.0% | `0a388d1`, check-targets | met |
+| Requests per slice | 1000 per kcycle | 1000 | `1e021c8`, bench workload | met |
+| Completions per slice | 1000 per kcycle | 1000 | `1e021c8`, bench workload | met |
+| Latency, ingress to egress | at most 11 cycles | 9 (requests), 8 (completions), 10 (own) | `1e021c8`, bench | met |
+| Slice IR drop | 0.5% per rail | VDD 0.77%, VSS 0.98% | `4ec6911`, sign-off ir | open |
+| Top IR drop | 1.5% per rail | not run (no routed top) | | open |
+| Stage margins, slice | 60 / 40 / 20 / 0 ps | +37.1 / -0.2 / -3.6 / -5.2 ps | `f395612`, flow | open |
+| Correlation, global route to extracted | 5% per path, WNS within 15 ps | not run | | open |
+| Flat timing across the levels | >= 0 | not run (no routed top) | | open |
+| Slice clock pins at the top | within 15 ps | 21.1 ps | `43883c6`, r06 | open |
+| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `1e021c8`, sign-off mutants | met |
+| Slice DRC, LVS, routing, equivalence | clean | pass | `4ec6911`, sign-off | met |
+
+The register file has a typical-only timing view, derated by 10%, so every
+figure on a path through it, and the power and IR drop, are estimates.
+
+## Using the repository
+
+The test command, which CI runs, is `make ci`: the reference-model tests,
+the function checks of both levels (bench and mutants), the slice's flow
+through placement with its own stops on untimed endpoints, unmatched
+constraints and supply faults, early sign-off of both levels, the
+equivalence of the placed slice netlist with the RTL, and the floorplan
+check. `make signoff` rebuilds every level and runs the sign-off;
+`make model` runs the protocol models, which CI leaves out.
+
+| Target | What it does |
+|---|---|
+| `make synth` | synthesis of both levels |
+| `make slice-final` | slice from floorplan to GDS and routed views |
+| `make top-final` | top from floorplan to GDS |
+| `make checks` | the project's own checks: scan shift, reset X, targets, flat timing, correlation |
+| `make MARGINS=report ...` | run on past a missed stage margin, recording it |
+
+The tools needed are the installed `signoff` command (the project's
+sign-off), the OpenROAD tools, Yosys, Verilator, KLayout, rumur for the
+protocol models, pytest, and the team's synthesis, layout, simulation and
+equivalence tools, whose versions and steps are listed in `tools/README.rst`.
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `sim/` | simulation model of the register-file macro |
+| `tb/` | self-checking testbench |
+| `model/` | reference model and protocol models |
+| `constraints/` | SDC per level and mode |
+| `tech/` | technology set-up |
+| `flow/` | layout stages |
+| `scripts/` | the project's own checks |
+| `tools/` | tool-specific scripts and settings |
+| `signoff/` | sign-off configuration, limits and open items |
+| `doc/` | specification, plan, review, verification and integration notes |
+| `runs/` | run table, records and pictures |
