@@ -99,3 +99,23 @@ detailed router's marker count, and area the standard-cell area in um2.
      - 0
      - 99173
      -
+   * - r07
+     - ``4ec6911``
+     - slice
+     - GDS
+     - -2.7
+     - -3.3
+     - -4.2 (FF -7.2)
+     - 0
+     - 0
+     - 3933
+   * - r08
+     - ``f395612``
+     - slice
+     - GDS
+     - -5.2
+     - -98.3
+     - +17.8 (FF -0.8)
+     - 0
+     - 0
+     - 3989
