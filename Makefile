@@ -57,3 +57,14 @@ ci-equiv: equiv-slice-placed
 
 ci-floorplan: slice-check
 include scripts/checks.mk
+
+# Every level from the sources to sign-off, the slice first
+# A missed stage margin stops it; give MARGINS=report to run on and record the miss.
+.PHONY: signoff signoff-slice signoff-top
+signoff: signoff-slice signoff-top checks
+
+signoff-slice: slice-final
+	$(SIGNOFF) run signoff/upr_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/upr_slice
+
+signoff-top: top-final signoff-slice
+	$(SIGNOFF) run signoff/upr_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/upr_top
