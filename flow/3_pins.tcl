@@ -146,6 +146,7 @@ if {$level eq "upr_slice"} {
   place_groups $east_groups top [expr {$clock_track + 1.0}] $core_ux
   place_groups [dict get $pin_edges bottom] bottom $core_lx $core_ux
 } else {
+  set block_top 0.0
   # Line each slice's link-layer and payload-buffer ports up with its own pins
   foreach block_name [find_macros $block_master] {
     regexp {(\d+)$} $block_name -> port_number
@@ -163,8 +164,23 @@ if {$level eq "upr_slice"} {
         place_port $top_port $edge $pin_layer_vertical [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
       }
     }
+    set block_top [expr {max($block_top, [microns [[[$block findInst $block_name] getBBox] yMax]])}]
   }
-  place_groups [dict get $pin_edges left] left $core_ly $core_uy
+
+  # Put the core clock at the spine's middle height, where its trunk starts, and the other west ports around it
+  set clock_y [nearest_track $pin_layer_horizontal left [expr {($core_uy + $block_top) / 2.0}]]
+  place_port $clock_port left $pin_layer_horizontal $clock_y
+  set west_ports {}
+  foreach pattern [dict get $pin_edges left] {
+    foreach port [ports_matching $pattern] {
+      if {$port ni $west_ports} {
+        lappend west_ports $port
+      }
+    }
+  }
+  set below [expr {int(round([llength $west_ports] * ($clock_y - 1.0 - $core_ly) / ($core_uy - $core_ly - 2.0)))}]
+  place_on_edge [lrange $west_ports 0 [expr {$below - 1}]] left $core_ly [expr {$clock_y - 1.0}]
+  place_on_edge [lrange $west_ports $below end] left [expr {$clock_y + 1.0}] $core_uy
 }
 
 # Every port must have found an edge

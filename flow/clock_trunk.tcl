@@ -2,7 +2,8 @@
 
 set core [$block getCoreArea]
 set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set clock_net [[$block findBTerm $clock_port] getNet]
+set clock_bterm [$block findBTerm $clock_port]
+set clock_net [$clock_bterm getNet]
 
 # Slices in a row, west to east, and their clock pins
 set slice_pins {}
@@ -49,36 +50,35 @@ foreach iterm $sinks {
   $iterm disconnect
 }
 
-# Trunk from the west pin into the spine and along it to the middle
+# Trunk from the west pin along the middle of the spine to its center
 set start_x [expr {[$core xMin] + [dbu 2.0]}]
-set start_y [expr {$slice_top + [dbu 3.0]}]
-set length [expr {abs($center_x - $start_x) + abs($trunk_y - $start_y)}]
-set count [expr {int(ceil(double($length) / [dbu $clock_trunk_step]))}]
+set count [expr {max(1, int(ceil(double($center_x - $start_x) / [dbu $clock_trunk_step])))}]
 set net $clock_net
-set taps {}
 for {set i 0} {$i <= $count} {incr i} {
-  set share [expr {double($i) / $count}]
-  set x [expr {round($start_x + $share * ($center_x - $start_x))}]
-  set y [expr {round($start_y + $share * ($trunk_y - $start_y))}]
-  set net [add_clock_buffer clock_trunk_$i $clock_trunk_buffer $x $y $net]
+  set x [expr {round($start_x + double($i) / $count * ($center_x - $start_x))}]
+  set net [add_clock_buffer clock_trunk_$i $clock_trunk_buffer $x $trunk_y $net]
   if {$i == 0} {
-    lappend taps [list $x $y $net]
+    set root_net $net
   }
 }
 set center_net $net
-lappend taps [list $center_x $trunk_y $center_net]
+set taps [list [list $start_x $trunk_y $root_net] [list $center_x $trunk_y $center_net]]
 
-# Branches east and west, mirrored, with a repeater every slice pitch
-set step [expr {([lindex $slice_pins end 0] - [lindex $slice_pins 0 0]) / ([llength $slice_pins] - 1)}]
-foreach side {west east} sign {-1 1} {
-  set net $center_net
-  for {set k 1} {1} {incr k} {
-    set x [expr {$center_x + $sign * $k * $step}]
-    if {$x < [$core xMin] + $step / 4 || $x > [$core xMax] - $step / 4} {
-      break
-    }
-    set net [add_clock_buffer clock_${side}_$k $clock_trunk_buffer $x $trunk_y $net]
-    lappend taps [list $x $trunk_y $net]
+# One branch driver each side, in the middle of its slices, with a tap above each slice pin
+set half [expr {[llength $slice_pins] / 2}]
+set slice_taps {}
+set index 0
+foreach side {west east} first [list 0 $half] last [list [expr {$half - 1}] end] {
+  set branch [lrange $slice_pins $first $last]
+  set branch_x [expr {([lindex $branch 0 0] + [lindex $branch end 0]) / 2}]
+  set branch_net [add_clock_buffer clock_${side} $clock_trunk_buffer $branch_x $trunk_y $center_net]
+  lappend taps [list $branch_x $trunk_y $branch_net]
+  foreach slice_pin $branch {
+    lassign $slice_pin x iterm
+    set net [add_clock_buffer clock_slice_tap_$index $clock_tap_buffer $x [expr {$slice_top + [dbu 1.5]}] $branch_net]
+    $iterm connect $net
+    lappend slice_taps [list clock_slice_tap_$index $iterm]
+    incr index
   }
 }
 
@@ -94,19 +94,7 @@ proc nearest_tap {taps x y} {
   return $best
 }
 
-# One tap buffer right above each slice clock pin
-set slice_taps {}
-set index 0
-foreach slice_pin $slice_pins {
-  lassign $slice_pin x iterm
-  lassign [nearest_tap $taps $x $trunk_y] tap_x tap_y tap_net
-  set net [add_clock_buffer clock_slice_tap_$index $clock_tap_buffer $x [expr {$slice_top + [dbu 1.5]}] $tap_net]
-  $iterm connect $net
-  lappend slice_taps clock_slice_tap_$index
-  incr index
-}
-
-# Register groups, each on a tap buffer beside the nearest trunk or branch point
+# Register groups, each on a tap buffer beside the nearest trunk or branch driver
 set group_nets [dict create]
 foreach iterm $sinks {
   if {[[[$iterm getInst] getMaster] getName] eq $block_master} {
@@ -124,7 +112,7 @@ foreach iterm $sinks {
 foreach inst $untouched {
   $inst setDoNotTouch 1
 }
-puts "clock trunk: $count trunk buffers, [llength $taps] taps, [dict size $group_nets] register groups"
+puts "clock trunk: [expr {$count + 3}] trunk and branch buffers, [llength $slice_taps] slice taps, [dict size $group_nets] register groups"
 detailed_placement
 estimate_parasitics -placement
 
@@ -143,7 +131,11 @@ foreach port $other_clock_ports {
 }
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster -apply_ndr none
-estimate_parasitics -placement
+
+# Balance on global routes. On them the trunk and branches come out about 30% slower than
+# the placement estimate, while the short wires of the register groups hardly change.
+global_route -allow_congestion
+estimate_parasitics -global_routing
 
 # Late rising-edge arrival of the core clock at a pin, at the slow corner
 proc rise_arrival {pin} {
@@ -172,7 +164,7 @@ proc delay_tap {tap pins target} {
   while {$added < $::clock_delay_limit && $target - $arrival > $step / 2} {
     insert_buffer -buffer_cell $::clock_delay_cell -load_pins [get_pins $tap/A] \
       -location [list [microns $x] [microns $y]] -buffer_name ${tap}_delay -net_name ${tap}_delay
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
     set later [tap_arrival $pins]
     set step [expr {max($later - $arrival, 1.0)}]
     set arrival $later
@@ -181,23 +173,55 @@ proc delay_tap {tap pins target} {
   return $added
 }
 
+proc slice_arrivals {} {
+  set arrivals {}
+  foreach slice_tap $::slice_taps {
+    lappend arrivals [rise_arrival [get_pins [[lindex $slice_tap 1] getName /]]]
+  }
+  return $arrivals
+}
+
 # Match the slice clock pins to the latest of them
-set slice_arrivals {}
-foreach slice_pin $slice_pins {
-  lappend slice_arrivals [rise_arrival [get_pins [[lindex $slice_pin 1] getName /]]]
+proc match_slices {} {
+  set latest [tcl::mathfunc::max {*}[slice_arrivals]]
+  foreach slice_tap $::slice_taps {
+    lassign $slice_tap tap iterm
+    set pin [get_pins [$iterm getName /]]
+    set added [delay_tap $tap [list $pin] $latest]
+    puts "clock trunk: $tap after $added delay cells, [format %.1f [rise_arrival $pin]] ps at the slice pin"
+  }
 }
-set latest [tcl::mathfunc::max {*}$slice_arrivals]
-foreach tap $slice_taps slice_pin $slice_pins {
-  set pin [get_pins [[lindex $slice_pin 1] getName /]]
-  set added [delay_tap $tap [list $pin] $latest]
-  puts "clock trunk: $tap delayed by $added cells, [format %.1f [rise_arrival $pin]] ps at the slice pin"
+proc slice_spread {} {
+  set arrivals [slice_arrivals]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 }
-set slice_arrivals {}
-foreach slice_pin $slice_pins {
-  lappend slice_arrivals [rise_arrival [get_pins [[lindex $slice_pin 1] getName /]]]
+
+# Size the slice taps one at a time to the clock buffer that leaves the least spread.
+# A delay cell adds about as much as the mismatch between branches, so sizing does the rest.
+proc size_slice_taps {} {
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach slice_tap $::slice_taps {
+      set inst [[ord::get_db_block] findInst [lindex $slice_tap 0]]
+      set best ""
+      foreach name $::clock_buffers {
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        estimate_parasitics -global_routing
+        set spread [slice_spread]
+        if {$best eq "" || $spread < $best_spread} {
+          set best $name
+          set best_spread $spread
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      estimate_parasitics -global_routing
+    }
+  }
+  puts "clock trunk: slice pins [join [lmap value [slice_arrivals] {format %.1f $value}]] ps after sizing the taps"
 }
-set slice_spread [expr {[tcl::mathfunc::max {*}$slice_arrivals] - [tcl::mathfunc::min {*}$slice_arrivals]}]
-puts "clock trunk: slice pins within [format %.1f $slice_spread] ps"
+
+puts "clock trunk: slice pins before matching [join [lmap value [slice_arrivals] {format %.1f $value}]] ps"
+match_slices
+size_slice_taps
 
 # The slice's insertion delay, midway between the early and late tree paths of its slow view
 set handle [open [lindex $block_libs 0]]
@@ -211,7 +235,11 @@ foreach kind {min max} {
   lappend insertion $value
 }
 set slice_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2}]
-set register_target [expr {[tcl::mathfunc::max {*}$slice_arrivals] + $slice_insertion}]
+set slice_total 0.0
+foreach value [slice_arrivals] {
+  set slice_total [expr {$slice_total + $value}]
+}
+set register_target [expr {$slice_total / [llength $slice_taps] + $slice_insertion}]
 puts "clock trunk: slice insertion [format %.1f $slice_insertion] ps, register target [format %.1f $register_target] ps"
 
 # Balance each register group to the slices' registers
@@ -240,6 +268,14 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 }
 dict for {tap pins} $group_pins {
   set added [delay_tap $tap $pins $register_target]
-  puts "clock trunk: $tap with [llength $pins] registers delayed by $added cells, [format %.1f [tap_arrival $pins]] ps"
+  puts "clock trunk: $tap with [llength $pins] registers after $added delay cells, [format %.1f [tap_arrival $pins]] ps"
+}
+
+# Size the slice taps again, since the groups' delay cells load the branches
+size_slice_taps
+set slice_spread [slice_spread]
+puts "clock trunk: slice pins within [format %.1f $slice_spread] ps"
+if {$slice_spread > $clock_slice_spread} {
+  fail "slice clock pins spread over [format %.1f $slice_spread] ps, more than $clock_slice_spread"
 }
 detailed_placement

@@ -20,8 +20,9 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 # Ports of slice k stand straight south or north of the slice's own pins
 set aligned_ports {lnk bottom pb top}
+# The core clock port is placed at the spine's middle height, apart from these
 set pin_edges {
-  left {clk_core clk_axil clk_ref rst_core_n rst_axil_n rst_ref_n scan_en test_mode scan_in* scan_out*
+  left {clk_axil clk_ref rst_core_n rst_axil_n rst_ref_n scan_en test_mode scan_in* scan_out*
         axil_aw* axil_w* axil_b* axil_ar* axil_r*}
 }
 
@@ -69,8 +70,10 @@ set scan_clock_order {core_clk axil_clk ref_clk}
 
 # Placement
 # The spine holds about 14 times the area of its cells. A low target spreads the
-# multiplexers and repeaters over its height, and the crossbar wires with them.
-set place_density 0.35
+# multiplexers and repeaters over its height and length, and the crossbar wires with them.
+# At 0.35 the twelve multiplexers packed into the middle 180 um of the spine, whose pins
+# then needed more M4 and M6 than the router could give, although global route found room.
+set place_density 0.15
 set place_options {-routability_driven}
 set congestion_check 1
 set setup_margin 0.0
@@ -90,19 +93,24 @@ set crossbar_layers M4-M7
 set clock_port clk_core
 set other_clock_ports {clk_axil clk_ref}
 set clock_wire_layer M5
-# Trunk repeaters stand at most this far apart, in um, and branch repeaters one slice pitch apart.
-set clock_trunk_step 120.0
+# Trunk repeaters stand at most this far apart, in um. Each branch has one driver
+# in the middle of its three slices, so that every slice pin is five buffers from the port.
+set clock_trunk_step 180.0
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
-set clock_tap_buffer BUFx8_ASAP7_75t_L
+set clock_tap_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 25
 set clock_sink_cluster 20
 # Taps are delayed in steps of one delay cell to match the slice pins and to
-# balance the top's registers to the slices' registers.
-set clock_delay_cell BUFx2_ASAP7_75t_R
-set clock_delay_step 15.0
-set clock_delay_limit 24
+# balance the top's registers to the slices' registers. The delay cell is LVT like
+# the slice's tree, so that the balance made at SS also holds at FF. An RVT chain
+# that matched at SS left the top's registers about 40 ps early at FF.
+set clock_delay_cell BUFx2_ASAP7_75t_L
+set clock_delay_step 10.0
+set clock_delay_limit 32
+# Slice pins must arrive within this spread, in ps
+set clock_slice_spread 15.0
 
 # Repair after the tree and at global route
 set cts_setup_margin 45
@@ -114,7 +122,7 @@ set hold_margin 6
 set route_layer_adjustments {M2 0.20 M3 0.15 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 
 # Detailed route
-set route_threads 8
+set route_threads 6
 
 # Filler cells, widest first
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
