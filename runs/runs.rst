@@ -119,3 +119,13 @@ detailed router's marker count, and area the standard-cell area in um2.
      - 0
      - 0
      - 3989
+   * - r09
+     - ``41879b5``
+     - top
+     - GDS
+     - +1.6
+     - 0.0
+     - +29.0 (FF +9.6)
+     - 0
+     - 0
+     - 2092
