@@ -48,6 +48,7 @@ balanced to the slice's insertion delay. The run below used the slice of r08.
      - yes
 
 Global route had no overflow and the detailed route ended with no marker.
-The slice clock pins arrive within 6.2 ps of each other (21.1 ps in r06).
+The slice clock pins arrive within 8.1 ps of each other on the global-route
+estimate (21.1 ps in r06).
 These figures time the slices through their Liberty views; the flat timing
 across the levels has not been run.
