@@ -29,6 +29,12 @@ gds = "build/upr_slice/final/upr_slice.gds"
 lib = { slow = "$slice_views/upr_slice_ss.lib", typical = "$slice_views/upr_slice_tt.lib", fast = "$slice_views/upr_slice_ff.lib" }
 
 [[crossing]]
+scheme = "other"
+from = ["u_ref_reset.hold_n_q", "u_ref_reset.release_n_q", "u_cto_tick.toggle_q"]
+to = ["scan_out"]
+reason = "the reference-domain flip-flops end the scan chains; scan_out carries their data only in shift mode, with one shift clock"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_cto_tick.toggle_q"]
 reason = "the reference toggle enters the core domain through a two-flop synchronizer"
@@ -37,6 +43,11 @@ reason = "the reference toggle enters the core domain through a two-flop synchro
 scheme = "reset"
 from = ["rst_core_n", "rst_axil_n", "rst_ref_n"]
 reason = "each reset is asserted asynchronously and released through its domain's synchronizer"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain changes clock domain"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
