@@ -26,7 +26,12 @@ bump pattern of the plan, which the configuration does not give yet. Failing::
 The lock-up latches are now listed, and the reference-domain flip-flops that
 end the scan chains are named as a crossing to ``scan_out``; a run of
 ``--only structure,crossings`` then passed structure and left only the reset
-crossing open. The top's drc was still running when these lines were taken.
+crossing open. The top's drc then failed on one rule that stock blocks do not break::
+
+   FAIL  drc  rule/M9.W.5: 53 of 'Max. width of M9 : 2000nm' at (334.16, 122.16) in upr_top and 50 more
+
+The markers are the 16 um supply pads that the plan draws on M9 at each bump.
+The top's run took 28 min 10 s on eight cores.
 
 The project's own checks on the same build:
 

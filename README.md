@@ -14,7 +14,8 @@ slice `upr_slice`, placed six times, and the top `upr_top`.
 **Status: not signed off.** Both levels reach GDS from one make target. The
 slice's whole sign-off run is open only on one hold endpoint at FF, the slew
 of 30 repair buffers and its IR drop share; the top's run fails on link-layer
-input hold, shift-mode hold, port buffers and crossings. Every open item
+input hold, shift-mode hold, port buffers, one reset crossing and the M9
+width of its bump pads. Every open item
 stands in `signoff/pending`, and the records of the runs are in `runs/`. The
 RTL is not frozen yet.
 
