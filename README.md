@@ -48,6 +48,7 @@ Figures come from the commit and run named; runs are listed in
 | Slice clock pins at the top | within 15 ps | 22.7 ps extracted (8.1 ps on the global-route estimate) | `41879b5`, check-clock-arrival | open |
 | Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `1e021c8`, sign-off mutants | met |
 | Slice DRC, LVS, routing, equivalence, gatesim, coverage | clean | pass | `f395612`, whole sign-off run | met |
+| Top DRC | no rule beyond a stock block's | M9.W.5: 53 markers at the bump pads | `41879b5`, whole sign-off run | open |
 
 The register file has a typical-only timing view, derated by 10%, so every
 figure on a path through it, and the power and IR drop, are estimates.
