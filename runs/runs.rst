@@ -120,7 +120,7 @@ detailed router's marker count, and area the standard-cell area in um2.
      - 0
      - 3989
    * - r09
-     - ``41879b5``
+     - ``58a165f``
      - top
      - GDS
      - +1.6

@@ -2,7 +2,7 @@ so01: whole sign-off runs of both levels
 ========================================
 
 Both levels were run through the whole sign-off on the layouts of r08 (slice,
-commit ``f395612``) and r09 (top, commit ``41879b5``), the slice first with
+commit ``f395612``) and r09 (top, commit ``58a165f``), the slice first with
 ``--record``. The slice took 18 min 12 s on six cores.
 
 Slice: 24 checks pass, among them bench, gatesim, coverage, mutants, equiv,
