@@ -11,7 +11,7 @@ TOP_NETLIST ?= $(BUILD)/upr_top/synth/upr_top.v
 TOP_SDC ?= constraints/upr_top_func.sdc
 
 LAYOUT_STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_power 6_scan 7_global_place 8_place
-LAYOUT_SETTINGS = flow/common.tcl flow/settings/kit.tcl flow/macro_plan.tcl flow/scan_cells.tcl \
+LAYOUT_SETTINGS = flow/common.tcl flow/settings/kit.tcl flow/macro_plan.tcl flow/scan_cells.tcl $(BUILD)/tech/layer_rc.tcl \
   $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 layout_env = FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_TECH=$(BUILD)/tech \

@@ -553,6 +553,9 @@ def main():
         lines.append(f"set_layer_rc -layer {layer} -resistance {value['resistance']:.6g} -capacitance {value['capacitance']:.6g}")
     lines += ["", f"# Vias: {platform.name}/setRC.tcl"]
     lines += [f"set_layer_rc -via {via} -resistance {value}" for via, value in vias.items()]
+    # Extraction reads the cut layers' resistance from the database, where the LEF leaves it at zero
+    lines += ["", "# Cut resistance for extraction, ohms per cut"]
+    lines += [f"[[ord::get_db_tech] findLayer {via}] setResistance {float(value) * 1000.0:g}" for via, value in vias.items()]
     (out / "layer_rc.tcl").write_text("\n".join(lines) + "\n")
 
     # Write layers and tracks by level
