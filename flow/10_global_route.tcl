@@ -5,7 +5,10 @@ source $flow_dir/corners.tcl
 set stage 10_global_route
 
 set ::clock_tree_built 1
-load_corner_stage 9_cts
+load_corner_stage 9_cts {
+  set_wire_rc -clock -layer $::clock_wire_layer
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 
 # Route with room kept on the lower layers

@@ -5,7 +5,10 @@ source $flow_dir/corners.tcl
 set stage 11_detail_route
 
 set ::clock_tree_built 1
-load_corner_stage 10_global_route
+load_corner_stage 10_global_route {
+  set_wire_rc -clock -layer $::clock_wire_layer
+  estimate_parasitics -placement
+}
 
 # Route on a fixed thread count, so that runs repeat
 set_thread_count $route_threads

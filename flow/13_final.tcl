@@ -5,23 +5,27 @@ source $flow_dir/corners.tcl
 set stage 13_final
 
 set ::clock_tree_built 1
-load_corner_stage 12_eco
 set final $results/final
 file mkdir $final
 
-# Layout and netlist, written ahead of extraction
-write_db $final/$level.odb
-write_def $final/$level.def
-write_verilog -remove_cells [list {*}$filler_cells $tap_master] $final/$level.v
-
-# Parasitics of each corner. The kit has one set of extraction rules, so the
-# corners share one extraction and differ in their libraries alone.
-extract_parasitics -ext_model_file $rcx_rules
-foreach corner {ss tt ff} {
-  write_spef $final/${level}_$corner.spef
+# Write the layout and netlist ahead of extraction, which drops the router's
+# patches, and the parasitics of each corner ahead of the SDC. The kit has one
+# set of extraction rules, so the corners share one extraction and differ in
+# their libraries alone.
+set ::final_written 0
+load_corner_stage 12_eco {
+  if {!$::final_written} {
+    write_db $::final/$::level.odb
+    write_def $::final/$::level.def
+    write_verilog -remove_cells [list {*}$::filler_cells $::tap_master] $::final/$::level.v
+    extract_parasitics -ext_model_file $::rcx_rules
+    foreach corner {ss tt ff} {
+      write_spef $::final/${::level}_$corner.spef
+    }
+    set ::final_written 1
+  }
+  read_spef $::final/${::level}_ss.spef
 }
-read_spef $final/${level}_ss.spef
-set_propagated_clock [all_clocks]
 
 # Constraints as timed, for the hand-off
 write_sdc $final/$level.sdc

@@ -153,27 +153,19 @@ if {$level eq "upr_slice"} {
   run_hook after_clock_tree
 
 } else {
+  # Buffer the ports ahead of the trunk. The link-layer buffers go to the rows south of the slices.
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer
+  detailed_placement
   source $flow_dir/clock_trunk.tcl
 }
 
-# Time against the built tree, with port budgets from its mean arrival
-read_clocked_timing
+# Time against the built tree, with port budgets from its mean arrival, which the
+# estimate must be in place for. The estimate is made again for the SDC's loads.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+read_clocked_timing
+estimate_parasitics -placement
 report_clock_latency -digits 1
-
-if {$level eq "upr_top"} {
-  # Keep repair off the link-layer nets. Each runs a few microns from its port to the slice pin
-  # above it, and the nearest rows lie in the spine, so a buffer there would add two wires across the slice.
-  set link_nets 0
-  foreach bterm [$block getBTerms] {
-    if {[string match lnk* [$bterm getName]]} {
-      [$bterm getNet] setDoNotTouch 1
-      incr link_nets
-    }
-  }
-  puts "link-layer nets kept from repair: $link_nets"
-}
 
 # Repair setup and hold at both corners, then legalize
 run_hook before_repair

@@ -27,9 +27,21 @@ proc read_clocked_timing {} {
   set_propagated_clock [all_clocks]
 }
 
-proc load_corner_stage {name} {
+# Once the tree stands, parasitics go in ahead of the SDC, whose port budgets take
+# the registers' clock arrival from them, and again after it, because loads that
+# the SDC sets later are timed wrongly until the parasitics are read anew
+proc load_corner_stage {name {parasitics {}}} {
   read_corner_libraries
   read_db $::results/$name.odb
+  if {$::clock_tree_built && $parasitics ne {}} {
+    source $::rc_script
+    read_layers
+    run_hook after_load
+    uplevel #0 $parasitics
+    read_clocked_timing
+    uplevel #0 $parasitics
+    return
+  }
   if {$::clock_tree_built} {
     read_clocked_timing
   } else {
@@ -39,13 +51,7 @@ proc load_corner_stage {name} {
   run_hook after_load
 }
 
-# Read extracted parasitics before the SDC, whose port budgets need them
 proc load_extracted_stage {name spef} {
   set ::clock_tree_built 1
-  read_corner_libraries
-  read_db $::results/$name.odb
-  read_spef $spef
-  read_clocked_timing
-  read_layers
-  run_hook after_load
+  load_corner_stage $name [list read_spef $spef]
 }

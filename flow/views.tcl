@@ -8,8 +8,10 @@ set corner $::env(FLOW_CORNER)
 set slow_libs [read_list $tech_dir/libs_$corner.txt]
 set final $results/final
 
-# Leave the outside drivers out, which the view would count into every arc
+# Leave the outside drivers out, which the view would count into every arc,
+# and time the view with scan enable held as sign-off holds it
 set ::upr_no_drivers 1
+set ::upr_test_free 0
 set ::clock_tree_built 1
 
 # Take the placed database with estimated wires when asked, for the checks
@@ -25,6 +27,7 @@ if {[info exists ::env(FLOW_VIEW_STAGE)] && $::env(FLOW_VIEW_STAGE) eq "placed"}
   read_db $final/$level.odb
   read_spef $final/${level}_$corner.spef
   read_timing
+  read_spef $final/${level}_$corner.spef
   set_propagated_clock [all_clocks]
   read_layers
   run_hook after_load
