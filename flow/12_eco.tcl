@@ -4,14 +4,18 @@ source [file dirname [info script]]/common.tcl
 source $flow_dir/corners.tcl
 set stage 12_eco
 
-set ::clock_tree_built 1
-load_corner_stage 11_detail_route
-set block [ord::get_db_block]
-
 # Time on extracted wires
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/${stage}_before.spef
-read_spef $results/${stage}_before.spef
+set ::clock_tree_built 1
+set ::before_spef $results/${stage}_before.spef
+file delete $::before_spef
+load_corner_stage 11_detail_route {
+  if {![file exists $::before_spef]} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $::before_spef
+  }
+  read_spef $::before_spef
+}
+set block [ord::get_db_block]
 set setup_before [worst_slack -max -corner ss]
 set hold_before [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
 report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_limits_before.rpt
@@ -19,6 +23,84 @@ set handle [open $reports/${stage}_limits_before.rpt]
 set limits_before [llength [regexp -all -inline {VIOLATED} [read $handle]]]
 close $handle
 puts "before the ECO: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps, $limits_before limit violations"
+
+# Put one buffer in front of each register input that hold repair left short.
+# Repair buffers the whole input net, which a neighbour on the same net with
+# little setup slack forbids. The fastest cell that mends hold and keeps the
+# setup slack is kept, and the buffer goes again if none does.
+proc mend_hold {cells setup_floor} {
+  set mended 0
+  set left 0
+  foreach pin [all_registers -data_pins] {
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $hold] || $hold >= 0} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin -buffer_name hold_mend -net_name hold_mend]
+    set kept 0
+    set tried {}
+    foreach cell $cells {
+      replace_cell $inst $cell
+      set hold_after [get_property $pin slack_min]
+      set setup_after [get_property $pin slack_max]
+      lappend tried [format "%s hold %.1f setup %.1f" $cell $hold_after $setup_after]
+      if {$hold_after >= 0 && $setup_after >= $setup_floor} {
+        set kept 1
+        break
+      }
+    }
+    if {$kept} {
+      incr mended
+    } else {
+      remove_buffers [list [get_full_name $inst]]
+      incr left
+      puts "hold mend: [format %.1f $hold] ps at $name left, no cell keeps its setup ([join $tried {, }])"
+    }
+  }
+  puts "hold mend: $mended register inputs mended, $left left"
+}
+
+# Speed up the buffers on the worst path to each register input short of the setup target,
+# one at a time, while its hold stays met. Hold buffers and port buffers that repair
+# sized on estimates often leave more hold slack than the extracted layout needs.
+proc trim_hold {cells hold_floor setup_target} {
+  set swapped 0
+  foreach pin [all_registers -data_pins] {
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup >= $setup_target} {
+      continue
+    }
+    set buffers {}
+    foreach point [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_property $point_pin instance]
+      if {$inst ne "" && [regexp {^(HB|BUF)} [get_property $inst ref_name]]} {
+        lappend buffers [get_full_name $inst]
+      }
+    }
+    foreach name $buffers {
+      set master [get_property [get_cells $name] ref_name]
+      foreach cell $cells {
+        if {$cell eq $master} {
+          break
+        }
+        set before [get_property $pin slack_max]
+        replace_cell [get_cells $name] $cell
+        if {[get_property $pin slack_min] >= $hold_floor && [get_property $pin slack_max] > $before} {
+          incr swapped
+          set master $cell
+          break
+        }
+        replace_cell [get_cells $name] $master
+      }
+    }
+  }
+  puts "hold trim: $swapped buffers made faster"
+}
 
 set eco_rounds 0
 if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {
@@ -39,7 +121,9 @@ if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  mend_hold $hold_mend_cells $hold_mend_setup
+  trim_hold $hold_mend_cells $eco_hold_margin $eco_setup_target
 
   # Legalize with untouched cells locked, so that only new and resized cells move
   set locked {}

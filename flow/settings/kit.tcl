@@ -43,3 +43,11 @@ set lockup_master DLLx1_ASAP7_75t_L
 
 # Slew margin of design repair, in percent of the Liberty limit
 set slew_margin 0
+
+# Cells for the last hold fixes on the routed design, fastest first
+set hold_mend_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set hold_mend_setup 0.5
+# Hold margin on the extracted layout, where the estimates' doubt is gone
+set eco_hold_margin 5
+# Setup slack kept in hand on the extracted layout for the wires that the ECO routes again
+set eco_setup_target 10
