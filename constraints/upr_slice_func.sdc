@@ -6,11 +6,17 @@ set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Test controls
-# The layout flow may set upr_test_free to leave scan enable and test mode free, so that the
-# shift paths are timed and repaired in the same run.
+# Test mode is static and low in functional operation.
+set_case_analysis 0 [get_ports test_mode]
+# The layout flow may set upr_test_free to leave scan enable free, so that its buffer
+# tree and the scan inputs of the flip-flops are timed and repaired in the same run.
 if {![info exists ::upr_test_free] || !$::upr_test_free} {
-  # Scan enable and test mode are static and low in functional operation.
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  # Scan enable is static and low in functional operation.
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Scan enable changes only between shift and capture, many periods ahead of the edge that
+  # uses it, so the flow leaves its setup out and repairs its hold alone.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Environment
@@ -44,7 +50,9 @@ set grants [get_ports {xrq_gnt xcp_gnt xcp_gnt_local}]
 set_output_delay {*}$core -max 765 $requests
 set_output_delay {*}$core -min 0 $requests
 set_input_delay {*}$core -max 780 $grants
-set_input_delay {*}$core -min 0 $grants
+# A grant leaves a register at the top, so it changes no earlier than that
+# register's clock-to-output of at least 10 ps at FF.
+set_input_delay {*}$core -min 10 $grants
 
 # Crossbar headers, north edge
 set headers_out [get_ports {xrq_out_* xcp_out_*}]
@@ -52,7 +60,9 @@ set headers_in [get_ports {xrq_in_* xcp_in_*}]
 set_output_delay {*}$core -max 750 $headers_out
 set_output_delay {*}$core -min 0 $headers_out
 set_input_delay {*}$core -max 750 $headers_in
-set_input_delay {*}$core -min 0 $headers_in
+# A header leaves the send register of another slice, so it changes no earlier
+# than that register's clock-to-output, as a grant does.
+set_input_delay {*}$core -min 10 $headers_in
 
 # Credits, fence, tick, registers, handle release, reset and scan, north edge
 set north_inputs [get_ports {fence_dec* fence_drained cto_tick cfg_sel cfg_write cfg_addr* cfg_wdata* cfg_port_id*

@@ -20,8 +20,19 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
-# Every data port
-set data_inputs [all_inputs -no_clocks]
+# Crossbar inputs, which leave a register in the top or in another slice, as in functional mode
+set crossbar_inputs [get_ports {xrq_gnt xcp_gnt xcp_gnt_local xrq_in_* xcp_in_*}]
+set_input_delay {*}$scan -max 4000 $crossbar_inputs
+set_input_delay {*}$scan -min 10 $crossbar_inputs
+
+# Every other data port
+set crossbar_names [lmap port $crossbar_inputs {get_full_name $port}]
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni $crossbar_names} {
+    lappend data_inputs $port
+  }
+}
 set data_outputs [all_outputs]
 set_input_delay {*}$scan -max 4000 $data_inputs
 set_input_delay {*}$scan -min 0 $data_inputs

@@ -38,12 +38,12 @@ output_ns = [0.0, 0.765]
 [[timing.port]]
 name = "xrq_gnt"
 modes = ["func"]
-input_ns = [0.0, 0.780]
+input_ns = [0.010, 0.780]
 
 [[timing.port]]
 name = "xcp_gnt*"
 modes = ["func"]
-input_ns = [0.0, 0.780]
+input_ns = [0.010, 0.780]
 
 [[timing.port]]
 name = "xrq_out_*"
@@ -58,12 +58,12 @@ output_ns = [0.0, 0.750]
 [[timing.port]]
 name = "xrq_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.750]
+input_ns = [0.010, 0.750]
 
 [[timing.port]]
 name = "xcp_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.750]
+input_ns = [0.010, 0.750]
 
 [[timing.port]]
 name = "*"
@@ -72,6 +72,26 @@ input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[[timing.port]]
+name = "xrq_gnt"
+modes = ["shift"]
+input_ns = [0.010, 4.0]
+
+[[timing.port]]
+name = "xcp_gnt*"
+modes = ["shift"]
+input_ns = [0.010, 4.0]
+
+[[timing.port]]
+name = "xrq_in_*"
+modes = ["shift"]
+input_ns = [0.010, 4.0]
+
+[[timing.port]]
+name = "xcp_in_*"
+modes = ["shift"]
+input_ns = [0.010, 4.0]
 
 [[timing.port]]
 name = "*"

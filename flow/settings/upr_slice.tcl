@@ -43,8 +43,10 @@ set power_net VDD
 set ground_net VSS
 set power_pin_layers M6
 set grid_rails {M1 0.018 M2 0.018}
+# M5 straps stand every 2.7 um, since the rails between them carry the drop of
+# the clock tree's strong buffers, and at 5.4 um that took the slice past its share.
 set grid_straps {
-  M5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
+  M5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300}
   M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 }
 set grid_connects {
@@ -53,12 +55,20 @@ set grid_connects {
   {M5 M6} {}
 }
 set macro_grid_cells fakeregfile_128x64
-set macro_grid_straps {}
+# Each register file is 8.4 um wide, so the core straps give it one M5 strap of each net.
+# Its own straps at 1.08 um feed every M4 rail over seven vias a net.
+set macro_grid_straps {
+  M5 {-width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3}
+}
 set macro_grid_connects {
   {M4 M5} {}
+  {M5 M6} {}
 }
 
 # Scan
+# Scan enable stays free in the flow, so that its buffer tree is repaired for slew
+# like any other net. Sign-off holds it by case analysis.
+set upr_test_free 1
 set scan_chains 4
 # Both stages of a synchronizer wrapper stay plain flip-flops
 set scan_skip {_sync[./](meta|sync)_q}
