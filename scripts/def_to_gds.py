@@ -110,7 +110,10 @@ def main():
     output.dbu = layout.dbu
     output_top = output.create_cell(args.top)
     copy_cell_tree(layout, top, output, output_top)
-    output.write(args.out)
+    # Write no time stamps, so that the same layout always gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    output.write(args.out, options)
     print(f"gds: wrote {args.out} with {len(list(output_top.called_cells()))} cells below {args.top}")
 
 
