@@ -40,7 +40,30 @@ module upr_reset_sync (
 
   // Bypass in test mode. The early copy asserts one cycle ahead of rst_n
   // and releases with it, for a domain that must see this reset first.
-  assign rst_early_n = test_mode ? rst_async_n : hold_n_q & release_n_q;
-  assign rst_n = test_mode ? rst_async_n : release_n_q;
+  // The multiplexers are cells, because synthesis otherwise adds a consensus
+  // term that passes the raw reset even while test_mode is held low.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_mode_n (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO32x1_ASAP7_75t_R u_early_bypass (
+    .A1 (test_mode_n),
+    .A2 (hold_n_q),
+    .A3 (release_n_q),
+    .B1 (test_mode),
+    .B2 (rst_async_n),
+    .Y  (rst_early_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode_n),
+    .A2 (release_n_q),
+    .B1 (test_mode),
+    .B2 (rst_async_n),
+    .Y  (rst_n)
+  );
 
 endmodule
