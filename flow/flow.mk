@@ -11,7 +11,7 @@ TOP_NETLIST ?= $(BUILD)/upr_top/synth/upr_top.v
 TOP_SDC ?= constraints/upr_top_func.sdc
 
 LAYOUT_STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_power 6_scan 7_global_place 8_place
-LAYOUT_SETTINGS = flow/common.tcl flow/settings/kit.tcl flow/macro_plan.tcl flow/scan_cells.tcl $(BUILD)/tech/layer_rc.tcl \
+LAYOUT_SETTINGS = flow/common.tcl flow/settings/kit.tcl flow/macro_plan.tcl flow/scan_cells.tcl \
   $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 layout_env = FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_TECH=$(BUILD)/tech \
@@ -42,7 +42,7 @@ $(BUILD)/$(1)/1_floorplan.odb: $(call src,flow/1_floorplan.tcl) $(2) $(call src,
 $(BUILD)/$(1)/2_macros.odb: $(BUILD)/$(1)/1_floorplan.odb $(call src,flow/2_macros.tcl)
 $(BUILD)/$(1)/3_pins.odb: $(BUILD)/$(1)/2_macros.odb $(call src,flow/3_pins.tcl)
 $(BUILD)/$(1)/4_taps.odb: $(BUILD)/$(1)/3_pins.odb $(call src,flow/4_taps.tcl)
-$(BUILD)/$(1)/5_power.odb: $(BUILD)/$(1)/4_taps.odb $(call src,flow/5_power.tcl)
+$(BUILD)/$(1)/5_power.odb: $(BUILD)/$(1)/4_taps.odb $(call src,flow/5_power.tcl flow/bumps.tcl)
 $(BUILD)/$(1)/6_scan.odb: $(BUILD)/$(1)/5_power.odb $(call src,flow/6_scan.tcl)
 $(BUILD)/$(1)/7_global_place.odb: $(BUILD)/$(1)/6_scan.odb $(call src,flow/7_global_place.tcl) $(call src,flow/scan_stitch.tcl) $(call src,flow/stage_checks.tcl)
 $(BUILD)/$(1)/8_place.odb: $(BUILD)/$(1)/7_global_place.odb $(call src,flow/8_place.tcl)
@@ -51,7 +51,8 @@ $(addprefix $(BUILD)/$(1)/,$(addsuffix .odb,$(filter-out 1_floorplan,$(LAYOUT_ST
 	$(4) $(PNR_RUN) -log $(BUILD)/$(1)/logs/$$*.log flow/$$*.tcl
 	@! grep -E "\[WARNING STA-[0-9]+\] .* not found" $(BUILD)/$(1)/logs/$$*.log || { echo "ERROR: a constraint matches nothing"; exit 1; }
 
-$(addprefix $(BUILD)/$(1)/,$(addsuffix .odb,$(LAYOUT_STAGES))): $(call src,flow/settings/$(1).tcl) $(call src,$(LAYOUT_SETTINGS))
+$(addprefix $(BUILD)/$(1)/,$(addsuffix .odb,$(LAYOUT_STAGES))): $(call src,flow/settings/$(1).tcl $(BUILD)/tech/$(1)/layer_rc.tcl) \
+  $(call src,$(LAYOUT_SETTINGS))
 endef
 
 $(eval $(call layout_chain,upr_slice,$(SLICE_NETLIST),$(SLICE_SDC),$(SLICE_ENV)))
@@ -91,7 +92,7 @@ $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/12_eco.odb $(call src,flow/13_final.
 	$(2) $(PNR_RUN) -log $(BUILD)/$(1)/logs/13_final.log flow/13_final.tcl
 
 $(addprefix $(BUILD)/$(1)/,9_cts.odb 10_global_route.odb 11_detail_route.odb 12_eco.odb final/$(1).odb): \
-  $(call src,flow/settings/$(1).tcl $(LAYOUT_SETTINGS) $(ROUTE_SOURCES))
+  $(call src,flow/settings/$(1).tcl $(BUILD)/tech/$(1)/layer_rc.tcl $(LAYOUT_SETTINGS) $(ROUTE_SOURCES))
 $(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final/$(1).odb
 
 # GDS from the final DEF and the kit's cell layouts. The register file has no layout in the kit.

@@ -299,6 +299,40 @@ def derive_layer_rc(rules, spacings, fitted):
     return result
 
 
+def read_fitted(path):
+    """Rows of a fitted layer table, or none where the file does not exist."""
+    if not path.is_file():
+        return []
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        if set(reader.fieldnames or ()) != {"layer", "resistance", "capacitance", "source"}:
+            fail(f"{path} must have the columns layer, resistance, capacitance, source")
+        rows = list(reader)
+    for row in rows:
+        try:
+            values = (float(row["resistance"]), float(row["capacitance"]))
+        except ValueError:
+            fail(f"{path}: {row['layer']} has a value that is not a number")
+        if min(values) <= 0:
+            fail(f"{path}: {row['layer']} has a value that is not positive")
+    say(f"fitted values for {', '.join(row['layer'] for row in rows)} from {path}")
+    return rows
+
+
+def layer_rc_script(layer_rc, vias, platform):
+    lines = ["# Layer resistance and capacitance, kilohm and fF per um", ""]
+    for layer in ROUTING_LAYERS:
+        value = layer_rc[layer]
+        lines.append(f"# {layer}: {value['source']}")
+        lines.append(f"set_layer_rc -layer {layer} -resistance {value['resistance']:.6g} -capacitance {value['capacitance']:.6g}")
+    lines += ["", f"# Vias: {platform.name}/setRC.tcl"]
+    lines += [f"set_layer_rc -via {via} -resistance {value}" for via, value in vias.items()]
+    # Extraction reads the cut layers' resistance from the database, where the LEF leaves it at zero
+    lines += ["", "# Cut resistance for extraction, ohms per cut"]
+    lines += [f"[[ord::get_db_tech] findLayer {via}] setResistance {float(value) * 1000.0:g}" for via, value in vias.items()]
+    return "\n".join(lines) + "\n"
+
+
 def via_resistance(set_rc):
     vias = {}
     for line in set_rc.read_text().splitlines():
@@ -344,6 +378,8 @@ def main():
     parser.add_argument("--out", default="build/tech")
     parser.add_argument("--fitted", default=str(Path(__file__).with_name("layer_rc_fitted.csv")),
                         help="CSV of fitted layer values (layer,resistance,capacitance,source)")
+    parser.add_argument("--fitted-level", default=str(Path(__file__).with_name("layer_rc_fitted_{level}.csv")),
+                        help="CSV of one level's fitted layer values, which take precedence for that level")
     args = parser.parse_args()
 
     platform = Path(args.platform)
@@ -531,32 +567,23 @@ def main():
     (out / "lefs.txt").write_text("".join(f"{path}\n" for path in lefs))
     (out / "vts.txt").write_text("".join(f"{vt} {VT_TAG[vt]}\n" for vt in VTS))
 
-    # Write layer values
-    fitted = []
-    fitted_path = Path(args.fitted)
-    if fitted_path.is_file():
-        with open(fitted_path, newline="") as handle:
-            reader = csv.DictReader(handle)
-            if set(reader.fieldnames or ()) != {"layer", "resistance", "capacitance", "source"}:
-                fail(f"{fitted_path} must have the columns layer, resistance, capacitance, source")
-            fitted = list(reader)
-        say(f"fitted values for {', '.join(row['layer'] for row in fitted)} from {fitted_path}")
-    else:
-        say(f"no fitted layer values ({fitted_path}); values derived from the extraction rules")
+    # Write layer values, shared and by level
     spacings = layer_spacings(lef_dir / TECH_LEF)
-    layer_rc = derive_layer_rc(platform / "rcx_patterns.rules", spacings, fitted)
     vias = via_resistance(platform / "setRC.tcl")
-    lines = ["# Layer resistance and capacitance, kilohm and fF per um", ""]
-    for layer in ROUTING_LAYERS:
-        value = layer_rc[layer]
-        lines.append(f"# {layer}: {value['source']}")
-        lines.append(f"set_layer_rc -layer {layer} -resistance {value['resistance']:.6g} -capacitance {value['capacitance']:.6g}")
-    lines += ["", f"# Vias: {platform.name}/setRC.tcl"]
-    lines += [f"set_layer_rc -via {via} -resistance {value}" for via, value in vias.items()]
-    # Extraction reads the cut layers' resistance from the database, where the LEF leaves it at zero
-    lines += ["", "# Cut resistance for extraction, ohms per cut"]
-    lines += [f"[[ord::get_db_tech] findLayer {via}] setResistance {float(value) * 1000.0:g}" for via, value in vias.items()]
-    (out / "layer_rc.tcl").write_text("\n".join(lines) + "\n")
+    fitted = read_fitted(Path(args.fitted))
+    layer_rc = derive_layer_rc(platform / "rcx_patterns.rules", spacings, fitted)
+    if not fitted:
+        say(f"no fitted layer values ({args.fitted}); values derived from the extraction rules")
+    (out / "layer_rc.tcl").write_text(layer_rc_script(layer_rc, vias, platform))
+    pattern = Path(args.fitted_level)
+    for path in sorted(pattern.parent.glob(pattern.name.replace("{level}", "*"))):
+        if path.name not in {pattern.name.format(level=level) for level in LEVELS}:
+            fail(f"{path} names no level of {', '.join(LEVELS)}")
+    level_rc = {}
+    for level in LEVELS:
+        level_fitted = read_fitted(Path(args.fitted_level.format(level=level)))
+        level_rc[level] = derive_layer_rc(platform / "rcx_patterns.rules", spacings, fitted + level_fitted) \
+            if level_fitted else layer_rc
 
     # Write layers and tracks by level
     tracks = platform_tracks(platform / "openRoad" / "make_tracks.tcl")
@@ -575,6 +602,7 @@ def main():
         (folder / "set_layers.tcl").write_text(
             "# Routing layers\n\n"
             f"set_routing_layers -signal {low}-{high} -clock {clock_low}-{clock_high}\n")
+        (folder / "layer_rc.tcl").write_text(layer_rc_script(level_rc[level], vias, platform))
         (folder / "wire_rc.tcl").write_text(
             "# Wire estimates from the layer values, which must be set first\n\n"
             f"set_wire_rc -signal -layers {{{wires}}}\n"
@@ -589,6 +617,12 @@ def main():
     for layer in ROUTING_LAYERS:
         value = layer_rc[layer]
         say(f"  {layer}: {value['resistance'] * 1000:.1f} ohm/um, {value['capacitance']:.3f} fF/um")
+    for level, values in level_rc.items():
+        for layer in ROUTING_LAYERS:
+            if (values[layer]["resistance"], values[layer]["capacitance"]) != \
+                    (layer_rc[layer]["resistance"], layer_rc[layer]["capacitance"]):
+                say(f"  {level} {layer}: {values[layer]['resistance'] * 1000:.1f} ohm/um, "
+                    f"{values[layer]['capacitance']:.3f} fF/um")
     say(f"wrote {out}")
 
 

@@ -33,7 +33,7 @@ foreach line [read_list $tech_dir/scan_twins.txt] {
 }
 
 # Layer values and tracks of the level
-set rc_script $tech_dir/layer_rc.tcl
+set rc_script $tech_dir/$::env(FLOW_LEVEL)/layer_rc.tcl
 set layers_script $tech_dir/$::env(FLOW_LEVEL)/set_layers.tcl
 set tracks_script $tech_dir/$::env(FLOW_LEVEL)/make_tracks.tcl
 
