@@ -57,6 +57,7 @@ ci-equiv: equiv-slice-placed
 
 ci-floorplan: slice-check
 include scripts/checks.mk
+include scripts/fit.mk
 
 # Every level from the sources to sign-off, the slice first
 # A missed stage margin stops it; give MARGINS=report to run on and record the miss.

@@ -13,11 +13,17 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
-# The layout flow may set upr_test_free to leave scan enable and test mode free, so that the
-# shift paths are timed and repaired in the same run.
+# Test mode is static and low in functional operation.
+set_case_analysis 0 [get_ports test_mode]
+# The layout flow may set upr_test_free to leave scan enable free, so that the scan
+# inputs of the flip-flops and the scan-enable tree are timed and repaired in the same run.
 if {![info exists ::upr_test_free] || !$::upr_test_free} {
-  # Scan enable and test mode are static and low in functional operation.
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  # Scan enable is static and low in functional operation.
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Scan enable changes only between shift and capture, many periods ahead of the edge that
+  # uses it, so the flow leaves its setup out and repairs its hold alone.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Environment

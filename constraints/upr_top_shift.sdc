@@ -23,3 +23,9 @@ set_input_delay {*}$scan -max 4000 $data_inputs
 set_input_delay {*}$scan -min 0 $data_inputs
 set_output_delay {*}$scan -max 4000 $data_outputs
 set_output_delay {*}$scan -min 0 $data_outputs
+
+# Resets
+# Each reset reaches its synchronizer's first two stages asynchronously in this mode too,
+# and the second stage absorbs a release near the clock edge, so removal is not checked there.
+set_false_path -hold -from [get_ports {rst_core_n rst_axil_n rst_ref_n}] \
+  -to [get_pins {u_*_reset.u_stage0/RESETN u_*_reset.u_stage1/SETN}]

@@ -21,7 +21,7 @@ estimate_parasitics -global_routing
 # Repair on the routed estimate, then route the touched nets again
 run_hook before_repair
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+repair_nets -slew_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

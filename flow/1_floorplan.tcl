@@ -55,7 +55,7 @@ if {$level eq "upr_slice"} {
   }
   set spine_height [expr {$spine_wires / ($tracks_per_um * $spine_track_use)}]
   puts [format "spine: %d crossbar wires need %.1f um" $spine_wires $spine_height]
-  set core_height [expr {ceil(($block_height + $spine_height) / $grid_step) * $grid_step}]
+  set core_height [expr {ceil(($port_strip + $block_height + $spine_height) / $grid_step) * $grid_step}]
   set core_lx $core_margin
   set core_ly $core_margin
   set core_ux [expr {$core_lx + $core_width}]
@@ -84,6 +84,7 @@ if {$level eq "upr_slice"} {
 } else {
   puts $figures "spine_wires $spine_wires"
   puts $figures [format "spine_height_um %.2f" $spine_height]
+  puts $figures [format "port_strip_um %.2f" $port_strip]
 }
 close $figures
 

@@ -9,7 +9,7 @@ estimate_parasitics -placement
 # leaves a net under case analysis without its buffer tree
 run_hook before_repair
 unset_case_analysis [get_ports $scan_enable_port]
-repair_design
+repair_nets
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 # Repair setup and legalize

@@ -8,6 +8,16 @@ set step [dbu $bump_pitch]
 set bump_file [open $results/bumps.txt w]
 puts $bump_file "net layer x_um y_um"
 
+# Slot each pad into fingers along the strap, joined by a bar at each end,
+# because the deck allows no M9 shape wider than 2 um
+set finger [dbu $bump_finger_width]
+set finger_pitch [dbu [expr {$bump_finger_width + $bump_finger_space}]]
+set fingers [expr {($half * 2 + [dbu $bump_finger_space]) / $finger_pitch}]
+if {$fingers % 2 == 0} {
+  fail "a bump pad needs an odd number of fingers, so that the middle one lies on the strap"
+}
+set span [expr {$fingers * $finger_pitch - [dbu $bump_finger_space]}]
+
 # Stagger the rails by half a pitch so that neighbouring pads never face each other
 set row_start [dict create $power_net [expr {$step / 2}] $ground_net $step]
 foreach net_name [list $power_net $ground_net] {
@@ -27,13 +37,23 @@ foreach net_name [list $power_net $ground_net] {
       if {$x - $half < [$core xMin] || $x + $half > [$core xMax]} {
         continue
       }
-      odb::dbSBox_create $swire $layer [expr {$x - $half}] [expr {$y - $half}] \
-        [expr {$x + $half}] [expr {$y + $half}] STRIPE
-      puts $bump_file [format "%s M9 %.3f %.3f" $net_name [microns $x] [microns $y]]
+      set left [expr {$x - ($fingers / 2) * $finger_pitch - $finger / 2}]
+      set bottom [expr {$y - $half}]
+      set top [expr {$y + $half}]
+      for {set i 0} {$i < $fingers} {incr i} {
+        set finger_x [expr {$left + $i * $finger_pitch}]
+        odb::dbSBox_create $swire $layer $finger_x $bottom [expr {$finger_x + $finger}] $top STRIPE
+        # Note three feed points a finger, at its ends and middle, for the bump above the pad
+        foreach point_y [list [expr {$bottom + $finger / 2}] $y [expr {$top - $finger / 2}]] {
+          puts $bump_file [format "%s M9 %.3f %.3f" $net_name [microns [expr {$finger_x + $finger / 2}]] [microns $point_y]]
+        }
+      }
+      odb::dbSBox_create $swire $layer $left $bottom [expr {$left + $span}] [expr {$bottom + $finger}] STRIPE
+      odb::dbSBox_create $swire $layer $left [expr {$top - $finger}] [expr {$left + $span}] $top STRIPE
       incr pads
     }
   }
-  puts "$pads bump pads on $net_name"
+  puts "$pads bump pads on $net_name, $fingers fingers each"
   if {$pads == 0} {
     fail "no bump pad fits on the M9 straps of $net_name"
   }

@@ -271,6 +271,38 @@ dict for {tap pins} $group_pins {
   puts "clock trunk: $tap with [llength $pins] registers after $added delay cells, [format %.1f [tap_arrival $pins]] ps"
 }
 
+# Delay the register and reference clocks at their roots to the same target.
+# In shift mode one scan clock enters all three ports, and these trees are
+# otherwise about 400 ps shorter than the core's, which left every path from
+# them into the core registers and the slices short of hold.
+foreach port $other_clock_ports {
+  set root_net [[$block findBTerm $port] getNet]
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [$iterm getName /]]
+    }
+  }
+  set clock_name ""
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $port} {
+        set clock_name [get_name $clock]
+      }
+    }
+  }
+  if {$clock_name eq ""} {
+    fail "no clock of the SDC enters $port"
+  }
+  set pins [all_registers -clock $clock_name -clock_pins]
+  set first [lindex [$root_net getITerms] 0]
+  lassign [iterm_center $first] x y
+  set root [insert_buffer -buffer_cell $clock_delay_cell -load_pins $loads \
+    -location [list [microns $x] [microns $y]] -buffer_name ${port}_delay -net_name ${port}_delay]
+  set added [expr {1 + [delay_tap [get_full_name $root] $pins $register_target]}]
+  puts "clock trunk: $port with [llength $pins] registers after $added delay cells, [format %.1f [tap_arrival $pins]] ps"
+}
+
 # Size the slice taps again, since the groups' delay cells load the branches
 size_slice_taps
 set slice_spread [slice_spread]

@@ -54,6 +54,22 @@ proc run_hook {name} {
   }
 }
 
+# Repair slew, load and fanout on the nets of static test ports as well, which
+# their case analysis hides from repair but not from sign-off's limits
+proc repair_nets {args} {
+  set held {}
+  if {[info exists ::static_test_ports]} {
+    set held $::static_test_ports
+  }
+  foreach port $held {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design {*}$args
+  foreach port $held {
+    set_case_analysis 0 [get_ports $port]
+  }
+}
+
 proc load_stage {name} {
   read_libraries
   read_db $::results/$name.odb

@@ -76,7 +76,7 @@ proc plan_top_blocks {core_lx core_ly core_ux core_uy} {
   set plan {}
   set x $core_lx
   foreach name $names {
-    lappend plan [list $name $x $core_ly R0]
+    lappend plan [list $name $x [expr {$core_ly + $::port_strip}] R0]
     set x [snap [expr {$x + $width + $::channel_width}] $::block_step]
   }
   return $plan

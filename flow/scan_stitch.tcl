@@ -212,6 +212,33 @@ proc stitch_top {chains} {
     [$block findBTerm "scan_out\[$chain\]"] connect $net
     lappend lengths $length
   }
+
+  # Take out the buffers that placement put on the slices' old chain links,
+  # which now drive nothing
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      foreach net [list $output $input] {
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      incr removed
+      set found 1
+    }
+  }
+  puts "$removed buffers removed from the old chain links"
   puts "$latches lock-up latches"
   return $lengths
 }

@@ -17,7 +17,8 @@ check_netlist = $(if $(filter final,$(CHECK_VIEW)),$(call final,$(1)).v,$(CHECKS
 check_def = $(if $(filter final,$(CHECK_VIEW)),$(call final,$(1)).def,$(BUILD)/$(1)/8_place.def)
 
 .PHONY: checks check-scan check-xprop check-targets check-clock-arrival check-flat-timing \
-  check-correlation check-selftest check-scan-bad check-xprop-bad check-targets-bad check-correlation-bad
+  check-correlation check-selftest check-scan-bad check-xprop-bad check-targets-bad check-correlation-bad \
+  check-flat-timing-bad
 
 # Cell models and placed netlists
 $(CHECKS)/sim/cells.v: scripts/sim_cells.py
@@ -79,37 +80,71 @@ $(CHECKS)/flat/%_place.spef: $(BUILD)/%/8_place.odb scripts/estimate_spef.tcl
 	$(if $(filter upr_top,$*),$(TOP_ENV),$(SLICE_ENV)) CHECK_DB=$< CHECK_SPEF=$@ \
 	  $(PNR_RUN) -log $(CHECKS)/flat/$*_estimate.log scripts/estimate_spef.tcl
 
+# Each of the four sessions takes seconds, so two at a time on two threads each suffice.
+FLAT_TIMING_JOBS ?= 2
+FLAT_TIMING_THREADS ?= 2
+FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --jobs $(FLAT_TIMING_JOBS) --libs '$(BUILD)/tech/libs_{corner}.txt' \
+  --pnr "$(PNR) -exit -no_splash -threads $(FLAT_TIMING_THREADS)"
+
 ifeq ($(CHECK_VIEW),final)
 check-flat-timing:
-	$(PYTHON) scripts/flat_timing.py --pnr "$(PNR_RUN)" --out $(CHECKS)/flat/final \
+	$(FLAT_TIMING) --out $(CHECKS)/flat/final \
 	  --top-netlist $(call final,upr_top).v --slice-netlist $(call final,upr_slice).v \
 	  --top-spef '$(call final,upr_top)_{corner}.spef' --slice-spef '$(call final,upr_slice)_{corner}.spef'
 else
 check-flat-timing: $(CHECKS)/netlists/upr_slice_place.v $(CHECKS)/netlists/upr_top_place.v \
   $(CHECKS)/flat/upr_slice_place.spef $(CHECKS)/flat/upr_top_place.spef
-	$(PYTHON) scripts/flat_timing.py --pnr "$(PNR_RUN)" --out $(CHECKS)/flat/place --estimated \
+	$(FLAT_TIMING) --out $(CHECKS)/flat/place --estimated \
 	  --top-netlist $(CHECKS)/netlists/upr_top_place.v --slice-netlist $(CHECKS)/netlists/upr_slice_place.v \
 	  --top-spef $(CHECKS)/flat/upr_top_place.spef --slice-spef $(CHECKS)/flat/upr_slice_place.spef
 endif
 
 # Global route against extraction, worst setup paths at SS
-CORRELATION_ROUTED = $(BUILD)/$(1)/10_global_route.odb
+# Both sides time the final netlist, once with its extraction and once with the
+# flow's global-route estimate on routes made again on it, and pair paths by start,
+# end and the endpoint's transition. The global-route stage's own database gives a
+# second figure for information only, since the later repairs change its netlist.
+CORRELATION_BUILD ?= $(BUILD)
+CORRELATION_OUT ?= $(CHECKS)/correlation
+CORRELATION_THREADS ?= 4
+CORRELATION_ROUTED = $(CORRELATION_BUILD)/$(1)/10_global_route.odb
+correlation_final = $(CORRELATION_BUILD)/$(1)/final/$(1)
+correlation_run = $(2) FLOW_BUILD=$(CORRELATION_BUILD) CHECK_PROPAGATED=1 $(3) \
+	  $(PNR_RUN) -log $(CORRELATION_OUT)/$(1)_$(4).log scripts/path_report.tcl > /dev/null || \
+	  { tail -20 $(CORRELATION_OUT)/$(1)_$(4).log; exit 1; }
 correlation_level = \
-	@echo "check-correlation: $(1)"; \
-	for file in $(call CORRELATION_ROUTED,$(1)) $(call final,$(1)).odb $(call final,$(1))_ss.spef; do \
+	@set -e; \
+	for file in $(call correlation_final,$(1)).odb $(call correlation_final,$(1))_ss.spef; do \
 	  [ -f $$file ] || { echo "FAIL: check-correlation needs $$file"; exit 1; }; \
 	done; \
-	$(2) CHECK_DB=$(call CORRELATION_ROUTED,$(1)) CHECK_PARASITICS=global_routing CHECK_PROPAGATED=1 \
-	  CHECK_PATH_COUNT=$$(( $(CORRELATION_PATHS) * 4 )) CHECK_PATHS=$(CHECKS)/correlation/$(1)_routed.json \
-	  $(PNR_RUN) -log $(CHECKS)/correlation/$(1)_routed.log scripts/path_report.tcl && \
-	$(2) CHECK_DB=$(call final,$(1)).odb CHECK_PARASITICS=$(call final,$(1))_ss.spef CHECK_PROPAGATED=1 \
-	  CHECK_PATH_COUNT=$(CORRELATION_PATHS) CHECK_PATHS=$(CHECKS)/correlation/$(1)_extracted.json \
-	  $(PNR_RUN) -log $(CHECKS)/correlation/$(1)_extracted.log scripts/path_report.tcl && \
-	$(PYTHON) scripts/correlation.py --paths $(CORRELATION_PATHS) \
-	  --routed $(CHECKS)/correlation/$(1)_routed.json --extracted $(CHECKS)/correlation/$(1)_extracted.json
+	echo "check-correlation: $(1), worst paths with extraction"; \
+	$(call correlation_run,$(1),$(2),CHECK_DB=$(call correlation_final,$(1)).odb \
+	  CHECK_PARASITICS=$(call correlation_final,$(1))_ss.spef CHECK_PATH_COUNT=$(CORRELATION_PATHS) \
+	  CHECK_PATHS=$(CORRELATION_OUT)/$(1)_extracted.tsv,extracted); \
+	echo "check-correlation: $(1), global route of the final netlist"; \
+	$(call correlation_run,$(1),$(2),CHECK_DB=$(call correlation_final,$(1)).odb CHECK_PARASITICS=global_route \
+	  CHECK_ROUTED_DB=$(CORRELATION_OUT)/$(1)_global_route.odb,route); \
+	echo "check-correlation: $(1), the same paths with the global-route estimate"; \
+	$(call correlation_run,$(1),$(2),CHECK_DB=$(CORRELATION_OUT)/$(1)_global_route.odb \
+	  CHECK_PARASITICS=global_routing CHECK_PATH_COUNT=$(CORRELATION_PATHS) \
+	  CHECK_PAIRS=$(CORRELATION_OUT)/$(1)_extracted.tsv CHECK_PATHS=$(CORRELATION_OUT)/$(1)_routed.tsv,routed); \
+	rm -f $(CORRELATION_OUT)/$(1)_global_route.odb; \
+	earlier=; \
+	if [ -f $(call CORRELATION_ROUTED,$(1)) ]; then \
+	  echo "check-correlation: $(1), the same paths on $(call CORRELATION_ROUTED,$(1))"; \
+	  $(call correlation_run,$(1),$(2),CHECK_DB=$(call CORRELATION_ROUTED,$(1)) CHECK_PARASITICS=global_routing \
+	    CHECK_PATH_COUNT=$(CORRELATION_PATHS) CHECK_PAIRS=$(CORRELATION_OUT)/$(1)_extracted.tsv \
+	    CHECK_PATHS=$(CORRELATION_OUT)/$(1)_earlier.tsv,earlier); \
+	  earlier="--earlier $(CORRELATION_OUT)/$(1)_earlier.tsv"; \
+	else \
+	  echo "check-correlation: $(1), no $(call CORRELATION_ROUTED,$(1)), so no figure for the global-route stage"; \
+	fi; \
+	$(PYTHON) scripts/correlation.py --paths $(CORRELATION_PATHS) $$earlier \
+	  --routed $(CORRELATION_OUT)/$(1)_routed.tsv --extracted $(CORRELATION_OUT)/$(1)_extracted.tsv
 
+check-correlation: LAYOUT_THREADS = $(CORRELATION_THREADS)
 check-correlation:
-	@mkdir -p $(CHECKS)/correlation
+	@mkdir -p $(CORRELATION_OUT)
 	$(call correlation_level,upr_slice,$(SLICE_ENV))
 	$(call correlation_level,upr_top,$(TOP_ENV))
 
@@ -137,23 +172,60 @@ check-targets-bad:
 	  { echo "check-targets-bad: the bad layout passed"; exit 1; }
 	@echo "check-targets-bad: the bad layout failed, as it must"
 
+# One path 8% off, one paired only with the other endpoint transition, and WNS 20 ps apart
 check-correlation-bad:
-	@! $(PYTHON) scripts/correlation.py --paths 3 --routed tests/cases/correlation_bad_routed.json \
-	  --extracted tests/cases/correlation_bad_extracted.json || \
-	  { echo "check-correlation-bad: the bad reports passed"; exit 1; }
+	@mkdir -p $(CHECKS)/bad/correlation
+	@! $(PYTHON) scripts/correlation.py --paths 4 --routed tests/cases/correlation_bad_routed.tsv \
+	  --extracted tests/cases/correlation_bad_extracted.tsv > $(CHECKS)/bad/correlation/report.txt 2>&1 || \
+	  { cat $(CHECKS)/bad/correlation/report.txt; echo "check-correlation-bad: the bad reports passed"; exit 1; }
+	@cat $(CHECKS)/bad/correlation/report.txt
+	@for fault in "FAIL  1 of the worst paths have no path" "FAIL  1 of 3 paths differ by more than 5%" \
+	  "FAIL  WNS 10.000 ps after global route, -10.000 ps extracted"; do \
+	  grep -q "$$fault" $(CHECKS)/bad/correlation/report.txt || \
+	    { echo "check-correlation-bad: not found: $$fault"; exit 1; }; \
+	done
 	@echo "check-correlation-bad: the bad reports failed, as they must"
 
-check-selftest: check-scan-bad check-xprop-bad check-targets-bad check-correlation-bad
+# Two slices with a missing net and a delay chain longer than the period. Budgets
+# counted from a slice register or from the ideal edge would fail the test too.
+check-flat-timing-bad:
+	@mkdir -p $(CHECKS)/bad/flat
+	@! $(FLAT_TIMING) --out $(CHECKS)/bad/flat --modes func --slices 2 --sdc 'tests/cases/flat_bad_{mode}.sdc' \
+	  --top-netlist tests/cases/flat_bad_top.v --slice-netlist tests/cases/flat_bad_slice.v \
+	  --top-spef tests/cases/flat_bad_top.spef --slice-spef tests/cases/flat_bad_slice.spef \
+	  > $(CHECKS)/bad/flat/report.txt 2>&1 || \
+	  { cat $(CHECKS)/bad/flat/report.txt; echo "check-flat-timing-bad: the bad design passed"; exit 1; }
+	@cat $(CHECKS)/bad/flat/report.txt
+	@grep -q "FAIL  func ss: setup WNS -" $(CHECKS)/bad/flat/report.txt || \
+	  { echo "check-flat-timing-bad: the negative slack was not found"; exit 1; }
+	@grep -q "FAIL  func ss: 2 loaded drivers without parasitics" $(CHECKS)/bad/flat/report.txt || \
+	  { echo "check-flat-timing-bad: the net without parasitics was not found, or others were"; exit 1; }
+	@! grep -q "port delays count from" $(CHECKS)/bad/flat/report.txt || \
+	  { echo "check-flat-timing-bad: the port budgets do not count from the top's registers"; exit 1; }
+	@echo "check-flat-timing-bad: the bad design failed, as it must"
+
+# Bump feed points of the top's IR analysis against the layout
+.PHONY: check-bumps check-bumps-bad
+check-bumps: $(BUILD)/upr_top/5_power.odb
+	$(PYTHON) scripts/bump_sources.py --bumps $(BUILD)/upr_top/bumps.txt --toml signoff/upr_top.toml
+
+check-bumps-bad:
+	@! $(PYTHON) scripts/bump_sources.py --bumps tests/cases/bumps_bad.txt --toml signoff/upr_top.toml || \
+	  { echo "check-bumps-bad: a bump list that the configuration does not hold passed"; exit 1; }
+	@echo "check-bumps-bad: the moved bump failed, as it must"
+
+check-selftest: check-scan-bad check-xprop-bad check-targets-bad check-correlation-bad check-flat-timing-bad \
+  check-bumps-bad
 
 # Every check that the existing layout allows
-CHECKS_READY := check-selftest check-scan check-xprop check-targets
+CHECKS_READY := check-selftest check-scan check-xprop check-targets check-bumps
 CHECKS_WAITING :=
 ifneq ($(wildcard $(call final,upr_top).odb),)
 CHECKS_READY += check-clock-arrival check-flat-timing
 else
 CHECKS_WAITING += check-clock-arrival check-flat-timing
 endif
-ifneq ($(and $(wildcard $(call CORRELATION_ROUTED,upr_slice)),$(wildcard $(call final,upr_slice)_ss.spef),$(wildcard $(call CORRELATION_ROUTED,upr_top)),$(wildcard $(call final,upr_top)_ss.spef)),)
+ifneq ($(and $(wildcard $(call correlation_final,upr_slice)_ss.spef),$(wildcard $(call correlation_final,upr_top)_ss.spef)),)
 CHECKS_READY += check-correlation
 else
 CHECKS_WAITING += check-correlation

@@ -5,6 +5,9 @@ set core_margin 2.16
 set grid_step 2.16
 set block_master upr_slice
 set channel_width 10.0
+# Rows south of the slices hold the buffers and hold cells of the link-layer
+# ports, which run straight north from the die edge to the slice pins.
+set port_strip 4.32
 # Slices step on 0.432 um, where the site and M5 track grids meet, so their pins stay on the top's tracks.
 set block_step 0.432
 # The spine carries each slice's crossbar outputs end to end on M4 and M6 at 70% use.
@@ -60,6 +63,8 @@ set macro_grid_connects {
 }
 set bump_pitch 40.0
 set bump_size 16.0
+set bump_finger_width 1.6
+set bump_finger_space 2.0
 
 # Scan
 set scan_chains 4
@@ -89,6 +94,16 @@ set path_reports {
 set crossbar_pins {u_slice*/xrq_* u_slice*/xcp_*}
 set crossbar_layers M4-M7
 
+# Port buffers
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Test controls
+# Scan enable stays free in the flow, so that the shift paths and the
+# scan-enable tree are timed and repaired with the rest.
+set upr_test_free 1
+# Test mode stays held at 0 for timing, as in sign-off, but its net is repaired
+set static_test_ports {test_mode}
+
 # Clock tree
 set clock_port clk_core
 set other_clock_ports {clk_axil clk_ref}
@@ -108,7 +123,7 @@ set clock_sink_cluster 20
 # that matched at SS left the top's registers about 40 ps early at FF.
 set clock_delay_cell BUFx2_ASAP7_75t_L
 set clock_delay_step 10.0
-set clock_delay_limit 32
+set clock_delay_limit 64
 # Slice pins must arrive within this spread, in ps
 set clock_slice_spread 15.0
 
