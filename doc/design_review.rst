@@ -97,8 +97,10 @@ models document, and layout runs are recorded under ``runs/``.
    * - R11
      - The top's share of the IR drop fails at a 50 um bump pitch.
      - serious
-     - Bumps on a 40 um pitch per rail as 16 um pads on M9.
-     - the top's ``ir`` sign-off check with the slices' measured power
+     - Bumps on a 40 um pitch per rail, each landing on a 16 um square of
+       five M9 fingers (the deck allows no M9 wider than 2 um).
+     - the top's ``ir`` sign-off check, fed at the bumps' feed points, with
+       the slices' measured power
    * - R12
      - A read answered by several completions loses all but the first.
      - serious
@@ -213,7 +215,8 @@ models document, and layout runs are recorded under ``runs/``.
      - serious
      - A request stops requesting in the cycle after the tick that times its
        tag out; a grant before that is sent and retired normally.
-     - pipeline model (``grant_in_timeout_cycle``); no testbench case yet
+     - pipeline model (``grant_in_timeout_cycle``); ``timeouts`` run
+       (grant of a waiting write placed around the tick that times it out)
    * - P4
      - An own timeout completion waits for the egress while the real
        completion retires its tag; the index is reused and the stale timeout
@@ -221,5 +224,5 @@ models document, and layout runs are recorded under ``runs/``.
      - serious
      - A timeout completion passes the tag check only while its tag is
        allocated and three ticks old.
-     - message model (``stale_timeout_after_completion``); no testbench
-       case yet
+     - message model (``stale_timeout_after_completion``); ``timeouts``
+       run (stale timeout completion behind a reused index)

@@ -21,7 +21,8 @@ include path and a time scale of 1 ns / 1 ps. You select a run with plusargs:
    * - Plusarg
      - Meaning
    * - ``+test=NAME``
-     - one of the twelve runs below (default ``workload``)
+     - one of the twelve runs below (default ``workload``), or
+       ``timeout_races`` (see Timeout races)
    * - ``+seed=N``
      - seed of the bench's own random sequence, the same in every simulator
    * - ``+period_ns=P``
@@ -75,7 +76,8 @@ Bench structure
      - gives the block its initial credits as pulses, from the cycle after it
        saw the slice's first ingress credit pulse, then returns one credit for
        each header it receives; it can hold credits back, return them at a
-       random rate, or pulse credits during a core reset
+       random rate, give one credit in a chosen cycle, or pulse credits during
+       a core reset
    * - Completer
      - answers each forwarded request after a fixed or random delay, with a
        new requester ID, a payload handle for reads and a unique serial in the
@@ -186,8 +188,8 @@ Runs
        must all be answered within 500 cycles of the credits returning, and a
        fence behind an unanswered write among them must release the port's
        later read at its own timeout, before the credits return;
-       reads answered near the timeout.
-     - R6, R12, timeout while waiting for credit
+       reads answered near the timeout; the two timeout races below.
+     - R6, R12, P3, P4, timeout while waiting for credit
    * - ``errors``
      - 48 decode misses of every kind without contention (latency at most 11);
        160 stray completions to one idle owner, more than its egress credits,
@@ -268,6 +270,73 @@ The four further cases are covered as follows:
      - all reset runs: the reset ports fall at an arbitrary phase, and the
        ports of the domain must be quiet from the fifth edge of its clock on
 
+Timeout races
+-------------
+
+The last two phases of the ``timeouts`` run repeat on the RTL the traces of
+the protocol models' runs ``pipeline_grant_at_timeout`` and
+``pipeline_stale_timeout`` (review findings P3 and P4). You can run them
+alone with ``+test=timeout_races``. Both use a tick divider of 20, which
+gives 212 core cycles a tick. The cycle in which a tick reaches the slices is
+not visible at the pins, so the bench counts time from the cycle in which the
+timeout completions of a tick leave the block. A read that is never answered
+gives that cycle first, and every batch of the grant race gives it again.
+
+Grant in the timeout cycle. Every request egress is held with no credit left
+in the block. Each port sends a write to the next port in the middle of a tick
+period, and the target gets exactly one credit at a chosen offset from the
+predicted timeout completion. The first batch places the six credits 5 cycles
+apart. The second places them one cycle apart across the bracket that the
+first found, and the third from three cycles before the first late cycle to
+two after it, which must show the same first late cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Credit
+     - Expected outcome
+   * - before the first late cycle
+     - The write is forwarded and gets the completion timeout, and its
+       retirement reaches the target: a fence of its port, placed behind a
+       second write whose completion is held, completes successfully within
+       64 cycles of that write's completion.
+   * - from the first late cycle on
+     - The write gets the completion timeout, is never forwarded and has its
+       handle released. The credit sends the port's second write.
+   * - any, within one batch
+     - Every credit that sent its write came before every credit whose write
+       was discarded.
+
+In the first two batches the second write waits behind the first and takes
+the credit when the first is discarded. In the third it is queued only after
+the race, so that a grant in the cycle after the tick would send the
+discarded header.
+
+Stale timeout behind a reused index. The completion egress of port 5 is held
+with no credit left in the block. A read from port 5 is answered through
+port 1, so that its completion waits at that egress across the tick that
+times the read out, and the other 255 tags of port 5 are taken by reads whose
+completions are held. One credit then lets the real completion through while
+the timeout completion waits in the own register. Four further reads take the
+freed index in turn, answered through ports 2, 3, 4 and 1, and each of the
+first three is let through by one credit. The fourth has the first read's
+generation again and is held by its completer, so the next credit can only go
+to the stale timeout completion. The run checks that:
+
+* the first read gets its real completion, ``TIMEOUT_COUNT`` of slice 5 rises
+  by one and ``CPL_DROP_COUNT`` does not change,
+* ``TAGS_IN_USE`` reads 256 with every tag held, and every further read takes
+  the same index,
+* the first three further reads get their real completions,
+* the stale timeout completion is dropped while the fourth read holds the
+  index, which shows as ``CPL_DROP_COUNT`` rising by one with no completion
+  at the pins, and the fourth read then gets its own completion.
+
+The phase fails when the timeout completion takes the first credit, or is
+dropped before the fourth reuse, because the case is then not reached. It
+relies on a round-robin that, with port 0 served last, serves ports 1 to 4
+ahead of the own completions.
+
 Figures
 -------
 
@@ -321,6 +390,12 @@ room. Each is a question for the specification's owner.
 * A tag that has timed out stays timed out. When its timeout completion has
   to wait for egress credits across further ticks, it is still delivered once
   the credits return, and no new timeout period starts.
+* A timeout completion is counted in ``TIMEOUT_COUNT`` when it is made, also
+  when the real completion passes the tag check first. It is then dropped and
+  counted in ``CPL_DROP_COUNT``.
+* An index whose timeout completion was made but lost to the real completion
+  may stay in quarantine or be free at once. The stale timeout phase waits up
+  to four tick periods for a new request to take it.
 
 Not checked
 -----------
