@@ -102,8 +102,17 @@ proc trim_hold {cells hold_floor setup_target} {
   puts "hold trim: $swapped buffers made faster"
 }
 
+# Spread of the slice clock pins on the extracted trunk
+set spread_before 0.0
+if {$level eq "upr_top"} {
+  source $flow_dir/clock_taps.tcl
+  set ::slice_taps [find_slice_taps]
+  set spread_before [slice_spread]
+  puts "before the ECO: slice clock pins within [format %.1f $spread_before] ps"
+}
+
 set eco_rounds 0
-if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {
+if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0 || ($level eq "upr_top" && $spread_before > $clock_slice_spread)} {
   incr eco_rounds
 
   # Note every cell and the pin count of every net
@@ -117,6 +126,16 @@ if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {
   }
 
   # Repair on the extracted wires
+  # Delay the early slice taps to the latest on the extracted trunk, then size them again
+  if {$level eq "upr_top"} {
+    set latest [tcl::mathfunc::max {*}[slice_arrivals]]
+    foreach slice_tap $::slice_taps {
+      lassign $slice_tap tap iterm
+      delay_tap $tap [list [get_pins [$iterm getName /]]] $latest {}
+    }
+    size_slice_taps {}
+  }
+
   run_hook before_repair
   global_route -start_incremental
   repair_nets -slew_margin $slew_margin

@@ -5,6 +5,7 @@ set layer [[ord::get_db_tech] findLayer M9]
 set core [$block getCoreArea]
 set half [dbu [expr {$bump_size / 2.0}]]
 set step [dbu $bump_pitch]
+set column_step [dbu $bump_column_pitch]
 set bump_file [open $results/bumps.txt w]
 puts $bump_file "net layer x_um y_um"
 
@@ -30,9 +31,17 @@ foreach net_name [list $power_net $ground_net] {
       }
     }
   }
+  # Land pads on every strap that lies a whole column pitch from the first
   set pads 0
+  set first ""
   foreach strap [lsort -unique -index 1 $straps] {
     lassign $strap swire x
+    if {$first eq ""} {
+      set first $x
+    }
+    if {($x - $first) % $column_step != 0} {
+      continue
+    }
     for {set y [expr {[$core yMin] + [dict get $row_start $net_name]}]} {$y + $half <= [$core yMax]} {incr y $step} {
       if {$x - $half < [$core xMin] || $x + $half > [$core xMax]} {
         continue

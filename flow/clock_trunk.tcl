@@ -132,54 +132,13 @@ foreach port $other_clock_ports {
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster -apply_ndr none
 
-# Balance on global routes. On them the trunk and branches come out about 30% slower than
+source $flow_dir/clock_taps.tcl
+
+# Balance on global routes, with the trunk on its layers. On them the trunk and branches come out about 30% slower than
 # the placement estimate, while the short wires of the register groups hardly change.
+run_hook after_load
 global_route -allow_congestion
 estimate_parasitics -global_routing
-
-# Late rising-edge arrival of the core clock at a pin, at the slow corner
-proc rise_arrival {pin} {
-  with_output_to_variable text {report_arrival -scene ss $pin}
-  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    fail "no rising clock arrival at [get_full_name $pin]"
-  }
-  return $late
-}
-
-proc tap_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [rise_arrival $pin]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-# Delay an early tap by one delay cell at a time, while a cell brings it nearer its target
-proc delay_tap {tap pins target} {
-  set inst [[ord::get_db_block] findInst $tap]
-  lassign [$inst getLocation] x y
-  set added 0
-  set step $::clock_delay_step
-  set arrival [tap_arrival $pins]
-  while {$added < $::clock_delay_limit && $target - $arrival > $step / 2} {
-    insert_buffer -buffer_cell $::clock_delay_cell -load_pins [get_pins $tap/A] \
-      -location [list [microns $x] [microns $y]] -buffer_name ${tap}_delay -net_name ${tap}_delay
-    estimate_parasitics -global_routing
-    set later [tap_arrival $pins]
-    set step [expr {max($later - $arrival, 1.0)}]
-    set arrival $later
-    incr added
-  }
-  return $added
-}
-
-proc slice_arrivals {} {
-  set arrivals {}
-  foreach slice_tap $::slice_taps {
-    lappend arrivals [rise_arrival [get_pins [[lindex $slice_tap 1] getName /]]]
-  }
-  return $arrivals
-}
 
 # Match the slice clock pins to the latest of them
 proc match_slices {} {
@@ -190,33 +149,6 @@ proc match_slices {} {
     set added [delay_tap $tap [list $pin] $latest]
     puts "clock trunk: $tap after $added delay cells, [format %.1f [rise_arrival $pin]] ps at the slice pin"
   }
-}
-proc slice_spread {} {
-  set arrivals [slice_arrivals]
-  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-}
-
-# Size the slice taps one at a time to the clock buffer that leaves the least spread.
-# A delay cell adds about as much as the mismatch between branches, so sizing does the rest.
-proc size_slice_taps {} {
-  for {set pass 0} {$pass < 2} {incr pass} {
-    foreach slice_tap $::slice_taps {
-      set inst [[ord::get_db_block] findInst [lindex $slice_tap 0]]
-      set best ""
-      foreach name $::clock_buffers {
-        $inst swapMaster [[ord::get_db] findMaster $name]
-        estimate_parasitics -global_routing
-        set spread [slice_spread]
-        if {$best eq "" || $spread < $best_spread} {
-          set best $name
-          set best_spread $spread
-        }
-      }
-      $inst swapMaster [[ord::get_db] findMaster $best]
-      estimate_parasitics -global_routing
-    }
-  }
-  puts "clock trunk: slice pins [join [lmap value [slice_arrivals] {format %.1f $value}]] ps after sizing the taps"
 }
 
 puts "clock trunk: slice pins before matching [join [lmap value [slice_arrivals] {format %.1f $value}]] ps"
@@ -303,9 +235,15 @@ foreach port $other_clock_ports {
   puts "clock trunk: $port with [llength $pins] registers after $added delay cells, [format %.1f [tap_arrival $pins]] ps"
 }
 
-# Size the slice taps again, since the groups' delay cells load the branches
+# Size the slice taps again, since the groups' delay cells load the branches,
+# and match and size once more where that leaves them too far apart
 size_slice_taps
 set slice_spread [slice_spread]
+if {$slice_spread > $clock_slice_spread} {
+  match_slices
+  size_slice_taps
+  set slice_spread [slice_spread]
+}
 puts "clock trunk: slice pins within [format %.1f $slice_spread] ps"
 if {$slice_spread > $clock_slice_spread} {
   fail "slice clock pins spread over [format %.1f $slice_spread] ps, more than $clock_slice_spread"

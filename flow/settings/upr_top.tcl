@@ -4,7 +4,8 @@
 set core_margin 2.16
 set grid_step 2.16
 set block_master upr_slice
-set channel_width 10.0
+# Channels of 8.64 um put the slices on a 108 um step, a whole number of M7 strap pitches
+set channel_width 8.64
 # Rows south of the slices hold the buffers and hold cells of the link-layer
 # ports, which run straight north from the die edge to the slice pins.
 set port_strip 4.32
@@ -40,12 +41,19 @@ set power_net VDD
 set ground_net VSS
 set power_pin_layers M9
 set grid_rails {M1 0.018 M2 0.018}
+# The IR analysis feeds each slice pin at its middle. The M7 pair of straps straddles
+# the middle of every slice (slices step on 108 um, 20 strap pitches), VDD 0.38 um
+# east and VSS 0.38 um west, and each M8 pair lies 1.16 um from the rows of both
+# rails' pins. With a 10.8 um M7 pitch and slices on 109.3 um, the 0.288 um M6 pins
+# carried each half slice's current up to 3.7 um to the nearest strap. M9 straps are
+# as wide as the deck allows and stand every 20 um, the closest that leaves 1 um
+# between a 16 um pad and the other rail's strap.
 set grid_straps {
   M5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
   M6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-  M7 {-width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0}
-  M8 {-width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0}
-  M9 {-width 1.6 -spacing 18.4 -pitch 40.0 -offset 12.0}
+  M7 {-width 0.544 -spacing 0.224 -pitch 5.4 -offset 0.696}
+  M8 {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 0.435}
+  M9 {-width 2.0 -spacing 8.0 -pitch 20.0 -offset 12.0}
 }
 # Vias from M6 up keep the deck's cut spacing only at these pitches.
 set grid_connects {
@@ -61,7 +69,11 @@ set macro_grid_straps {}
 set macro_grid_connects {
   {M6 M7} {-cut_pitch 0.078}
 }
+# Bumps stand 40 um apart along each M9 strap and on every strap, 20 um apart
+# across, with the rails' rows staggered by 20 um. On every second strap the
+# drop was 1.56% and 2.36% against the top's 1.5%.
 set bump_pitch 40.0
+set bump_column_pitch 20.0
 set bump_size 16.0
 set bump_finger_width 1.6
 set bump_finger_space 2.0
@@ -108,6 +120,11 @@ set static_test_ports {test_mode}
 set clock_port clk_core
 set other_clock_ports {clk_axil clk_ref}
 set clock_wire_layer M5
+# The trunk and branch nets stay on M6 and M7. Left free, global route put half the
+# trunk on M4 where the detailed router used M6, and the slice pins that the trunk
+# matched within 5 ps on global routes came out 43 ps apart once extracted.
+set clock_trunk_nets {clock_trunk_*_clk clock_west_clk clock_east_clk}
+set clock_trunk_layers M6-M7
 # Trunk repeaters stand at most this far apart, in um. Each branch has one driver
 # in the middle of its three slices, so that every slice pin is five buffers from the port.
 set clock_trunk_step 180.0

@@ -1,0 +1,89 @@
+# Clock taps of the slices at the top
+
+# Late rising-edge arrival of the core clock at a pin, at the slow corner
+proc rise_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene ss $pin}
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    fail "no rising clock arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
+proc tap_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [rise_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Delay an early tap by one delay cell at a time, while a cell brings it nearer its target
+proc delay_tap {tap pins target {refresh {estimate_parasitics -global_routing}}} {
+  set inst [[ord::get_db_block] findInst $tap]
+  lassign [$inst getLocation] x y
+  set added 0
+  set step $::clock_delay_step
+  set arrival [tap_arrival $pins]
+  while {$added < $::clock_delay_limit && $target - $arrival > $step / 2} {
+    insert_buffer -buffer_cell $::clock_delay_cell -load_pins [get_pins $tap/A] \
+      -location [list [microns $x] [microns $y]] -buffer_name ${tap}_delay -net_name ${tap}_delay
+    uplevel #0 $refresh
+    set later [tap_arrival $pins]
+    set step [expr {max($later - $arrival, 1.0)}]
+    set arrival $later
+    incr added
+  }
+  return $added
+}
+
+proc slice_arrivals {} {
+  set arrivals {}
+  foreach slice_tap $::slice_taps {
+    lappend arrivals [rise_arrival [get_pins [[lindex $slice_tap 1] getName /]]]
+  }
+  return $arrivals
+}
+
+# Each slice tap with the slice clock pin that it drives
+proc find_slice_taps {} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_slice_tap_* [$inst getName]] || [string match *_delay* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $::block_master} {
+        lappend taps [list [$inst getName] $iterm]
+      }
+    }
+  }
+  return [lsort -dictionary -index 0 $taps]
+}
+
+proc slice_spread {} {
+  set arrivals [slice_arrivals]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+# Size the slice taps one at a time to the clock buffer that leaves the least spread.
+# A delay cell adds about as much as the mismatch between branches, so sizing does the rest.
+proc size_slice_taps {{refresh {estimate_parasitics -global_routing}}} {
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach slice_tap $::slice_taps {
+      set inst [[ord::get_db_block] findInst [lindex $slice_tap 0]]
+      set best ""
+      foreach name $::clock_buffers {
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        uplevel #0 $refresh
+        set spread [slice_spread]
+        if {$best eq "" || $spread < $best_spread} {
+          set best $name
+          set best_spread $spread
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      uplevel #0 $refresh
+    }
+  }
+  puts "clock trunk: slice pins [join [lmap value [slice_arrivals] {format %.1f $value}]] ps after sizing the taps"
+}
