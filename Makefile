@@ -31,7 +31,7 @@ include flow/flow.mk
 
 # Checks that CI runs
 CI_OUT := $(BUILD)/signoff/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-bench ci-flow ci-early ci-equiv ci-floorplan
 ci: ci-model ci-bench ci-flow ci-early ci-equiv ci-floorplan

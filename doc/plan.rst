@@ -139,8 +139,11 @@ Each domain has its own reset port. A reset synchronizer of two flip-flops
 with asynchronous reset (``DFFASRHQNx1``) is followed by two plain flip-flops,
 so that both assertion and release reach the domain's logic synchronously.
 Every other flip-flop is a plain scannable flip-flop with a synchronous reset.
-In ``test_mode`` the synchronizers are bypassed. The slices get the core
-domain's reset from the top and register it once more.
+In ``test_mode`` the synchronizers are bypassed through multiplexers built of
+instantiated cells (``INVx1``, ``AO22x1``, ``AO32x1``), because synthesis
+otherwise adds a consensus term that passes the raw reset to the logic even
+while ``test_mode`` is 0. The slices get the core domain's reset from the top
+and register it once more.
 
 Clock trees
 ~~~~~~~~~~~
@@ -152,7 +155,11 @@ branches east and west with matched length to each slice's clock pin and to
 the top's register groups. The top's own registers are balanced to the slice
 pins plus the slice's insertion delay. The slice clock pins should arrive
 within 15 ps of each other, because every crossbar path runs from one slice
-to another.
+to another. The trees of ``clk_axil`` and ``clk_ref`` are delayed at their
+roots to the same arrival as the core registers (about 540 ps at SS), so that
+in ``shift`` one scan clock reaches every register of the top together. Without
+this the reference-domain flip-flops clocked about 340 ps ahead of the core
+registers and missed hold into the synchronizer and at ``scan_out``.
 
 Budgets
 -------
@@ -194,6 +201,10 @@ leaves 915 ps, of which the 5% OCV derate takes about 45 ps on a full path.
      -
 
 The budgets count from the mean clock arrival at the slice's registers. The
+crossbar inputs (grants and headers) count their earliest change from 10 ps
+after it in both modes, because each leaves a register at the top or in
+another slice, whose clock-to-output at FF is longer than that. Every other
+input may change at the mean arrival itself. The
 request and grant budgets inside the slice were first 135 and 85 ps. The
 slice's clock tree of about 190 ps makes early and late arrivals differ by
 about 17% at SS, with no pessimism removed against the reference register, so
@@ -231,13 +242,16 @@ Top
 ~~~
 
 The top is a strip of about 4:1. The six slices stand in one row along the
-south edge, all in the same orientation, with channels of 10 um (at most
-12 um). The spine along the north edge carries the crossbars. Its height is
+south edge, all in the same orientation, with channels of 8.64 um (at most
+12 um), so that they step on 108 um, a whole number of the top's M7 strap
+pitches. Below them a strip of 4.32 um of rows holds the buffers and hold cells
+of the link-layer ports, whose nets run straight north from the die edge to
+the slice pins. The spine along the north edge carries the crossbars. Its height is
 set by wiring: at its middle about 1,620 crossbar wires (six buses of about
 135 bits each way, two crossbars) run east to west. M4 has 20.8 tracks/um and
 M6 15.6 tracks/um, so at 70% use they carry 25.5 wires/um and the spine needs
-about 64 um. With slices of about 97 um the strip is about 632 x 162 um
-(3.9:1). The register block, the clock and reset logic and the tick sit at the
+about 64 um. With slices of about 99 um the strip is about 644 x 175 um
+(3.7:1), as derived under Outline. The register block, the clock and reset logic and the tick sit at the
 west end beside their pins, the arbiters and the fence aggregation in the
 middle, and each crossbar multiplexer above its destination slice. Signals use
 M1 to M7, and M8 and M9 carry power only.
@@ -247,8 +261,11 @@ Power
 
 Static IR drop is at most 2% per rail, shared as 0.5% inside the slice and
 1.5% at the top, because the drops of the two levels add. The top is fed from
-bumps on a 40 um pitch per rail, each a 16 um pad on M9 whose straps
-beneath it are the feed points. Each macro counts 2 mW. The top's M7 straps
+bumps on a 40 um pitch per rail, each landing on a 16 um square of M9 drawn
+as five fingers of 1.6 um, 2 um apart and joined at both ends, because the
+deck allows no M9 shape wider than 2 um. The middle finger is the rail's M9
+strap. The sign-off's IR analysis feeds each rail at three points on every
+finger (scripts/bump_sources.py writes them from the flow's bump list). Each macro counts 2 mW. The top's M7 straps
 join the slices' M6 pins to the M8 and M9 mesh.
 
 Scan and clock gating
@@ -298,3 +315,44 @@ synthesis does not add up evenly. The slice is about 1% over its estimate at
 state takes 7 bits for each of 256 tags. The top's
 own logic is estimated at 14,000 cells placed, of which about 8,000 come from
 synthesis and the rest are repeaters and port buffers added in placement.
+
+Outline
+-------
+
+The outline of each level follows from the synthesized netlist with scan and
+from the strip, as the floorplan stage computes it (its report
+``floorplan.txt``). Every edge stays on a multiple of 2.16 um, where the site,
+row and M4 track grids meet, and the die adds a margin of 2.16 um to each side
+of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Derivation
+     - Core
+     - Die
+     - Die area
+   * - ``upr_slice``
+     - 3,604.2 um2 of cells with scan at 52% utilization, plus 2,257.2 um2
+       for the six register files with their 2.16 um halos, in a near-square
+       core
+     - 95.04 x 97.20 um
+     - 99.36 x 101.52 um
+     - 10,087 um2
+   * - ``upr_top``
+     - width of six slices and five 8.64 um channels; height of the 4.32 um
+       port strip, the slice (101.52 um) and the 63.48 um spine that 1,620
+       crossbar wires need at 70% of the M4 and M6 tracks, rounded up
+     - 639.36 x 170.64 um
+     - 643.68 x 174.96 um
+     - 112,618 um2
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e8b4875``, the last change to ``rtl/``, made
+because the sign-off's crossing search found the raw core reset passing the
+test-mode bypass of the reset synchronizer. From this commit on, an RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit message, and the coverage check runs in CI.
