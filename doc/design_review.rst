@@ -97,8 +97,10 @@ models document, and layout runs are recorded under ``runs/``.
    * - R11
      - The top's share of the IR drop fails at a 50 um bump pitch.
      - serious
-     - Bumps on a 40 um pitch per rail, each landing on a 16 um square of
-       five M9 fingers (the deck allows no M9 wider than 2 um).
+     - Bumps on every M9 strap of a rail, 20 um apart across and 40 um
+       along, each landing on a 16 um square of five M9 fingers (the deck
+       allows no M9 wider than 2 um). At 40 um in both directions the
+       top's drop read 1.56% and 2.36% once fed at the bumps.
      - the top's ``ir`` sign-off check, fed at the bumps' feed points, with
        the slices' measured power
    * - R12

@@ -65,7 +65,8 @@ shift period of skew between the three clock pins.
 Power
 -----
 
-The top's supply is on M8 and M9, which carry power only. Bumps land on a
-40 um pitch per rail, each on a 16 um square of five 1.6 um M9 fingers, whose
+The top's supply is on M8 and M9, which carry power only. Bumps land on
+every M9 strap of their rail, 20 um apart across and 40 um along the straps,
+each on a 16 um square of five 1.6 um M9 fingers, whose
 positions the flow writes to ``bumps.txt`` beside the top's layout. Signals
 use M1 to M7. The block's outline is 643.68 x 174.96 um.

@@ -261,12 +261,18 @@ Power
 
 Static IR drop is at most 2% per rail, shared as 0.5% inside the slice and
 1.5% at the top, because the drops of the two levels add. The top is fed from
-bumps on a 40 um pitch per rail, each landing on a 16 um square of M9 drawn
-as five fingers of 1.6 um, 2 um apart and joined at both ends, because the
-deck allows no M9 shape wider than 2 um. The middle finger is the rail's M9
-strap. The sign-off's IR analysis feeds each rail at three points on every
-finger (scripts/bump_sources.py writes them from the flow's bump list). Each macro counts 2 mW. The top's M7 straps
-join the slices' M6 pins to the M8 and M9 mesh.
+bumps on every M9 strap of its rail, 20 um apart across the straps and 40 um
+along each, with the two rails' rows staggered by 20 um. A bump lands on a
+16 um square of M9 drawn as five fingers of 1.6 um, 2 um apart and joined at
+both ends, because the deck allows no M9 shape wider than 2 um, and its middle
+finger is the rail's strap. M9 straps are 2 um wide, which leaves 1 um between
+a pad and the other rail's strap. The sign-off's IR analysis feeds each rail
+at three points on every finger (scripts/bump_sources.py writes them from the
+flow's bump list). Each macro counts 2 mW. The top's M7 straps join the
+slices' M6 pins to the M8 and M9 mesh. Because the analysis feeds each slice
+pin at its middle, a VDD and VSS pair of M7 straps straddles the middle of
+every slice, and the M8 straps lie 1.16 um from both rails' pin rows. On
+every second M9 strap the top's drop was 1.56% and 2.36%.
 
 Scan and clock gating
 ---------------------

@@ -129,3 +129,23 @@ detailed router's marker count, and area the standard-cell area in um2.
      - 0
      - 0
      - 2092
+   * - r10
+     - ``70158af``
+     - slice
+     - GDS, sign-off PASS
+     - +0.5
+     - 0.0
+     - +12.9 (FF +4.9)
+     - 0
+     - 0
+     - 3908
+   * - r11
+     - ``d8aa8aa``
+     - top
+     - GDS, sign-off PASS
+     - +32.3
+     - 0.0
+     - +37.4 (FF +9.7)
+     - 0
+     - 0
+     - 2584

@@ -3,15 +3,32 @@ upr_slice,bench_cpl_per_kcycle,1000
 upr_slice,bench_cycles,8314
 upr_slice,bench_latency_max_cycles,9
 upr_slice,bench_req_per_kcycle,1000
-upr_slice,cell_area_um2,3989.34
+upr_slice,cell_area_um2,3907.48
 upr_slice,core_area_um2,9237.89
 upr_slice,die_area_um2,10087
 upr_slice,excepted_endpoints,0
-upr_slice,exceptions,2
-upr_slice,hold_slack_ns,-0.002855
+upr_slice,exceptions,3
+upr_slice,hold_slack_ns,0.005311
 upr_slice,period_ns,0.943
-upr_slice,power_mw,58.1355
-upr_slice,setup_slack_ns,0.000118
+upr_slice,power_mw,58.1248
+upr_slice,setup_slack_ns,0.014571
 upr_slice,synth_cells,24406
-upr_slice,timed_endpoints,23074
-upr_slice,wire_length_um,212505
+upr_slice,timed_endpoints,23082
+upr_slice,wire_length_um,213563
+upr_top,bench_cpl_per_kcycle,1000
+upr_top,bench_cycles,8314
+upr_top,bench_latency_max_cycles,9
+upr_top,bench_req_per_kcycle,1000
+upr_top,cell_area_um2,2584.28
+upr_top,core_area_um2,109100
+upr_top,die_area_um2,112618
+upr_top,excepted_endpoints,40
+upr_top,exceptions,14
+upr_top,hold_slack_ns,0.000782
+upr_top,max_delays_ns,12.829
+upr_top,period_ns,0.943
+upr_top,power_mw,361.299
+upr_top,setup_slack_ns,0.024279
+upr_top,synth_cells,9112
+upr_top,timed_endpoints,15418
+upr_top,wire_length_um,827214

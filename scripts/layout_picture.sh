@@ -16,6 +16,7 @@ export PICTURE_LEFS="$lefs"
 export PICTURE_DEF="$results/$stage.def"
 export PICTURE_IMAGE="$results/pictures/$stage.png"
 export PICTURE_GRID="$results/pictures/${stage}_grid.png"
+export PICTURE_WIDTH=${PICTURE_WIDTH:-2000}
 
 # Draw the density and congestion maps of the top, the latter from a global route
 if [ "$level" = upr_top ]; then

@@ -13,7 +13,7 @@ if {[info exists ::env(PICTURE_CONGESTION)]} {
 
 proc save_checked {path} {
   set die [[ord::get_db_block] getDieArea]
-  set microns_per_pixel [expr {[$die dx] / 2000.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set microns_per_pixel [expr {[$die dx] / double($::env(PICTURE_WIDTH)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
   save_image -resolution $microns_per_pixel $path
   if {![file exists $path]} {
     puts "ERROR: no picture was written to $path"
