@@ -19,7 +19,8 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 50 -congestion_report_file $reports/${stage}_congestion.rpt
-estimate_parasitics -global_routing
+set ::clock_rule_routed 1
+estimate_wires -global_routing
 
 # Repair on the routed estimate, then route the touched nets again
 run_hook before_repair
@@ -30,7 +31,7 @@ repair_hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 check_placement
-estimate_parasitics -global_routing
+estimate_wires -global_routing
 
 # Global route stops on overflow of the real tracks. Gcells over the capacity
 # that the adjustments leave are counted here and reported.

@@ -28,6 +28,7 @@ if {[file exists $reports/${stage}_drc.rpt]} {
 set antennas [check_antennas -report_file $reports/${stage}_antenna.rpt]
 
 save_stage $stage
-estimate_parasitics -global_routing
+set ::clock_rule_routed 1
+estimate_wires -global_routing
 set stage_figures [list router_drc $drc_count antenna_nets $antennas]
 source $flow_dir/report_stage.tcl

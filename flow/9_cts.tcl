@@ -66,7 +66,7 @@ if {$level eq "upr_slice"} {
   set clock_tree_options {}
   run_hook before_clock_tree
   clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-    -sink_clustering_size $clock_sink_cluster -apply_ndr none {*}$clock_tree_options
+    -sink_clustering_size $clock_sink_cluster -max_slew $clock_leaf_slew -apply_ndr none {*}$clock_tree_options
 
   # Hang each register file clock pin on the nearest ungated leaf of the register tree
   set leaves {}
@@ -162,9 +162,9 @@ if {$level eq "upr_slice"} {
 # Time against the built tree, with port budgets from its mean arrival, which the
 # estimate must be in place for. The estimate is made again for the SDC's loads.
 set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
+estimate_wires -placement
 read_clocked_timing
-estimate_parasitics -placement
+estimate_wires -placement
 report_clock_latency -digits 1
 
 # Repair setup and hold at both corners, then legalize
@@ -174,7 +174,7 @@ repair_setup -setup_margin $cts_setup_margin
 repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement
-estimate_parasitics -placement
+estimate_wires -placement
 
 save_stage $stage
 set stage_figures {}

@@ -1,5 +1,21 @@
 # Clock taps of the slices at the top
 
+# Give the trunk, its branches and the slice taps the clock routing rule, new nets too
+proc rule_clock_trunk {} {
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule $::clock_trunk_rule] eq "NULL"} {
+    create_ndr -name $::clock_trunk_rule -width $::clock_trunk_rule_width -spacing $::clock_trunk_rule_spacing
+  }
+  set count 0
+  foreach pattern $::clock_rule_nets {
+    foreach net [get_nets -quiet $pattern] {
+      assign_ndr -ndr $::clock_trunk_rule -net [get_full_name $net]
+      incr count
+    }
+  }
+  puts "clock trunk: rule $::clock_trunk_rule on $count nets"
+}
+
 # Late rising-edge arrival of the core clock at a pin, at the slow corner unless told
 proc rise_arrival {pin {scene ss}} {
   with_output_to_variable text {report_arrival -scene $scene $pin}
@@ -18,7 +34,7 @@ proc tap_arrival {pins {scene ss}} {
 }
 
 # Delay an early tap by one delay cell at a time, while a cell brings it nearer its target
-proc delay_tap {tap pins target {refresh {estimate_parasitics -global_routing}} {scene ss}} {
+proc delay_tap {tap pins target {refresh {estimate_wires -global_routing}} {scene ss}} {
   set inst [[ord::get_db_block] findInst $tap]
   lassign [$inst getLocation] x y
   set added 0
@@ -67,7 +83,7 @@ proc slice_spread {} {
 
 # Size the slice taps one at a time to the clock buffer that leaves the least spread.
 # A delay cell adds about as much as the mismatch between branches, so sizing does the rest.
-proc size_slice_taps {{refresh {estimate_parasitics -global_routing}}} {
+proc size_slice_taps {{refresh {estimate_wires -global_routing}}} {
   for {set pass 0} {$pass < 2} {incr pass} {
     foreach slice_tap $::slice_taps {
       set inst [[ord::get_db_block] findInst [lindex $slice_tap 0]]
@@ -102,6 +118,36 @@ proc slice_insertion {scene} {
     lappend insertion $value
   }
   return [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2}]
+}
+
+# The clock of the SDC that enters a port
+proc port_clock {port} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $port} {
+        return [get_name $clock]
+      }
+    }
+  }
+  fail "no clock of the SDC enters $port"
+}
+
+# The head of each other clock port's delay chain, with the registers of its clock
+proc clock_root_taps {} {
+  set roots [dict create]
+  foreach port $::other_clock_ports {
+    set loads {}
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]
+      }
+    }
+    if {[llength $loads] != 1} {
+      fail "$port drives [llength $loads] cells, where its delay chain should be alone"
+    }
+    dict set roots [lindex $loads 0] [all_registers -clock [port_clock $port] -clock_pins]
+  }
+  return $roots
 }
 
 # The core registers of each group tap, found by walking up from each register

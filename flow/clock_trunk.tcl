@@ -113,6 +113,8 @@ foreach inst $untouched {
   $inst setDoNotTouch 1
 }
 puts "clock trunk: [expr {$count + 3}] trunk and branch buffers, [llength $slice_taps] slice taps, [dict size $group_nets] register groups"
+source $flow_dir/clock_taps.tcl
+rule_clock_trunk
 detailed_placement
 estimate_parasitics -placement
 
@@ -130,15 +132,14 @@ foreach port $other_clock_ports {
   lappend tree_nets [[[$block findBTerm $port] getNet] getName]
 }
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster -apply_ndr none
-
-source $flow_dir/clock_taps.tcl
+  -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster -max_slew $clock_leaf_slew -apply_ndr none
 
 # Balance on global routes, with the trunk on its layers. On them the trunk and branches come out about 30% slower than
 # the placement estimate, while the short wires of the register groups hardly change.
 run_hook after_load
 global_route -allow_congestion
-estimate_parasitics -global_routing
+set ::clock_rule_routed 1
+estimate_wires -global_routing
 
 # Match the slice clock pins to the latest of them
 proc match_slices {} {
@@ -153,6 +154,8 @@ proc match_slices {} {
 
 puts "clock trunk: slice pins before matching [join [lmap value [slice_arrivals] {format %.1f $value}]] ps"
 match_slices
+rule_clock_trunk
+estimate_wires -global_routing
 size_slice_taps
 
 set slice_insertion [slice_insertion $clock_balance_scene]
@@ -166,7 +169,7 @@ puts "clock trunk: slice insertion [format %.1f $slice_insertion] ps, register t
 # Balance each register group to the slices' registers
 set group_pins [register_groups]
 dict for {tap pins} $group_pins {
-  set added [delay_tap $tap $pins $register_target {estimate_parasitics -global_routing} $clock_balance_scene]
+  set added [delay_tap $tap $pins $register_target {estimate_wires -global_routing} $clock_balance_scene]
   puts "clock trunk: $tap with [llength $pins] registers after $added delay cells, [format %.1f [tap_arrival $pins $clock_balance_scene]] ps"
 }
 
@@ -182,23 +185,12 @@ foreach port $other_clock_ports {
       lappend loads [get_pins [$iterm getName /]]
     }
   }
-  set clock_name ""
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      if {[get_full_name $source] eq $port} {
-        set clock_name [get_name $clock]
-      }
-    }
-  }
-  if {$clock_name eq ""} {
-    fail "no clock of the SDC enters $port"
-  }
-  set pins [all_registers -clock $clock_name -clock_pins]
+  set pins [all_registers -clock [port_clock $port] -clock_pins]
   set first [lindex [$root_net getITerms] 0]
   lassign [iterm_center $first] x y
   set root [insert_buffer -buffer_cell $clock_delay_cell -load_pins $loads \
     -location [list [microns $x] [microns $y]] -buffer_name ${port}_delay -net_name ${port}_delay]
-  set added [expr {1 + [delay_tap [get_full_name $root] $pins $register_target {estimate_parasitics -global_routing} $clock_balance_scene]}]
+  set added [expr {1 + [delay_tap [get_full_name $root] $pins $register_target {estimate_wires -global_routing} $clock_balance_scene]}]
   puts "clock trunk: $port with [llength $pins] registers after $added delay cells, [format %.1f [tap_arrival $pins $clock_balance_scene]] ps"
 }
 
@@ -208,6 +200,8 @@ size_slice_taps
 set slice_spread [slice_spread]
 if {$slice_spread > $clock_slice_spread} {
   match_slices
+  rule_clock_trunk
+  estimate_wires -global_routing
   size_slice_taps
   set slice_spread [slice_spread]
 }

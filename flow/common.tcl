@@ -54,6 +54,13 @@ proc run_hook {name} {
   }
 }
 
+# Estimate the wires, with the tool set's own estimate of the clock rule nets once they are routed
+proc estimate_wires {kind} {
+  estimate_parasitics $kind
+  set ::estimate_kind $kind
+  run_hook after_estimate
+}
+
 # Repair slew, load and fanout on the nets of static test ports as well, which
 # their case analysis hides from repair but not from sign-off's limits
 proc repair_nets {args} {

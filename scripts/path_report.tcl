@@ -58,10 +58,11 @@ if {$parasitics eq "global_route"} {
 # that drop them
 switch -- $parasitics {
   global_routing {
-    set load_parasitics {estimate_parasitics -global_routing}
+    set ::clock_rule_routed 1
+    set load_parasitics {estimate_wires -global_routing}
   }
   placement {
-    set load_parasitics {estimate_parasitics -placement}
+    set load_parasitics {estimate_wires -placement}
   }
   default {
     set load_parasitics [list read_spef $parasitics]

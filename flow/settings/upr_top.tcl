@@ -141,6 +141,13 @@ set clock_wire_layer M5
 # matched within 5 ps on global routes came out 43 ps apart once extracted.
 set clock_trunk_nets {clock_trunk_*_clk clock_west_clk clock_east_clk}
 set clock_trunk_layers M6-M7
+# The trunk, branch and slice tap nets keep the next track free on each side, at the
+# kit's own width. The wider width that the kit allows on M6 and M7 (0.16 um) slowed
+# the trunk's edges from 103 to 125 ps at SS, since its buffers then drive twice the load.
+set clock_trunk_rule clock_trunk
+set clock_trunk_rule_width *1
+set clock_trunk_rule_spacing *2
+set clock_rule_nets {clock_trunk_*_clk clock_west_clk clock_east_clk clock_slice_tap_*}
 # Trunk repeaters stand at most this far apart, in um. Each branch has one driver
 # in the middle of its three slices, so that every slice pin is five buffers from the port.
 set clock_trunk_step 180.0
@@ -154,6 +161,9 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUF
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_max_skew 25
 set clock_sink_cluster 20
+# Leaves aim at the slew of the libraries' own pace. From the SDC's limit on clock
+# paths alone the tree builder aims at 74.8 ps, and the slice's skew rose from 15 to 20 ps.
+set clock_leaf_slew 37.4
 # Taps are delayed in steps of one delay cell to match the slice pins and to
 # balance the top's registers to the slices' registers
 set clock_delay_cell BUFx2_ASAP7_75t_SL
