@@ -18,7 +18,7 @@ check_def = $(if $(filter final,$(CHECK_VIEW)),$(call final,$(1)).def,$(BUILD)/$
 
 .PHONY: checks check-scan check-xprop check-targets check-clock-arrival check-flat-timing \
   check-correlation check-correlation-upr_slice check-correlation-upr_top check-selftest check-scan-bad check-xprop-bad check-targets-bad check-correlation-bad \
-  check-flat-timing-bad
+  check-flat-timing-bad check-clock-slew check-clock-slew-bad
 
 # Cell models and placed netlists
 $(CHECKS)/sim/cells.v: scripts/sim_cells.py
@@ -98,6 +98,39 @@ check-flat-timing: $(CHECKS)/netlists/upr_slice_place.v $(CHECKS)/netlists/upr_t
 	  --top-netlist $(CHECKS)/netlists/upr_top_place.v --slice-netlist $(CHECKS)/netlists/upr_slice_place.v \
 	  --top-spef $(CHECKS)/flat/upr_top_place.spef --slice-spef $(CHECKS)/flat/upr_slice_place.spef
 endif
+
+# Clock network slew against the SDC's clock-path limit, at every level, corner
+# and mode of the final layouts. Each of the twelve sessions takes a few seconds,
+# so two at a time on two threads each suffice.
+CLOCK_SLEW_JOBS ?= 2
+CLOCK_SLEW_THREADS ?= 2
+CLOCK_SLEW_OUT ?= $(CHECKS)/clock_slew
+CLOCK_SLEW_SESSIONS := $(foreach level,upr_slice upr_top,$(foreach corner,ss tt ff,$(foreach mode,func shift,$(level)-$(corner)-$(mode))))
+clock_slew_part = $(word $(2),$(subst -, ,$(1)))
+clock_slew_env = $(if $(filter upr_top,$(1)),$(TOP_ENV),$(SLICE_ENV))
+clock_slew_run = \
+	$(1) CHECK_DB=$(2) CHECK_SPEF=$(3) CHECK_CORNER=$(4) CHECK_MODE=$(5) CHECK_TABLE=$(6).tsv \
+	  $(PNR_RUN) -log $(6).log scripts/clock_slew.tcl > /dev/null; status=$$?; \
+	grep -E "^(clock slew|PASS|FAIL|ERROR|Error| +[0-9.]+ ps )" $(6).log; exit $$status
+clock_slew_session = $(call clock_slew_run,$(call clock_slew_env,$(1)),$(call final,$(1)).odb,$(call final,$(1))_$(2).spef,$(2),$(3),$(CLOCK_SLEW_OUT)/$(1)_$(2)_$(3))
+
+.PHONY: $(addprefix clock-slew-,$(CLOCK_SLEW_SESSIONS))
+$(addprefix clock-slew-,$(CLOCK_SLEW_SESSIONS)): LAYOUT_THREADS = $(CLOCK_SLEW_THREADS)
+$(addprefix clock-slew-,$(CLOCK_SLEW_SESSIONS)): clock-slew-%:
+	@mkdir -p $(CLOCK_SLEW_OUT)
+	@$(call clock_slew_session,$(call clock_slew_part,$*,1),$(call clock_slew_part,$*,2),$(call clock_slew_part,$*,3))
+
+# Run every session before failing on any, then list the worst pin or failure of each
+check-clock-slew:
+	@echo "check-clock-slew: $(words $(CLOCK_SLEW_SESSIONS)) sessions, $(CLOCK_SLEW_JOBS) at a time"
+	@$(MAKE) --no-print-directory -k -j $(CLOCK_SLEW_JOBS) $(addprefix clock-slew-,$(CLOCK_SLEW_SESSIONS)); status=$$?; \
+	echo "check-clock-slew: worst pin of each level, corner and mode"; \
+	for session in $(subst -,_,$(CLOCK_SLEW_SESSIONS)); do \
+	  grep -h -E "^clock slew .* pins, worst|^FAIL" $(CLOCK_SLEW_OUT)/$$session.log 2>/dev/null || \
+	    echo "clock slew $$session: no result"; \
+	done; \
+	[ $$status -eq 0 ] || { echo "FAIL: check-clock-slew failed in one session or more"; exit 1; }
+	@echo "check-clock-slew: every clock network pin within its limit"
 
 # Global route against extraction, worst setup paths at SS
 # Both sides time the final netlist, once with its extraction and once with the
@@ -220,6 +253,41 @@ check-flat-timing-bad:
 	  { echo "check-flat-timing-bad: the output hold miss at data_out was not found"; exit 1; }
 	@echo "check-flat-timing-bad: the bad design failed, as it must"
 
+# The slice with the clock buffer of the most loads swapped for a much weaker cell,
+# then the true slice without its parasitics file, with parasitics cut down to their
+# first net, and with constraints that set no limit. The final slice is no
+# prerequisite, so that the check never starts the layout.
+CLOCK_SLEW_BAD := $(CHECKS)/bad/clock_slew
+# A hold buffer takes the place, since a BUFx2 leaves a leaf cluster of 20 registers
+# just under the limit at SS (116 ps).
+CLOCK_SLEW_WEAK_CELL ?= HB1xp67_ASAP7_75t_R
+check-clock-slew-bad: LAYOUT_THREADS = $(CLOCK_SLEW_THREADS)
+check-clock-slew-bad:
+	@[ -f $(call final,upr_slice).odb ] || { echo "FAIL: check-clock-slew-bad needs $(call final,upr_slice).odb"; exit 1; }
+	@mkdir -p $(CLOCK_SLEW_BAD)
+	@$(SLICE_ENV) CHECK_DB=$(call final,upr_slice).odb CHECK_BAD_DB=$(CLOCK_SLEW_BAD)/upr_slice.odb \
+	  CHECK_WEAK_CELL=$(CLOCK_SLEW_WEAK_CELL) $(PNR_RUN) -log $(CLOCK_SLEW_BAD)/swap.log \
+	  tests/cases/clock_slew_weak_buffer.tcl > /dev/null || { tail -20 $(CLOCK_SLEW_BAD)/swap.log; exit 1; }
+	@grep "^clock slew bad input" $(CLOCK_SLEW_BAD)/swap.log
+	@! ( $(call clock_slew_run,$(SLICE_ENV),$(CLOCK_SLEW_BAD)/upr_slice.odb,$(call final,upr_slice)_ss.spef,ss,func,$(CLOCK_SLEW_BAD)/weak_buffer) ) || \
+	  { echo "check-clock-slew-bad: the weak clock buffer passed"; exit 1; }
+	@grep -q "^FAIL: clock slew upr_slice ss func: [0-9]* of [0-9]* clock network pins exceed" $(CLOCK_SLEW_BAD)/weak_buffer.log || \
+	  { echo "check-clock-slew-bad: the slew over the limit was not found"; exit 1; }
+	@! ( $(call clock_slew_run,$(SLICE_ENV),$(call final,upr_slice).odb,$(CLOCK_SLEW_BAD)/none.spef,ss,func,$(CLOCK_SLEW_BAD)/no_parasitics) ) || \
+	  { echo "check-clock-slew-bad: the slice without parasitics passed"; exit 1; }
+	@grep -q "^FAIL: clock slew upr_slice ss func: $(CLOCK_SLEW_BAD)/none.spef is missing" $(CLOCK_SLEW_BAD)/no_parasitics.log || \
+	  { echo "check-clock-slew-bad: the missing parasitics were not found"; exit 1; }
+	@awk '{ print } /^\*END/ { exit }' $(call final,upr_slice)_ss.spef > $(CLOCK_SLEW_BAD)/one_net.spef
+	@! ( $(call clock_slew_run,$(SLICE_ENV),$(call final,upr_slice).odb,$(CLOCK_SLEW_BAD)/one_net.spef,ss,func,$(CLOCK_SLEW_BAD)/one_net) ) || \
+	  { echo "check-clock-slew-bad: the slice with the parasitics of one net passed"; exit 1; }
+	@grep -q "^FAIL: clock slew upr_slice ss func: [0-9]* drivers of the clock network have no parasitics" $(CLOCK_SLEW_BAD)/one_net.log || \
+	  { echo "check-clock-slew-bad: the clock nets without parasitics were not found"; exit 1; }
+	@! ( $(call clock_slew_run,$(SLICE_ENV) FLOW_SDC=tests/cases/clock_slew_no_limit.sdc,$(call final,upr_slice).odb,$(call final,upr_slice)_ss.spef,ss,func,$(CLOCK_SLEW_BAD)/no_limit) ) || \
+	  { echo "check-clock-slew-bad: the constraints without a limit passed"; exit 1; }
+	@grep -q "^FAIL: clock slew upr_slice ss func: the constraints set no slew limit on clock paths" $(CLOCK_SLEW_BAD)/no_limit.log || \
+	  { echo "check-clock-slew-bad: the missing limit was not found"; exit 1; }
+	@echo "check-clock-slew-bad: the weak clock buffer, the missing parasitics and the missing limit failed, as they must"
+
 # Bump feed points of the top's IR analysis against the layout
 .PHONY: check-bumps check-bumps-bad
 check-bumps: $(BUILD)/upr_top/5_power.odb
@@ -231,7 +299,7 @@ check-bumps-bad:
 	@echo "check-bumps-bad: the moved bump failed, as it must"
 
 check-selftest: check-scan-bad check-xprop-bad check-targets-bad check-correlation-bad check-flat-timing-bad \
-  check-bumps-bad
+  check-bumps-bad check-clock-slew-bad
 
 # Every check that the existing layout allows
 CHECKS_READY := check-selftest check-scan check-xprop check-targets check-bumps
@@ -240,6 +308,11 @@ ifneq ($(wildcard $(call final,upr_top).odb),)
 CHECKS_READY += check-clock-arrival check-flat-timing
 else
 CHECKS_WAITING += check-clock-arrival check-flat-timing
+endif
+ifneq ($(and $(wildcard $(call final,upr_slice).odb),$(wildcard $(call final,upr_top).odb)),)
+CHECKS_READY += check-clock-slew
+else
+CHECKS_WAITING += check-clock-slew
 endif
 ifneq ($(and $(wildcard $(call correlation_final,upr_slice)_ss.spef),$(wildcard $(call correlation_final,upr_top)_ss.spef)),)
 CHECKS_READY += check-correlation

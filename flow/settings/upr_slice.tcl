@@ -113,6 +113,9 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUF
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 25
 set clock_sink_cluster 20
+# Leaves aim at the slew of the libraries' own pace. From the SDC's limit on clock
+# paths alone the tree builder aims at 74.8 ps, and the slice's skew rose from 15 to 20 ps.
+set clock_leaf_slew 37.4
 # The register files join the register tree after it is built, since the tree
 # builder would give them a tree of their own that arrives far earlier.
 set macro_clock_pins {rclk wclk}
