@@ -46,6 +46,15 @@ if {$level eq "upr_top"} {
     set early_before [expr {max($early_before, $register_target - [tap_arrival $pins $clock_balance_scene])}]
   }
   puts "before the ECO: register groups up to [format %.1f $early_before] ps before the slices' registers at $clock_balance_scene"
+
+  # Register and reference clock roots against the same target, since they were
+  # balanced on estimates like the groups
+  set root_pins [clock_root_taps]
+  dict for {tap pins} $root_pins {
+    set early [expr {$register_target - [tap_arrival $pins $clock_balance_scene]}]
+    puts "before the ECO: $tap [format %.1f $early] ps before the slices' registers at $clock_balance_scene"
+    set early_before [expr {max($early_before, $early)}]
+  }
 }
 
 # Run the ECO on any miss, hold within its margin included
@@ -64,6 +73,7 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $limits_before > 0
       lassign $slice_tap tap iterm
       delay_tap $tap [list [get_pins [$iterm getName /]]] $latest {}
     }
+    rule_clock_trunk
     size_slice_taps {}
 
     # Delay the early register groups to the slices' registers again. The
@@ -73,7 +83,7 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $limits_before > 0
       set slice_total [expr {$slice_total + $value}]
     }
     set register_target [expr {$slice_total / [llength $::slice_taps] + [slice_insertion $clock_balance_scene]}]
-    dict for {tap pins} $group_pins {
+    dict for {tap pins} [dict merge $group_pins $root_pins] {
       set added [delay_tap $tap $pins $register_target {} $clock_balance_scene]
       puts "ECO: $tap after $added delay cells, [format %.1f [tap_arrival $pins $clock_balance_scene]] ps against [format %.1f $register_target] ps"
     }

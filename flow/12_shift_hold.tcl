@@ -32,9 +32,10 @@ report_checks -path_delay min -corner ss -group_path_count 20 -format end > $rep
 set hold_before [shift_hold]
 puts "before: shift hold [format %.1f $hold_before] ps, margin $eco_hold_margin ps"
 
-# Worst shift-mode hold of the paths from one input
+# Worst shift-mode hold of the paths from one input or to one output
 proc port_hold {port} {
-  set path [lindex [find_timing_paths -from $port -path_delay min -sort_by_slack -group_path_count 1] 0]
+  set side [expr {[get_property $port direction] eq "output" ? "-to" : "-from"}]
+  set path [lindex [find_timing_paths $side $port -path_delay min -sort_by_slack -group_path_count 1] 0]
   if {$path eq ""} {
     return ""
   }
@@ -68,6 +69,30 @@ proc pad_input {port cells margin} {
   return $added
 }
 
+# Delay each output that falls short right ahead of its port buffer. The register
+# interface's outputs leave its earliest registers, about 50 ps ahead of the mean
+# arrival that shift mode counts from at FF.
+proc pad_output {port cells margin} {
+  set loads [list $port]
+  set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+  if {[llength $driver] == 1 && [string match BUF* [get_property [get_property $driver instance] ref_name]]} {
+    set loads [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]
+  }
+  set added 0
+  while {[port_hold $port] < $margin && $added < 8} {
+    set inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $loads -buffer_name shift_pad -net_name shift_pad]
+    incr added
+    foreach cell $cells {
+      replace_cell $inst $cell
+      if {[port_hold $port] >= $margin} {
+        break
+      }
+    }
+    set loads [get_pins -of_objects $inst -filter "direction == input"]
+  }
+  return $added
+}
+
 # Delay cells from the fastest, without those that the level bars from hold repair
 set pad_cells {}
 foreach cell [concat $hold_mend_cells $hold_only_cells] {
@@ -96,7 +121,16 @@ if {$hold_before < $eco_hold_margin} {
     incr cells_added $added
     puts $report "[get_full_name $port]: [format %.1f $slack] ps, [format %.1f [port_hold $port]] ps after $added cells"
   }
-  puts "shift hold after padding the inputs: [format %.1f [shift_hold]] ps"
+  foreach port [all_outputs] {
+    set slack [port_hold $port]
+    if {$slack eq "" || $slack >= $eco_hold_margin} {
+      continue
+    }
+    set added [pad_output $port $pad_cells $eco_hold_margin]
+    incr cells_added $added
+    puts $report "[get_full_name $port]: [format %.1f $slack] ps, [format %.1f [port_hold $port]] ps after $added cells"
+  }
+  puts "shift hold after padding the ports: [format %.1f [shift_hold]] ps"
   eco_place_route
   filler_placement $filler_cells
   global_connect
