@@ -5,11 +5,13 @@
 # its extracted capacitance. The router foretells extraction from the kit's rules
 # with each net's own rule, so the nets of the clock rule take that estimate, and
 # every other net keeps the layer values.
-if {[info exists ::clock_rule_nets] && [info exists ::clock_rule_routed] && $::clock_rule_routed} {
+if {[info exists ::clock_trunk_rule] && [info exists ::clock_rule_routed] && $::clock_rule_routed} {
+  # Take every net that carries the rule, delay cells' nets included
   set rule_names {}
-  foreach pattern $::clock_rule_nets {
-    foreach net [get_nets -quiet $pattern] {
-      lappend rule_names [get_full_name $net]
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq $::clock_trunk_rule} {
+      lappend rule_names [$net getName]
     }
   }
 
@@ -18,11 +20,12 @@ if {[info exists ::clock_rule_nets] && [info exists ::clock_rule_routed] && $::c
   file delete {*}[glob -nocomplain [file rootname $rule_spef]*.spef]
   set_extraction_rules_file [file join [file dirname $::tech_lef] .. rcx_patterns.rules]
   estimate_parasitics -global_routing -spef_file $rule_spef
+  # With several scenes the estimate writes a file for each, the same for all
   if {![file exists $rule_spef]} {
-    set rule_spef [lindex [lsort [glob -nocomplain [file rootname $rule_spef]_*.spef]] end]
+    set rule_spef [file rootname $rule_spef]_ss.spef
   }
-  if {$rule_spef eq ""} {
-    fail "the estimate from the extraction rules wrote no parasitics"
+  if {![file exists $rule_spef]} {
+    fail "the estimate from the extraction rules wrote no parasitics for the slow corner"
   }
 
   # Estimate again with the layer values, which end the estimate by rules
