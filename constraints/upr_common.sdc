@@ -18,7 +18,7 @@ set_load 4 [all_inputs]
 # Clock slew
 # Every pin of the clock network stays within 120 ps once the tree is built. The trees'
 # leaves are built to a 37.4 ps aim at the registers, and the top's trunk wires reach
-# about 105 ps at SS. The limit is left out while the clocks are ideal (before the tree),
+# about 100 ps at SS. The limit is left out while the clocks are ideal (before the tree),
 # where it only perturbs placement.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_max_transition 120 -clock_path [all_clocks]

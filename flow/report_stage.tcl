@@ -17,6 +17,31 @@ foreach corner {ss ff} {
   figure hold_tns_${corner}_ps [format %.1f [total_negative_slack -min -corner $corner]]
 }
 
+# Worst slew of the clock network, and a stop where it breaks the SDC's clock-path limit
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set clock_slew 0.0
+  foreach pin [get_pins -hierarchical *] {
+    if {[sta::is_clock $pin]} {
+      set clock_slew [expr {max($clock_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  figure clock_slew_ps [format %.1f $clock_slew]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set clock_slew_over 0
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && [sta::is_clock $pin]} {
+        incr clock_slew_over
+      }
+    }
+  }
+  figure clock_slew_over $clock_slew_over
+  if {$clock_slew_over > 0} {
+    fail "$clock_slew_over pins of the clock network break the clock-path slew limit"
+  }
+}
+
 # Count cells, leaving out taps, fillers and macros
 set cells 0
 set cell_area 0.0
