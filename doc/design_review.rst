@@ -4,7 +4,11 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it: ordinary traffic, limits,
 errors and mode changes, and the budgets. A second reading added five cases
-(S1 to S5), and the protocol models added four more (P1 to P4). Each row gives the failing case, its severity, the fix now in the
+(S1 to S5), and the protocol models added four more (P1 to P4). For release
+1.2 the top's clock routing rule and its estimate were read against the
+requirements and the plan by a reviewer who had no part in the change, with
+hold, skew, wiring and current worked on the first layout built with the rule
+(C1 to C7). Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. Test names are runs of the
 testbench (``+test=NAME``), models are the protocol models of the Protocol
 models document, and layout runs are recorded under ``runs/``.
@@ -228,3 +232,69 @@ models document, and layout runs are recorded under ``runs/``.
        allocated and three ticks old.
      - message model (``stale_timeout_after_completion``); ``timeouts``
        run (stale timeout completion behind a reused index)
+   * - C1
+     - The plan gave the clock rule's M6 tracks against a reserve of 30% of
+       M6 beside the crossbar's 70%. The spine's VDD and VSS strap pairs
+       (every 5.4 um) close about 141 of the 991 tracks and global route holds
+       back 5%, so about 110 tracks (11%) are left, of which the rule takes up
+       to 9.
+     - minor
+     - Section Clock trees gives the reserve net of the straps and the
+       route adjustment.
+     - global route of the top ends without overflow (stage report of
+       ``10_global_route``); no check counts the spine's M6 reserve
+   * - C2
+     - A delay cell inserted on a rule net passes the rule to its new net,
+       so 19 short nets of the register groups' delay chains carried the rule
+       but were estimated with the layer values, because the estimate found
+       the rule's nets by name.
+     - minor
+     - The estimate takes every net that carries the rule in the database.
+     - the estimate stops where its file lacks one of the rule's nets; the
+       stage logs give the count
+   * - C3
+     - The rule brings the trunk's estimate to its extraction, but the top
+       still misses the correlation target on data paths (on the first
+       build with the rule, 75 of 500 paths over 5% and WNS 27.6 ps apart,
+       against 70 and 30.0 ps on release 1.1). The global-route stage
+       repaired on the pessimistic estimate and added about 3,300 buffers.
+     - serious
+     - Section Layer values records the attempt and what limits it, and the
+       miss stays pending with its figure.
+     - ``make check-correlation``; pending entry ``correlation``
+   * - C4
+     - The trunk's current was given as the supply average (42 uA), which
+       is not what a clock wire carries. Its rms (0.30 mA, 9.4 mA per um) and
+       peak (about 1.6 mA) currents and the single cuts to the driver pins
+       were not stated, and the kit gives no limit to hold them to.
+     - moderate
+     - Section Clock trees states the rms and peak currents and that they
+       are not checked, since the kit's LEF has no current limits.
+     - none; no limit exists in the kit
+   * - C5
+     - No stage measured the slew of the trunk, which the tree builder's
+       aim does not cover. A 160 nm trial of the rule reached 125 ps at SS,
+       over the 120 ps limit, and the flow went on.
+     - moderate
+     - Every stage after the tree reports the clock network's worst slew and
+       stops where a clock pin breaks the SDC's limit.
+     - stage reports from ``9_cts`` on (``clock_slew_ps``);
+       ``check-clock-slew`` on the final layouts at every corner and mode
+   * - C6
+     - The shift-mode stage places its delay at an input's or output's port
+       buffer, which lengthens the functional paths of that port too, and
+       the stage times shift mode alone.
+     - minor
+     - Section Budgets says so. The final stage times the functional
+       constraints, and make stops before the GDS below its 0 ps margin.
+     - final stage margin; the sign-off's setup check
+   * - C7
+     - The ECO's rebalancing of the slice taps and of the register and
+       reference clock roots on the extracted layout has not run on a layout
+       with the rule, because nothing was early enough to start it. A late
+       root (the reference clock's, 13.8 ps late at FF on the first build) is
+       not corrected at all.
+     - minor
+     - Listed as a known limit. A late root costs setup on the paths that it
+       launches, which the final stage and the sign-off time.
+     - not exercised; final stage and sign-off timing only
