@@ -177,6 +177,85 @@ in ``shift`` one scan clock reaches every register of the top together. Without
 this the reference-domain flip-flops clocked about 340 ps ahead of the core
 registers and missed hold into the synchronizer and at ``scan_out``.
 
+The top's trunk, its two branches and the slice taps carry a routing rule of
+their own, ``clock_trunk``, on the nets ``clock_trunk_*_clk``,
+``clock_west_clk``, ``clock_east_clk`` and ``clock_slice_tap_*``. A delay cell
+inserted on one of these nets passes the rule to its new net, so the register
+groups' short delay chains carry it too (32 nets in all on the first build with
+the rule, 19 of them in those chains). The rule keeps the kit's minimum width on every layer
+and doubles its spacing, so on M6 and M7 a 32 nm wire keeps 64 nm to its
+neighbours and the next track on each side stays free. The kit offers no
+width in between. Its LEF allows 32 nm and then 160 nm on M6 and M7, and its
+DRC deck bars even multiples of the minimum width. A 160 nm trunk was tried on
+the release 1.1 layout and made the edges slower (125 ps at the branch ends at
+SS, against 103 ps), because the same BUFx16f drivers then see about twice the
+capacitance, while the wire's resistance was already a small part of each
+stage's delay.
+
+.. list-table:: Clock rule of the top
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Spacing
+     - Tracks taken
+   * - M1 to M3
+     - 18 nm
+     - 36 nm
+     - pin access only
+   * - M4, M5
+     - 24 nm
+     - 48 nm
+     - vias to the buffers only
+   * - M6
+     - 32 nm
+     - 64 nm
+     - 3 per net
+   * - M7
+     - 32 nm
+     - 64 nm
+     - 3 per net
+
+The rule's nets run on M6 in two rows, the trunk row in the middle of the
+spine (y about 140 um) and the branch row just north of the slices (y about
+109 um). In the spine at most three of them run side by side, and only over
+109 um of the strip's length. With a free track on each side they take at most
+9 of the 991 M6 tracks across the 63.48 um spine (0.9%). M6 also carries a
+VDD and VSS strap pair every 5.4 um, 0.288 um each, which closes about 141
+tracks, and global route holds back another 5%. Beside the crossbar's 70%,
+about 110 tracks (11%) are left for all other wiring, so the rule takes up to
+a twelfth of that reserve where three of its nets run side by side, and global
+route ended without overflow. On M7 the rule takes
+the two 29 um drops from the branch drivers down to the branch row, 6 tracks
+where they stand. These figures were read from the routed layout of the first
+build with the rule.
+
+With the rule the clock takes 308 to 312 ps from ``clk_core`` to the slice
+pins at SS and 204 to 211 ps at FF, five buffer stages and about 640 um of
+wire on the extracted layout. The pins lie within 4.3 ps of each other at SS
+and 6.6 ps at FF. The top's registers are balanced to the slice pins plus the
+slice's insertion delay at FF, so the trunk's own delay at FF sets their
+target (about 307 ps), and the trunk's share of wire delay, which does not
+scale with the corner, sets how far the balance drifts at SS.
+
+A shield of the trunk was not added. On the release 1.1 layout the rule took
+between 0 and 10% off the extracted capacitance of the five trunk nets, so
+most of their capacitance is to the crossing layers and to ground, and the
+neighbours on M6 that a shield would replace hold little of it. A shield on
+each side would cost two more M6 tracks a net. The rule was also tried on the
+slice's upper tree (the port net and the first three levels, 14 nets) on the
+release 1.1 slice. Their extracted capacitance changed by -7% to +14% and the
+slice's correlation was unchanged (4 of 500 paths over 5%), so the slice's
+tree has no rule.
+
+The kit's LEF gives no current limits, so the trunk's currents are stated for
+the integrator and not checked. The heaviest rule net, ``clock_trunk_2_clk``,
+has about 46 fF of wire and 6 fF of pins. At FF (0.77 V) and 1.06 GHz its
+driver draws 42 uA on average from the supply (1.3 mA per um of the 32 nm
+wire). The wire itself carries the charge both ways, 0.30 mA rms (9.4 mA per
+um) and about 1.6 mA at the peak of an edge of 50 ps, which the single cuts
+down to the driver's pin carry as well.
+
 Budgets
 -------
 
@@ -261,7 +340,10 @@ clock port, every input counts its earliest change from the mean arrival of
 all registers, and the resets bypass their synchronizers. After the ECO a
 separate stage therefore reads the shift constraints on the extracted layout
 and delays each input that lies within the ECO's hold margin right behind its
-port buffer. Delay placed there reaches the shift paths alone. Repair at the
+port buffer, and each output that falls short right ahead of its port
+buffer. The delay lengthens that port's functional paths too, which the final
+stage times against its 0 ps margin. The padded outputs so far are the
+register interface's, which have 1,040 ps of their 1,886 ps period. Repair at the
 endpoints padded the resets' bypass trees, which the functional paths from the
 synchronizers share, with 320 cells and cost those paths 27 ps of setup.
 
@@ -435,12 +517,88 @@ with about 170,000 um of crossbar wire. The main results at the top were these.
      - not used by the global-route estimate
 
 The rules bring the clock within 15 to 18 ps at the slice pins but read the
-reset-copy and crossbar paths up to 13% off. A rule of the trunk's own in the
-layout (``create_ndr`` and ``assign_ndr``), which the estimate could then tell
-apart, was not tried, because it changes the layout and needs a new closure of
-the top. The slice's short input paths (``xcp_in_hdr`` and ``xrq_gnt`` to
-their first registers, 60 to 85 ps) are 5% to 8% apart with either set of
-values.
+reset-copy and crossbar paths up to 13% off.
+
+The fifth attempt, for release 1.2, gave the trunk its own routing rule
+(section Clock trees) and then looked for an estimate that sees it. The
+candidates were tried on the release 1.1 layout with the trunk's nets routed
+again under each rule, at global route against extraction, as the
+correlation check does it.
+
+.. list-table:: Trunk estimates on the release 1.1 layout
+   :header-rows: 1
+
+   * - Rule, estimate
+     - Trunk capacitance, estimate over extraction
+     - Slice pins at SS, estimate less extraction (ps)
+     - Paths over 5%
+     - WNS apart (ps)
+   * - none, layer values (as released)
+     - 1.20 to 1.40
+     - +50 to +56
+     - 70
+     - 30.0
+   * - double spacing, layer values
+     - 1.16 to 1.29
+     - +27 to +32
+     - 76
+     - 31.7
+   * - 160 nm wide, layer values
+     - 0.68 to 1.16
+     - -14 to +58
+     - 85
+     - 36.7
+   * - 160 nm wide and spaced, layer values
+     - 0.68 to 0.81
+     - +92 to +142
+     - 81
+     - 35.1
+   * - double spacing, extraction rules for every net
+     - 0.91 to 1.04
+     - -7 to -2
+     - 84
+     - 57.0
+   * - double spacing, extraction rules for the rule's nets (chosen)
+     - 0.91 to 1.04
+     - -6 to -3
+     - 76
+     - 31.7
+
+The global-route estimate with layer values gives every net of a layer the
+same capacitance per um, whatever its rule, so it hardly sees the free
+tracks. On the first layout closed with the rule it gave the trunk nets 1.26
+to 1.54 times their extracted capacitance and put the slice pins 55 to 78 ps
+late. The router also foretells extraction from the kit's extraction rules,
+and that estimate follows each net's width and spacing, but it reads the data
+paths worse than the fitted values. The flow therefore estimates the nets that
+carry the clock rule from the extraction rules and every other net from the
+layer values, after every estimate from the trunk's global route on, in the
+stages and in the correlation check alike (a hook of the tool set, read back as
+parasitics of those nets alone). On that layout the trunk nets then came to
+1.02 to 1.06 of their extraction and the slice pins to 10 to 13 ps late. In the
+flow it made the balance on global routes hold once extracted: the slice pins
+lay within 4.3 ps before the ECO, where the layer values had left 48.6 ps.
+
+The clock is no longer what limits the correlation. The worst paths apart are
+data paths on long spine nets, such as the configuration bus from its spine
+register to the far slices and the request wires from the end slices to the
+arbiters, each 5% to 7% off in either direction, which one value per layer
+cannot follow net by net. The layer values were fitted again on the first
+layout closed with the rule, and the run record Correlation of global route
+and extraction holds the results.
+
+The slice's four paths over 5% are its short input paths (``xcp_in_hdr`` and
+``xrq_gnt`` to their first registers, 60 to 85 ps). The port nets agree
+within 0.06 fF. The difference lies on the port buffer's output net, a single
+wire of 27 to 39 um, which the estimate gives 1.0 to 1.5 fF more than
+extraction. The estimate has no capacitance for pins or vias, so the fitted
+layer values carry the pin and via capacitance of nets with many pins, and a
+long net of two pins comes out high. A port path hangs on that one net, where
+a register path averages over several. Holding those nets to other layer
+pairs, a stronger port buffer, less route capacity held back, and an estimate
+from gcell centres with values fitted to it were tried, and none met the
+target without costing the clock tree stage its 40 ps margin. The run record
+gives the trials.
 
 Floorplan
 ---------

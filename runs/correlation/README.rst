@@ -240,6 +240,211 @@ global routes of the same nets. Each row holds the fitted and derived values,
 the standard error, and the rms error of the net totals of the nets with at
 least half of their wire on that layer.
 
+Input paths of the slice
+------------------------
+
+The slice of commit ``3192f7b``, built by the whole flow, misses on four input
+paths (``upr_slice_inputs.tsv``). Each is a port, its port buffer in the rows
+at the top edge, one long net of 27 to 39 um down to the first gate or
+register, and that register. The net from the port to its buffer is not the
+cause. Its wire capacitance is within 0.06 fF in both sets, and the slew at the
+buffer's input within 0.4 ps. The difference lies on the buffer's output net,
+whose wire capacitance is 1.0 to 1.5 fF higher with the global-route estimate.
+That slows the buffer itself, and on two nets the global route's longer path
+on M3 adds wire resistance as well.
+
+.. list-table:: Buffer output nets of the four paths, global route against extraction
+   :header-rows: 1
+
+   * - Path
+     - Buffer
+     - Wire C, fF
+     - Length, um
+     - fF per um
+     - Buffer delay, ps
+     - Wire delay, ps
+     - Path error
+   * - ``xcp_in_hdr[39]``
+     - BUFx3 SLVT
+     - 4.95 / 3.43
+     - 34.8 / 27.4
+     - 0.142 / 0.125
+     - 27.87 / 25.79
+     - 2.75 / 1.57
+     - +7.44%
+   * - ``xrq_in_hdr[7]``
+     - BUFx2 RVT
+     - 6.33 / 5.18
+     - 42.0 / 38.7
+     - 0.151 / 0.134
+     - 57.16 / 52.66
+     - 3.38 / 4.15
+     - +6.61%
+   * - ``xrq_gnt``
+     - BUFx6f SLVT
+     - 6.02 / 4.97
+     - 37.1 / 36.4
+     - 0.162 / 0.137
+     - 24.11 / 23.46
+     - 2.75 / 1.92
+     - +6.08%
+   * - ``xcp_in_hdr[32]``
+     - BUFx6f SLVT
+     - 5.28 / 3.84
+     - 35.6 / 28.8
+     - 0.148 / 0.133
+     - 23.22 / 22.13
+     - 2.54 / 1.89
+     - +5.73%
+
+The length after global route is read from the estimate layer by layer, and
+the detailed length from the routed wires. Two of the nets (``xcp_in_hdr[39]``
+and ``xcp_in_hdr[32]``) come out about 7 um longer in the global route, with
+sideways jogs on the horizontal layers close to the port buffers that the
+detailed router does not need. All four extract at 0.125 to 0.137 fF per um,
+at or below the lowest layer value that the estimate uses for them (M3,
+0.137). The input buffer nets as a class are not biased. For the 193 of 10 um
+or more, the estimate gives a median 0.99 of the extracted
+capacitance and a length 1.04 times the routed one, but they extract at a
+median 0.150 fF per um against 0.188 for other nets, and their spread is
+wide (global-route length up to 1.30 times the routed one at the 90th
+percentile). Over the 241 port paths among the 500, the path error follows
+the ratio of capacitance per um (correlation 0.52) and not the ratio of
+lengths (0.03). A port path is short and hangs on this one net, so the
+spread of a single net reaches the path whole, where a register path averages
+it over several nets. Register paths stay within -2.7% to +2.2%, and port
+paths spread from -3.8% to +7.4%.
+
+The low capacitance per um follows the pin count. The estimate prices wire
+alone and gives vias no capacitance, so the layer values, fitted over all
+nets, also carry the via and pin capacitance of nets with many pins, and a
+long net with two pins comes out high against the rest.
+
+.. list-table:: Signal nets of 15 um or more, global-route estimate against extraction
+   :header-rows: 1
+
+   * - Pins
+     - Nets
+     - Estimate over extraction, median
+     - Extracted fF per routed um
+   * - 2
+     - 665
+     - 0.976
+     - 0.161
+   * - 3
+     - 581
+     - 0.905
+     - 0.182
+   * - 5 to 8
+     - 698
+     - 0.900
+     - 0.193
+   * - 9 or more
+     - 996
+     - 0.894
+     - 0.193
+   * - input buffer nets of 20 to 45 um
+     - 68
+     - 1.044
+     - 0.144
+
+A via capacitance given to the estimate has no effect on it (0.1 fF a cut on
+V1 or on V4 left every net unchanged), so the layer values of the flow cannot
+express this term. A fix needs a capacitance per pin or per via in the
+estimate. The router's only option of that kind prices the way into each pin
+from the gcell center, and it is among the trials below.
+
+No change to the flow brought the port paths within 5%. Each trial below was
+run from the global-route stage on, except the port buffer, which starts at
+the clock tree stage, and the last four rows, which changed the check's
+estimate alone on the layout as built. The layer ranges were given to every
+input port buffer net before the first global route, so that the check's
+global route kept them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Over 5%
+     - Largest
+     - WNS apart, ps
+   * - as built
+     - 4
+     - 7.44%
+     - -2.2
+   * - buffer nets on M2-M3
+     - 8
+     - 12.49%
+     - -0.7
+   * - buffer nets on M3-M5
+     - 4
+     - 7.57%
+     - -3.7
+   * - buffer nets on M4-M5
+     - 5
+     - 6.08%
+     - -0.1
+   * - buffer nets on M5-M6
+     - 7
+     - 6.86%
+     - +0.7
+   * - buffer nets on M4-M6
+     - 6
+     - 9.70%
+     - -4.4
+   * - buffer nets on M2-M5
+     - 5
+     - 12.27%
+     - -0.9
+   * - buffer nets on M3 alone
+     - 10
+     - 9.96%
+     - +2.4
+   * - buffer nets on M5 alone
+     - 6
+     - 9.80%
+     - +4.6
+   * - nets from 20 um held to their guide layers
+     - 6
+     - 6.54%
+     - +2.6
+   * - port buffer BUFx4 SLVT
+     - 5
+     - 7.93%
+     - -1.2
+   * - less capacity held back in global route (0.10 on M2 to M4, 0.05 on M5 and M6)
+     - 7
+     - 8.50%
+     - -1.1
+   * - estimate from gcell centers
+     - 8
+     - 6.56%
+     - -2.5
+   * - estimate from the extraction rules
+     - 10
+     - 10.35%
+     - -7.9
+   * - layer values fitted again, on this layout
+     - 5
+     - 7.9%
+     - -7.6
+   * - estimate from gcell centers, layer values fitted again under it, on this layout
+     - 2
+     - 5.7%
+     - -0.7
+
+The two rows fitted again are the fit's own figures on the layout that it was
+fitted to. The estimate from gcell centers came closest. Its
+path step ran to the bounds of the fit, though (M2, M3, M5 and M6 at 0.8 of
+their start values, M4 at 1.275, to 0.254 fF per um), and the slice built
+again with those values and that estimate reached only 31.9 ps of setup
+margin after the clock tree, against 40 ps, so the flow stopped there.
+The layer changes move the misses to other bits of the same headers instead
+of removing them. The stronger port buffer also left the clock tree stage at
+20.3 ps of setup margin, short of its 40 ps. The slice as built meets every
+stage margin (72.1, 43.0, 33.1 and 35.4 ps of setup at SS against 60, 40, 20
+and 0), with 6.5 ps of hold at FF after the final stage.
+
 Not checked
 -----------
 
