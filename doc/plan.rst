@@ -637,6 +637,21 @@ request-grant loop from a slice at either end and back is shortest; a
 multiplexer above its own destination slice would double the loop's wire for
 the far sources. Signals are routed on M2 to M7, and M8 and M9 carry power only.
 
+The configuration bus's spine registers are held to a placement region from
+x = 280 to 320 um over the spine's height, a little west of the middle. The
+placer keeps every other cell out of a region, so the region shows in the top's
+picture as a band of about 40 um between ``u_slice2`` and ``u_slice3`` with
+routes over it and only the bus registers and their buffers in it (115 cells
+against about 1,300 in each 20 um beside it, on the release 1.2 placement).
+Narrowed to 10 um (296 to 306 um) in a trial placement of the same netlist,
+the band filled with crossbar multiplexers and repeaters (1,680 cells in the
+former 40 um). At placement that moved the crossbar traversal paths from 120.7
+to 143.2 ps of setup slack and the request and grant paths from 162.8 to 143.9
+ps, and the worst slack from 120.7 to 126.9 ps. The multiplexers gain little
+in all from standing in the middle, because the request and grant loop, which
+runs from the slices to the arbiters and back, then loses about as much as the
+traversal gains. The region stays as it is.
+
 Power
 -----
 
