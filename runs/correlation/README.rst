@@ -240,6 +240,109 @@ global routes of the same nets. Each row holds the fitted and derived values,
 the standard error, and the rms error of the net totals of the nets with at
 least half of their wire on that layer.
 
+Release 1.2
+-----------
+
+Release 1.2 gave the top's clock trunk a routing rule of double spacing and
+estimates the rule's nets from the kit's extraction rules (implementation plan,
+sections Clock trees and Layer values). The candidates were first compared on
+the release 1.1 layout, with the trunk's nets routed again in detail under
+each rule by ``scripts/clock_rule_trial.tcl`` and the trunk's capacitance and
+the slice pins' arrival read by ``scripts/clock_compare.tcl``. The path tables
+``upr_top_r12_trial_*.tsv`` are the check's own, on those layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Rule, estimate of the rule's nets
+     - Over 5%
+     - WNS apart
+   * - ``upr_top_r12_trial_none.tsv``
+     - none, layer values (release 1.1 as built)
+     - 70
+     - 30.0
+   * - ``upr_top_r12_trial_spacing.tsv``
+     - double spacing, layer values
+     - 76
+     - 31.7
+   * - ``upr_top_r12_trial_wide.tsv``
+     - 160 nm, layer values
+     - 85
+     - 36.7
+   * - ``upr_top_r12_trial_wide_spaced.tsv``
+     - 160 nm with 160 nm spacing, layer values
+     - 81
+     - 35.1
+   * - ``upr_top_r12_trial_spacing_rules_all.tsv``
+     - double spacing, extraction rules for every net
+     - 84
+     - 57.0
+   * - ``upr_top_r12_trial_spacing_rules_rule_nets.tsv``
+     - double spacing, extraction rules for the rule's nets
+     - 76
+     - 31.7
+
+The rule and its estimate then went into the flow, and the top was closed
+again. On that first layout (flow at commit ``5433c19``, top layer values of
+release 1.1) the check gave ``upr_top_r12_before_fit.tsv``. ``make
+fit-layer-rc`` on the same layout gave the residuals
+``upr_top_r12_residuals_detailed.tsv`` and ``upr_top_r12_residuals_global.tsv``
+and the in-sample table ``upr_top_r12_after_fit.tsv``, and its values went into
+``tech/``. The layout closed with those values (commit ``ed53e26``) gave
+``upr_top_r12_confirm.tsv``, a test on a layout that the values were not
+fitted to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Table
+     - Values
+     - Over 5%
+     - Largest
+     - WNS after global route / extracted
+   * - top
+     - ``upr_top_r12_before_fit.tsv``
+     - release 1.1
+     - 75
+     - 9.3%
+     - +33.2 / +60.8
+   * - top
+     - ``upr_top_r12_after_fit.tsv``
+     - fitted, in sample
+     - 68
+     - 14.8%
+     - +41.7 / +60.8
+   * - top
+     - ``upr_top_r12_confirm.tsv``
+     - fitted, new layout
+     - 57
+     - 12.3%
+     - +35.5 / +55.3
+   * - slice
+     - ``upr_slice_r12_before_fit.tsv``
+     - release 1.1
+     - 4
+     - 7.4%
+     - +33.8 / +36.0
+   * - slice
+     - ``upr_slice_r12_refit.tsv``
+     - fitted again, in sample
+     - 5
+     - 7.9%
+     - +28.4 / +36.0
+
+The slice's layout is the same as in release 1.1, since nothing of the clock
+rule reaches it. Its values fitted again (residuals
+``upr_slice_r12_residuals_*.tsv``) correlated worse in sample than the table
+that it has, which therefore stays. At the top the rule moved the slice pins'
+estimate from 55 to 78 ps late to 10 to 13 ps late, and the clock is no longer
+what the check misses on. The paths over 5% are data paths on the spine's
+long nets (the configuration bus from its spine register to the far slices,
+the requests from the end slices to the arbiters, crossbar traversals), 5% to
+12% off in either direction.
+
 Input paths of the slice
 ------------------------
 
