@@ -99,3 +99,17 @@ equiv-slice-placed: build/upr_slice/7_global_place.odb
 
 # The checks call $(SIMULATE) FILE_LIST TOP SEED [gate].
 SIMULATE ?= env POPPY=$(POPPY) tools/simulate.sh
+
+# The registers run with a deposit into the RTL's UR_COUNT counter, which the
+# carry into bit 25 needs. It names a register inside the RTL, so it runs on
+# the RTL alone, outside the sign-off's bench.
+.PHONY: bench-backdoor
+bench-backdoor: $(BUILD)/checks/sim/cells.v
+	@mkdir -p build/bench_backdoor
+	@$(PYTHON) -c "import json; d = json.load(open('designs/upr_top.json')); \
+	  print('\n'.join(['+incdir+tb', '+incdir+rtl', '$(BUILD)/checks/sim/cells.v', 'sim/fakeregfile_128x64.sv'] + d['files'] + d['bench']['files']))" \
+	  > build/bench_backdoor/files.f
+	$(POPPY) sim -f build/bench_backdoor/files.f --top upr_tb --seed 7 --timescale 1ns/1ps \
+	  +define+UPR_TB_BACKDOOR +test=registers +seed=7 > build/bench_backdoor/registers.log 2>&1 || \
+	  { tail -20 build/bench_backdoor/registers.log; exit 1; }
+	@grep -E "UR_COUNT|BENCH" build/bench_backdoor/registers.log
