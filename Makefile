@@ -47,7 +47,7 @@ ci:
 	@echo "ci: every check passed"
 
 ci-serial:
-	$(MAKE) --no-print-directory -j 1 ci-model ci-bench-slice ci-flow ci-early ci-equiv ci-floorplan
+	$(MAKE) --no-print-directory -j 1 ci-model bench-backdoor ci-bench-slice ci-flow ci-early ci-equiv ci-floorplan
 
 ci-model:
 	@echo "ci: reference model tests"

@@ -390,6 +390,15 @@ the requester's tag. All other bits are forwarded unchanged.
 
 The completer must return the tag unchanged in its completion.
 
+A completion that carries the tag of a request that still waits in its slice
+for the crossbar passes the tag check, is delivered, and retires the tag. The
+waiting request is then discarded at the tick that would have timed it out,
+with its handle released on ``pb<k>_rq_rel`` and no timeout completion. If it
+is granted before that tick, it is forwarded under the retired tag. A write
+forwarded that way is counted as outstanding at its target port and never
+retired, so a later fence on that port ends only by its timeout. Such a
+completion breaks the rule above, and the block does not guard against it.
+
 Credits
 -------
 

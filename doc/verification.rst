@@ -21,8 +21,9 @@ include path and a time scale of 1 ns / 1 ps. You select a run with plusargs:
    * - Plusarg
      - Meaning
    * - ``+test=NAME``
-     - one of the twelve runs below (default ``workload``), or
-       ``timeout_races`` (see Timeout races)
+     - one of the twelve runs below (default ``workload``),
+       ``timeout_races`` (see Timeout races) or ``reset_allocation``, the
+       last phase of ``reset_core`` alone (see Mutant survivors)
    * - ``+seed=N``
      - seed of the bench's own random sequence, the same in every simulator
    * - ``+period_ns=P``
@@ -34,12 +35,23 @@ include path and a time scale of 1 ns / 1 ps. You select a run with plusargs:
    * - ``+verbose=N``
      - 1 prints every header event, 2 also the pins of port 0 each cycle
 
+If you define ``UPR_TB_BACKDOOR`` when you build the bench, the ``registers``
+run also deposits a count into the ``UR_COUNT`` counter of slice 0 (see Mutant
+survivors). That phase names a register inside the RTL, so it runs on the RTL
+only. The sign-off builds the bench without the define for the RTL, the
+netlists and the mutants alike, and the bench has no other way to tell them
+apart.
+
 Each run prints a line per phase and ends with ``BENCH PASS``. A failed check
 prints ``BENCH FAIL`` with the cycle and the reason, and the run stops with
 ``$error``. A watchdog stops any run that exceeds its cycle budget. All twelve
-runs together take about 16 s in Verilator when run one after another (16.3 s
-on this revision, of which 3.0 s for ``timeouts``), and each prints
-``FIGURE cycles N`` before its last line.
+runs together take about 16 s of processor time in Verilator when run one
+after another (15.8 s on this revision, of which 3.6 s for ``reset_core`` and
+2.6 s for ``timeouts``), and each prints ``FIGURE cycles N`` before its last
+line. The resets on every allocation in ``reset_core`` cost 3.1 s and 61,000
+cycles of that, and the completions for writes that wait for credit in
+``errors`` 0.3 s and 6,100 cycles. The same machine took 12.1 s for the runs
+without these two phases.
 
 Clocks
 ------
@@ -208,7 +220,12 @@ Runs
        100 completions with source fields 6 and 7 at the owner's own port, so
        that both release causes meet while the release channel is busy; stray
        and malformed completions swept around decode misses of the same slice.
-     - R2, R7, R18
+       Then ports 0 to 4 each hold two writes for a credit-starved port 5,
+       port 5 returns a completion with the tag of each write, and the ports
+       stream decode misses that carry handles until the writes are
+       discarded. This is done six times on tag bank 0 with a tick divider of
+       10 and once on bank 1, with bank 0 held, with a divider of 40.
+     - R2, R7, R18, completion for a request not yet forwarded
    * - ``hdm``
      - Every way count and granularity code, in three batches over every range
        of every slice, with random upper address bits; lowest-hit priority; commit and uncommit; a range reprogrammed while
@@ -235,7 +252,9 @@ Runs
        a read presented from the first cycle after it, requests queued for the
        first credit, and completions held from before the reset sent during
        the quarantine; then a 16-cycle reset at rest with the initial credits
-       counted.
+       counted. Then 128 core resets, each placed in the cycle in which
+       slice 0 allocates the next index of tag bank 0, and every index
+       allocated again with generation 1 after its reset.
      - R17, old completion after a core reset, reset assertion
    * - ``reset_other``
      - ``rst_axil_n`` for 16 cycles during an access and traffic, then the
@@ -418,6 +437,17 @@ room. Each is a question for the specification's owner.
 * A timeout completion is counted in ``TIMEOUT_COUNT`` when it is made, also
   when the real completion passes the tag check first. It is then dropped and
   counted in ``CPL_DROP_COUNT``.
+* A completion whose tag is allocated to a request that still waits for
+  credit passes the tag check. It is delivered to that request and retires
+  the tag. The request is never forwarded, and it is discarded when it has
+  waited three ticks, with its handle released and no timeout completion.
+  The bench sends such a completion only while the target stays starved
+  past that point. A request that gets its credit earlier is forwarded under
+  the retired tag, which the bench does not try.
+* To address a request that waits for credit, the bench takes the next
+  index of a bank to be the lowest one that no forwarded request holds, once
+  two held reads have shown where allocation stands. A completion sent with
+  a wrong guess is dropped, and the phase then fails.
 * An index whose timeout completion was made but lost to the real completion
   may stay in quarantine or be free at once. The stale timeout phase waits up
   to four tick periods for a new request to take it.
@@ -438,11 +468,12 @@ condition, a constant or a register, and runs all twelve runs against each.
 A mutant survives when every run still passes. In the whole sign-off runs of
 record so02 (slice at ``70158af``, top at ``d8aa8aa``) the slice caught 26 of
 30 mutants of the ``all`` draw and 17 of 20 of the ``control`` draw, and the
-top 29 of 30 and 19 of 20. With the bench of this revision, the function
-checks (bench, mutants and coverage) of the slice catch 27 of 30 and 20 of
-20. Those of the top, run on the RTL with the register stage of the slice
-configuration bus and the copied core reset (``7a7e8b2``), catch 29 of 30 and
-19 of 20. That draw holds the same mutants as so02.
+top 29 of 30 and 19 of 20. With the bench of this revision, the bench and
+mutant checks of the slice catch 28 of 30 and 20 of 20, and mutants 14 and 28
+of the ``all`` draw survive. Those of the top, run on the RTL with the
+register stage of the slice configuration bus and the copied core reset
+(``7a7e8b2``), catch 29 of 30 and 19 of 20. That draw holds the same mutants
+as so02.
 
 The table lists every survivor of these runs, by level, draw and number, with
 the check that now catches it or the reason why none does. It also lists slice
@@ -464,8 +495,9 @@ purpose.
      - ``request_release`` drops its pending handle when a decode-miss
        release comes with no discard beside it (``first_valid`` stuck at 0
        in the update of ``pending_valid``)
-     - survives
-     - not reachable with completers that keep the rules (below)
+     - caught
+     - ``errors``, completions for writes that wait for credit: the handle
+       of a decode miss of port 0 is never released (below)
    * - slice
      - all, 6
      - ``request_source`` lets the wait register request in the cycle after
@@ -477,15 +509,17 @@ purpose.
      - all, 14
      - ``ur_counter`` never sets bit 25 of ``UR_COUNT``
      - survives
-     - needs 2\ :sup:`25` decode misses (below)
+     - needs 2\ :sup:`25` decode misses; caught on the RTL only, by the
+       deposit that ``UPR_TB_BACKDOOR`` builds in (below)
    * - slice
      - all, 28
      - ``tags`` takes the allocation increment of index 124 (bank 0) in the
        first cycle of a core reset instead of clearing it (``reset_n`` stuck
        at 1 in the generation update of that index)
      - survives
-     - needs a core reset that begins in the cycle in which slice 0
-       allocates index 124 (below)
+     - equivalent at the pins for resets of the specified length;
+       ``reset_core`` places a reset on every allocation of bank 0 and does
+       not catch it (below)
    * - slice
      - control, 91
      - ``request_release`` never holds a second handle
@@ -534,35 +568,51 @@ cycle and holds one more when a decode miss and a discarded request release
 in the same cycle. The mutant loses a decode-miss handle that is released
 while the held handle has no discard beside it. A discard comes only from a
 request whose tag timed out while it waited for credit, in the cycle after the
-tick for the send register and in the next cycle for the wait register. The
-decode miss that met the first discard holds the own completion register for
-one cycle, and in the cycle after that the timeouts of the discarded tags are
-already offered. A decode miss does not take the register twice in a row
-while a timeout waits, so the register takes the timeout, and no miss handle
-is released while the held handle stands alone. The sequence becomes possible
-only if the discarded request's tag was retired before its timeout, by a
-completion for a request that was never forwarded. The Interface
-specification (Forwarded tag) has the completer return the tag that it
-received, so the bench sends no such completion, and the mutant stays a
-survivor.
+tick for the send register and in the next cycle for the wait register. When
+the tags time out, their timeouts are offered from the cycle after the
+second discard, and a decode miss does not take the own completion register
+twice in a row while a timeout waits, so no miss handle is released while the
+held handle stands alone. The case needs a discarded request whose tag was
+retired before it timed out, by a completion for a request that was never
+forwarded. The last phase of the ``errors`` run sends such completions for
+writes held in the send and wait registers, and with no timeout offered a
+second decode miss follows two cycles after the first.
+In the run of the mutant the handle of a decode miss of port 0 is never
+released (``handle 0192 of request 402 (port 0) was never released``).
 
 Counter bit 25 (slice, all 14). ``UR_COUNT`` counts decode misses, and each
 miss holds the own completion register for two cycles. Bit 25 first rises
 after 2\ :sup:`25` misses, more than 67 million cycles, while the longest run
-takes about 50,000. The mutant stays a survivor, like the counter saturation
-in Not checked.
+takes about 70,000. A sign-off bench may not reach inside the design, and the
+sign-off simulates each mutant on a flattened copy of the slice whose
+registers have new names, so no deposit into the counter can run there. With
+``UPR_TB_BACKDOOR`` defined, the ``registers`` run deposits ``0x01FF_FFF0``
+into the counter of slice 0, sends 32 decode misses from port 0 and expects
+``UR_COUNT`` to read ``0x0200_0010``. It passes on the RTL in Verilator and
+in the simulator. With bit 25 of the next count held at 0 in a copy of the
+counter module, it fails with ``UR_COUNT after the carry into bit 25 at 1004
+reads 00000010``. The sign-off never builds this phase, so the mutant stays a
+survivor there, like the counter saturation in Not checked.
 
-Generation of one index through a reset (slice, all 28). The mutant forces
-the generation update of index 124 of bank 0 on while the core reset is
-asserted. A generation changes only when its index is allocated, so the
-mutant shows only when a core reset begins in the cycle in which slice 0
-allocates index 124, and the index is allocated again after the reset. The
-check of the first generation after a core reset catches the same fault
-when it affects every index: from a start of all ones in every run, and
-from a start of zeros after the mid-traffic reset of ``reset_core``. Placing
-a core reset on the allocation of every index of one slice needs 256 resets
-with their quarantines, an estimated 60,000 cycles, so the mutant stays a
-survivor.
+Generation of one index through a reset (slice, all 28). Under reset, the
+generation of every index is cleared. In the RTL as the sign-off reads it, the
+increment at an allocation comes after the clear and is enabled only while the
+reset is released. The mutant holds that enable term on for index 124, so an
+allocation in a reset cycle overrides the clear. An index is allocated only
+from a prepared next index, whose register the first cycle of a reset clears,
+so the increment can win only in the first reset cycle, and the second cycle
+clears the generation again. The last phase of ``reset_core`` places a core
+reset on the allocation of each index of bank 0 of slice 0 in turn. Port 0
+streams reads to port 1, whose completer holds them, so read j of a burst
+takes index j. The reset port falls three cycles after read j entered the
+block, which on the RTL puts the first reset cycle of slice 0 on the
+allocation of index j for every j from 0 to 127. The run checks that every
+read of a burst that was forwarded took its own index after the same latency,
+and the next burst allocates the index again, where the check of the first
+generation after a core reset applies. The mutant passes this phase, because a
+slice reset lasts longer than one cycle. The minimum low time of
+``rst_core_n`` is 16 cycles, so the mutant is equivalent at the pins for every
+reset that the specification allows, and it stays a survivor.
 
 Decode copy on the falling edge (top, all 22). With the clock inverted at its
 gate, the range 2 decode copy of slice 5 loads on the falling edge inside the
