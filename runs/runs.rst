@@ -189,3 +189,13 @@ detailed router's marker count, and area the standard-cell area in um2.
      - 0
      - 0
      - 2427
+   * - r16
+     - ``ed53e26``
+     - top
+     - GDS, clock trunk on its routing rule, layer values fitted again
+     - +55.3
+     - 0.0
+     - +35.5 (FF +12.4)
+     - 0
+     - 0
+     - 2857
