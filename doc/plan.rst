@@ -181,8 +181,8 @@ The top's trunk, its two branches and the slice taps carry a routing rule of
 their own, ``clock_trunk``, on the nets ``clock_trunk_*_clk``,
 ``clock_west_clk``, ``clock_east_clk`` and ``clock_slice_tap_*``. A delay cell
 inserted on one of these nets passes the rule to its new net, so the register
-groups' short delay chains carry it too (32 nets in all on the first build with
-the rule, 19 of them in those chains). The rule keeps the kit's minimum width on every layer
+groups' short delay chains carry it too (33 nets in all on the release 1.2
+layout). The rule keeps the kit's minimum width on every layer
 and doubles its spacing, so on M6 and M7 a 32 nm wire keeps 64 nm to its
 neighbours and the next track on each side stays free. The kit offers no
 width in between. Its LEF allows 32 nm and then 160 nm on M6 and M7, and its
@@ -228,12 +228,12 @@ a twelfth of that reserve where three of its nets run side by side, and global
 route ended without overflow. On M7 the rule takes
 the two 29 um drops from the branch drivers down to the branch row, 6 tracks
 where they stand. These figures were read from the routed layout of the first
-build with the rule.
+build with the rule, and the release 1.2 layout gives the same.
 
-With the rule the clock takes 308 to 312 ps from ``clk_core`` to the slice
-pins at SS and 204 to 211 ps at FF, five buffer stages and about 640 um of
-wire on the extracted layout. The pins lie within 4.3 ps of each other at SS
-and 6.6 ps at FF. The top's registers are balanced to the slice pins plus the
+With the rule the clock takes 308.5 to 319.3 ps from ``clk_core`` to the
+slice pins at SS and 205.7 to 215.3 ps at FF on the extracted release 1.2
+layout, five buffer stages and about 640 um of wire. The pins lie within
+10.8 ps of each other at SS and 9.6 ps at FF, with ``u_slice5`` the latest. The top's registers are balanced to the slice pins plus the
 slice's insertion delay at FF, so the trunk's own delay at FF sets their
 target (about 307 ps), and the trunk's share of wire delay, which does not
 scale with the corner, sets how far the balance drifts at SS.
