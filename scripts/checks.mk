@@ -288,6 +288,28 @@ check-clock-slew-bad:
 	  { echo "check-clock-slew-bad: the missing limit was not found"; exit 1; }
 	@echo "check-clock-slew-bad: the weak clock buffer, the missing parasitics and the missing limit failed, as they must"
 
+# Spacing of the top's clock rule in the final DEF, which the sign-off's routing
+# check holds to the LEF's spacing alone. The trunk, its two branches and the six
+# slice taps make at least 11 nets of the rule.
+CLOCK_RULE ?= clock_trunk
+CLOCK_RULE_LAYERS ?= M6 M7
+rule_spacing = $(PYTHON) scripts/check_rule_spacing.py --lef $$(head -1 $(BUILD)/tech/lefs.txt) \
+  --rule $(CLOCK_RULE) --layers $(CLOCK_RULE_LAYERS)
+
+.PHONY: check-rule-spacing check-rule-spacing-bad
+check-rule-spacing:
+	@[ -f $(call final,upr_top).def ] || { echo "FAIL: check-rule-spacing needs $(call final,upr_top).def"; exit 1; }
+	$(rule_spacing) --min-nets 11 --def $(call final,upr_top).def
+
+# A signal wire one track from the rule's wire
+check-rule-spacing-bad:
+	@mkdir -p $(CHECKS)/bad/rule_spacing
+	@! $(rule_spacing) --def tests/cases/rule_spacing_bad.def > $(CHECKS)/bad/rule_spacing/report.txt 2>&1 || \
+	  { cat $(CHECKS)/bad/rule_spacing/report.txt; echo "check-rule-spacing-bad: the bad layout passed"; exit 1; }
+	@grep -q "FAIL  M6: trunk at 10.048 um lies 0.032 um from near" $(CHECKS)/bad/rule_spacing/report.txt || \
+	  { cat $(CHECKS)/bad/rule_spacing/report.txt; echo "check-rule-spacing-bad: the close wire was not found"; exit 1; }
+	@echo "check-rule-spacing-bad: the wire one track from the rule's failed, as it must"
+
 # Bump feed points of the top's IR analysis against the layout
 .PHONY: check-bumps check-bumps-bad
 check-bumps: $(BUILD)/upr_top/5_power.odb
@@ -299,7 +321,7 @@ check-bumps-bad:
 	@echo "check-bumps-bad: the moved bump failed, as it must"
 
 check-selftest: check-scan-bad check-xprop-bad check-targets-bad check-correlation-bad check-flat-timing-bad \
-  check-bumps-bad check-clock-slew-bad
+  check-bumps-bad check-clock-slew-bad check-rule-spacing-bad
 
 # Every check that the existing layout allows
 CHECKS_READY := check-selftest check-scan check-xprop check-targets check-bumps
@@ -310,9 +332,9 @@ else
 CHECKS_WAITING += check-clock-arrival check-flat-timing
 endif
 ifneq ($(and $(wildcard $(call final,upr_slice).odb),$(wildcard $(call final,upr_top).odb)),)
-CHECKS_READY += check-clock-slew
+CHECKS_READY += check-clock-slew check-rule-spacing
 else
-CHECKS_WAITING += check-clock-slew
+CHECKS_WAITING += check-clock-slew check-rule-spacing
 endif
 ifneq ($(and $(wildcard $(call correlation_final,upr_slice)_ss.spef),$(wildcard $(call correlation_final,upr_top)_ss.spef)),)
 CHECKS_READY += check-correlation
