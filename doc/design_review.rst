@@ -250,8 +250,9 @@ models document, and layout runs are recorded under ``runs/``.
        the rule's nets by name.
      - minor
      - The estimate takes every net that carries the rule in the database.
-     - the estimate stops where its file lacks one of the rule's nets; the
-       stage logs give the count
+     - the estimate stops where its file lacks one of the rule's nets;
+       ``check-rule-spacing`` counts the rule's nets in the final DEF (33 on
+       release 1.2) and holds their wires to the rule's spacing
    * - C3
      - The rule brings the trunk's estimate to its extraction, but the top
        still misses the correlation target on data paths (on the first

@@ -10,8 +10,8 @@ slices. The slice views are delivered so that the top's own views can be
 checked. The Implementation plan derives both outlines (section Outline), and
 the Interface specification gives the function of every port.
 
-Every figure in these notes comes from the release 1.1 build, commit
-``3465bc9`` (run so04), which ``make signoff SIGNOFF_FLAGS=--record`` built
+Every figure in these notes comes from the release 1.2 build, commit
+``b5e6a41`` (run so05), which ``make signoff SIGNOFF_FLAGS=--record`` built
 from a clean checkout, unless it names another run. In that build both levels
 pass the sign-off command, the slice on 28 checks and the top on 29, and the
 sign-off's release runs (``--release``) pass at both levels. Every project
@@ -70,6 +70,18 @@ trees of ``clk_axil`` and ``clk_ref`` are delayed at their roots towards the
 arrival of the core registers, so that one scan clock reaches every register
 together in shift mode (Implementation plan, section Clock trees).
 
+The trunk, its branches and the slice taps are routed under a non-default
+rule, ``clock_trunk``, of the kit's minimum width and twice its spacing, so the
+next track on each side stays free. The delivered DEF holds the rule in its
+``NONDEFAULTRULES`` section. Both levels' constraints limit
+the slew on every clock path to 120 ps once the tree is built
+(``set_max_transition 120 -clock_path``), and the written constraints carry
+that limit. The trees' leaves are built to 37.4 ps, and the top's trunk reaches
+about 93 ps at SS at its branch drivers. Keep the slew at the clock ports within
+the limit too. ``make check-clock-slew`` reads the slew at every clock pin of
+the final layouts at SS, TT and FF in both modes, and ``make signoff`` fails
+where one is over.
+
 The port budgets below count from the mean clock arrival at the top's
 registers of each clock, which the top's sign-off read as follows. The last
 row is the slice's own mean register arrival, midway between early and late,
@@ -85,38 +97,38 @@ the top's tree stage and ECO balance the top's registers to it at FF.
      - TT (ps)
      - FF (ps)
    * - ``core_clk`` (func)
-     - 498.7
-     - 386.1
-     - 322.8
+     - 463.9
+     - 358.2
+     - 298.7
    * - ``axil_clk`` (func)
-     - 565.4
-     - 423.8
-     - 344.8
+     - 487.3
+     - 364.9
+     - 296.6
    * - ``ref_clk`` (func)
-     - 589.3
-     - 440.4
-     - 356.6
+     - 481.4
+     - 359.9
+     - 291.6
    * - ``scan_clk`` (shift)
-     - 504.5
-     - 389.4
-     - 324.8
+     - 465.9
+     - 358.8
+     - 298.5
    * - ``core_clk`` in the slice, from its clock pin
      - 146.5
      - 113.5
      - 95.8
 
 Note that the register and reference trees do not meet the core registers
-exactly. Their mean arrivals lie 66.7 and 90.6 ps after that of ``core_clk``
-at SS and 21.9 and 33.8 ps after it at FF. The lock-up latches of the scan
+exactly. Their mean arrivals lie 23.4 and 17.5 ps after that of ``core_clk``
+at SS and 2.1 and 7.1 ps before it at FF. The lock-up latches of the scan
 chains absorb this in shift mode (see Scan), and sign-off times the paths
 between ``core_clk`` and ``axil_clk`` with these arrivals.
 
 On the extracted trunk the ECO stage read the six slice clock pins at SS
-within 14.7 ps of each other, and between 330.8 and 343.3 ps once it had sized
-the slice taps. The project's clock-arrival check, which times the final
-extraction, read their late arrivals at SS between 330.5 ps (``u_slice3``) and
-344.4 ps (``u_slice5``), 13.9 ps apart. All three spreads lie within the 15 ps
-that the crossbar paths allow between slices.
+within 10.8 ps of each other, so it left the taps as the tree stage had matched
+them on global routes. The project's clock-arrival check, which times the final
+extraction, read their late arrivals at SS between 308.5 ps (``u_slice2``) and
+319.3 ps (``u_slice5``), 10.8 ps apart, within the 15 ps that the crossbar
+paths allow between slices.
 
 Resets
 ------
@@ -511,7 +523,7 @@ is outside this share.
 The top's drop is worst on VDD at ``u_slice1`` (8.9 mV) and on VSS at
 ``u_slice0`` (7.6 mV), both within its share. Added to the slice's, the drop is
 1.51% on VDD and 1.32% on VSS, inside the 2% of the whole. The sign-off
-estimated 362.7 mW for the top under the testbench's workload at TT, of which
+estimated 364.7 mW for the top under the testbench's workload at TT, of which
 351.1 mW is the six slices at 58.52 mW each.
 
 Views
@@ -569,7 +581,7 @@ pin's clock arrival at that corner, late for ``-max`` and early for ``-min``,
 is added to an input budget and subtracted from an output budget.
 
 The views in ``build/views`` were written by ``make views`` on the release
-build after its sign-off. Their manifests name commit ``3465bc9`` and final
+build after its sign-off. Their manifests name commit ``b5e6a41`` and final
 databases with the same SHA-256 as those of the release build, so every view
 was made from the release build's layout. The manifests also record one
 changed tracked file in the tree, ``runs/signoff.csv``, which the sign-off's
@@ -591,33 +603,33 @@ beside the figures of the release build's sign-off.
    * - sign-off, full database
      - func
      - +34.3
-     - +19.0
-     - +12.1
+     - +19.8
+     - +11.8
    * - written constraints, full database
      - func
-     - +34.3
-     - +19.2
-     - +12.1
+     - +35.5
+     - +20.9
+     - +12.4
    * - timing model
      - func
-     - +81.7
-     - +50.0
-     - +23.1
+     - +57.4
+     - +29.9
+     - +12.9
    * - sign-off, full database
      - shift
      - +34.3
-     - +19.0
-     - +12.1
+     - +19.8
+     - +11.8
    * - written constraints, full database
      - shift
-     - +26.6
-     - +17.6
-     - +10.2
+     - +35.5
+     - +20.9
+     - +12.4
    * - timing model
      - shift
-     - -74.4
-     - -58.4
-     - -47.2
+     - -20.0
+     - -12.4
+     - -7.0
 
 The written constraints are timed on the flow's own extraction, which the
 views deliver, and sign-off extracts afresh. The two differ on the long wires
@@ -626,15 +638,15 @@ with half of the capacitance at the driver (Implementation plan, section
 Budgets). The core clock then reaches the reference registers of the port
 budgets about 20 ps later in sign-off, and shift-mode hold at the inputs,
 which counts from those registers, reads that much better there. The flow
-repairs it on its own extraction to 10 ps, so the written constraints read the
-inputs' hold at +10.2 ps at FF. Use the delivered parasitics with the written
+repairs it on its own extraction to 10 ps, so the written constraints read
+shift hold at +12.4 ps at FF. Use the delivered parasitics with the written
 constraints, and expect the inputs' shift hold about 20 ps lower than with
 parasitics extracted like the sign-off's.
 
 The layout tool's timing model leaves out path exceptions given with
 ``-through`` or ``-to``. The shift constraints exclude hold from the reset
 ports into the synchronizers' asynchronous pins with ``-to``, so the top's
-shift models read hold of -74.4, -58.4 and -47.2 ps at the reset
+shift models read hold of -20.0, -12.4 and -7.0 ps at the reset
 synchronizers, where the full database reads positive. Use the top's shift
 models only with that in mind. The functional models carry no such exception
 at the ports.
@@ -795,25 +807,25 @@ flat. Slacks are worst slacks in ps, given for SS, TT and FF.
      - pass, 29 checks
    * - Setup, func
      - +36.6, +80.1, +98.9
-     - +94.6, +223.1, +246.8
+     - +73.0, +224.8, +255.9
    * - Hold, func
      - +12.7, +11.3, +7.3
-     - +34.3, +19.0, +12.1
+     - +34.3, +19.8, +11.8
    * - Setup, shift
      - +5,661.9, +5,763.2, +5,822.7
-     - +4,710.4, +4,751.6, +4,775.3
+     - +4,689.9, +4,753.3, +4,784.4
    * - Hold, shift
      - +12.7, +11.3, +7.3
-     - +34.3, +19.0, +12.1
+     - +34.3, +19.8, +11.8
    * - IR drop, VDD and VSS
      - 0.245%, 0.232%
      - 1.267%, 1.087%
    * - Power at TT, testbench workload
      - 58.5 mW
-     - 362.7 mW
+     - 364.7 mW
    * - Placed standard cells
      - 28,950
-     - 22,240
+     - 25,966
    * - Router and DRC violations
      - 0, 0
      - 0, 0
@@ -827,15 +839,16 @@ cell placed, inside the die, taps within 30 um).
 
 Hold is repaired on the extracted layout to 5 ps in the slice and to 10 ps at
 the top (Implementation plan, section Budgets), which the FF hold of +7.3 and
-+12.1 ps reflects in both modes. Shift-mode hold at the inputs is repaired on
++11.8 ps reflects in both modes. Shift-mode hold at the inputs is repaired on
 the flow's own extraction in a stage of its own, so sign-off reads it well
 above the margin. Both levels met every setup margin of the flow's stages,
 after placement, after the tree, at global route and extracted: the slice with
-+72.1, +43.0, +33.1 and +35.4 ps and the top with +104.5, +99.9, +77.8 and
-+76.0 ps, against 60, 40, 20 and 0 ps (Stage margins of the release build).
++72.1, +43.0, +33.1 and +35.4 ps and the top with +120.7, +73.1, +26.3 and
++55.3 ps, against 60, 40, 20 and 0 ps (Stage margins of the release build).
 
 The sign-off's DRC deck ran on a sample of windows, 36 of 110 in the slice
-and 234 of 1,170 at the top. The top's mutation check passed with 29 of 30
+and 234 of 1,170 at the top. The slice's mutation check caught 28 of 30
+mutants and 20 of 20 of the control draw. The top's passed with 29 of 30
 mutants caught and 19 of 20 of the control draw, and its search for
 differences that no output uses was killed (exit -9). The surviving mutants are
 listed in the Verification document (section Mutant survivors).
@@ -864,22 +877,31 @@ must while that target is missed. The table gives every check's result.
        400 cycles after reset, in the RTL and the final netlists
    * - ``check-targets``
      - pass
-     - SLVT share of 5.5% in the slice, 13.5% in the top's own cells and
-       6.4% with six slices, against 35%, a starting slice utilization of
+     - SLVT share of 5.5% in the slice, 33.8% in the top's own cells and
+       9.2% with six slices, against 35%, a starting slice utilization of
        51.1% against 52%, and channels of 8.64 um between the slices
    * - ``check-bumps``
      - pass
      - 4,140 feed points match the bump list
    * - ``check-clock-arrival``
      - pass
-     - slice clock pins 13.9 ps apart at SS, against 15 ps
+     - slice clock pins 10.8 ps apart at SS, against 15 ps
+   * - ``check-clock-slew``
+     - pass
+     - every clock pin at SS, TT and FF in both modes within 120 ps, worst
+       56.7 ps in the slice (its clock port) and 93.1 ps at the top
+       (``clock_west/A``), both at SS
+   * - ``check-rule-spacing``
+     - pass
+     - 33 nets of the clock rule, every M6 and M7 wire at least 64 nm from
+       the next (added after the build, run on its final DEF)
    * - ``check-flat-timing``
      - pass
      - both modes at SS and FF, in the table below
    * - ``check-correlation``
      - fail
      - slice: 4 of the 500 worst paths more than 5% apart, WNS 2.2 ps apart;
-       top: 70 of 500, WNS 30.0 ps apart (limits 0 paths and 15 ps)
+       top: 57 of 500, WNS 19.8 ps apart (limits 0 paths and 15 ps)
 
 The flat timing check times the top's final netlist with six copies of the
 slice's, with the final extraction of both levels and propagated clocks, at SS
@@ -895,22 +917,22 @@ and FF. Its worst slacks in ps are these.
      - Hold TNS
    * - func
      - SS
-     - +56.4
+     - +55.2
      - +24.4
      - 0.0
    * - func
      - FF
-     - +259.5
+     - +274.1
      - +9.2
      - 0.0
    * - shift
      - SS
-     - +4,721.5
+     - +4,705.3
      - +24.4
      - 0.0
    * - shift
      - FF
-     - +4,788.0
+     - +4,802.6
      - +9.2
      - 0.0
 
@@ -931,11 +953,24 @@ Known limits
    * - Limit
      - Effect on integration
    * - The correlation of global route and extraction (``check-correlation``)
-       misses at both levels: 4 and 70 of the 500 worst paths more than 5%
-       apart, and the top's WNS 30.0 ps apart.
-     - The flow's estimates before extraction are pessimistic at the top,
-       mostly on its clock (Implementation plan, section Layer values). Its
-       stage margins before extraction are therefore conservative.
+       misses at both levels: 4 and 57 of the 500 worst paths more than 5%
+       apart, and the top's WNS 19.8 ps apart.
+     - The flow's estimates before extraction read the top's long data nets
+       5% to 12% off in either direction (Implementation plan, section Layer
+       values). At global route the top's estimate is about 20 ps pessimistic,
+       so its repair there adds buffers that the extracted layout would not
+       need.
+   * - A completion whose tag belongs to a request that still waits for the
+       crossbar retires the tag (Interface specification, Forwarded tag).
+     - A completer that returns a tag it never received can leave a write
+       counted as outstanding for good, so that later fences on that port end
+       by their timeout.
+   * - The ECO's rebalancing of the slice taps and of the register and
+       reference clock roots on the extracted layout has not run on a layout
+       with the clock rule, since nothing was early enough to start it, and a
+       late root is not corrected.
+     - None on the release build. A late root costs setup on the paths that
+       it launches, which sign-off times.
    * - The sign-off's extraction joins long trunk wires into one resistor,
        and reads the core clock about 20 ps later at the reference registers
        of the port budgets than the flow's extraction.

@@ -726,9 +726,10 @@ state takes 7 bits for each of 256 tags.
 
 The top's own logic was estimated at 14,000 cells placed, about 8,000 from
 synthesis and the rest repeaters and port buffers. The whole block was planned
-at about 158,000 placed cells. Placed and routed, it holds 195,940: six slices
-of 28,950 and the top's 22,240. ``scripts/cell_census.py`` counts a final DEF's
-cells by the step that added them (release 1.1 build, commit ``3465bc9``):
+at about 158,000 placed cells. Placed and routed, it holds 199,666: six slices
+of 28,950 and the top's 25,966. ``scripts/cell_census.py`` counts a final DEF's
+cells by the step that added them (release 1.2 build; the top of release 1.1
+in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -738,33 +739,37 @@ cells by the step that added them (release 1.1 build, commit ``3465bc9``):
      - Top
    * - Synthesized logic, after the layout's restructuring
      - 23,834
-     - 9,461
+     - 9,225 (9,461)
    * - Port buffers, one for every signal port
      - 1,196
-     - 3,432
+     - 3,430 (3,432)
    * - Hold cells
      - 2,601
-     - 2,563
+     - 2,229 (2,563)
    * - Repeaters and slew repair
      - 1,090
-     - 6,543
+     - 10,844 (6,543)
    * - Clock tree, taps and delay cells
      - 229
-     - 234
+     - 231 (234)
    * - Scan lock-up latches
      - 0
-     - 7
+     - 7 (7)
    * - Placed standard cells
      - 28,950
-     - 22,240
+     - 25,966 (22,240)
 
 The top's overrun is wire and ports, not function. About 1,620 crossbar wires
 cross the spine's middle and run up to 600 um at a repeater spacing of about
-100 um, which accounts for most of the 6,543 repeaters. The 3,432 port buffers
+100 um, which accounts for most of the repeaters. Release 1.2 added about
+4,300 of them. With the clock trunk estimated at its extraction, the
+global-route stage reads the crossbar paths about 20 ps worse than extraction
+and repairs 689 endpoints to its 25 ps target with about 3,300 buffers, which
+the extracted layout would largely not need (section Layer values). The 3,432 port buffers
 are one for each of the top's signal ports, which sign-off requires. The hold
 cells pad the link-layer inputs, which feed the slices' registers directly, and
-hold repair on the extracted layout to its 10 ps margin (686 of them), and 22
-of them delay the inputs in shift mode (section Budgets). The
+hold repair on the extracted layout to its 10 ps margin, and 5 of them delay
+ports in shift mode (section Budgets). The
 slice's hold cells sit mostly on the register files' inputs, which need about
 50 ps of hold, and on the crossbar inputs. What the count showed was not
 needed has gone: delay cells no longer serve as repeaters (slew and setup

@@ -19,16 +19,16 @@ upr_top,bench_cpl_per_kcycle,1000
 upr_top,bench_cycles,8470
 upr_top,bench_latency_max_cycles,9
 upr_top,bench_req_per_kcycle,1000
-upr_top,cell_area_um2,2427.1
+upr_top,cell_area_um2,2857.11
 upr_top,core_area_um2,109100
 upr_top,die_area_um2,112618
 upr_top,excepted_endpoints,52
 upr_top,exceptions,14
-upr_top,hold_slack_ns,0.012082
+upr_top,hold_slack_ns,0.011783
 upr_top,max_delays_ns,12.829
 upr_top,period_ns,0.943
-upr_top,power_mw,362.703
-upr_top,setup_slack_ns,0.094628
+upr_top,power_mw,364.715
+upr_top,setup_slack_ns,0.073029
 upr_top,synth_cells,9186
 upr_top,timed_endpoints,15636
-upr_top,wire_length_um,853289
+upr_top,wire_length_um,850591

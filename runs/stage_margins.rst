@@ -2,10 +2,10 @@ Stage margins of the release build
 ==================================
 
 Written by ``scripts/stage_record.py upr_slice upr_top`` from the reports of the
-release 1.1 build (run so04), which ``make signoff`` built from a clean checkout
+release 1.2 build (run so05), which ``make signoff`` built from a clean checkout
 with the stage-margin stops in force.
 
-Stage margins at SS of commit ``3465bc9``; hold is the worst at FF (placed: at SS).
+Stage margins at SS of commit ``b5e6a41``; hold is the worst at FF (placed: at SS).
 
 .. list-table:: upr_slice
    :header-rows: 1
@@ -58,30 +58,30 @@ Stage margins at SS of commit ``3465bc9``; hold is the worst at FF (placed: at S
      - Worst path
    * - placed
      - 60 ps
-     - +104.5 ps
+     - +120.7 ps
      - 0.0 ps
      - +39.0 ps
      - met
      - crossbar traversal
    * - after the tree
      - 40 ps
-     - +99.9 ps
+     - +73.1 ps
      - 0.0 ps
-     - +6.1 ps
+     - +11.5 ps
      - met
-     - g_dest[5].u_rq_mux.select_q[4]$_SDFF_PP0_ to u_slice5
+     - crossbar traversal
    * - global route
      - 20 ps
-     - +77.8 ps
+     - +26.3 ps
      - 0.0 ps
-     - +6.7 ps
+     - +11.5 ps
      - met
-     - crossbar traversal
+     - crossbar request grant
    * - extracted
      - 0 ps
-     - +76.0 ps
+     - +55.3 ps
      - 0.0 ps
-     - +12.1 ps
+     - +12.4 ps
      - met
-     - crossbar traversal
+     - g_dest[3].u_rq_mux.select_q[3]$_SDFF_PP0_ to u_slice3
 

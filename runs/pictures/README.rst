@@ -54,11 +54,11 @@ were grouped as follows:
      - 1,381
      - 1
    * - ``upr_top``
-     - 22,240
-     - 4,860
-     - 11,339
-     - 5,963
-     - 78
+     - 25,966
+     - 4,867
+     - 12,605
+     - 8,425
+     - 69
 
 In the slice picture the link-layer ports (``lnk_*``) are on the south edge
 and the crossbar, register and fence ports on the north edge. In the top
@@ -68,9 +68,8 @@ them, and the spine with its own cells runs along the north edge.
 Sources
 -------
 
-All three pictures were drawn by ``layout-pictures`` from the development
-build of commit ``2c2576f``, whose final GDS of both levels equals that of the
-release 1.1 build byte for byte, from
+All three pictures were drawn by the commands of ``layout-pictures`` in the
+release 1.2 build of commit ``b5e6a41`` (run so05), from
 ``build/upr_slice/final/upr_slice.def``, ``build/upr_top/final/upr_top.def``
 and, for the top, the slice's abstract ``build/upr_slice/views/upr_slice.lef``.
 ``upr_top_spine_channel.png`` is the window x 222 to 422 um, y 65 to 175 um,

@@ -11,26 +11,31 @@ slice `upr_slice`, placed six times, and the top `upr_top`.
 
 ![Routed top, 643.7 x 175.0 um: the six slices along the south edge and the spine's cells by function](runs/pictures/upr_top_spine.png)
 
-**Release 1.1 (tag `v1.1`), built from commit `3465bc9`.** One clean checkout
+**Release 1.2 (tag `v1.2`), built from commit `b5e6a41`.** One clean checkout
 of that commit, built by `make signoff` with the flow's stage-margin stops in
 force, gives SIGNOFF PASS at both levels, and the sign-off's release runs
 (`--release`) pass at both levels too. The commits after it change only
-documents, run records, the recorded sign-off figures, a census script and
-the design that CI's early run judges at the top (now the placed top), none of
-which alter the layout. The build record is `runs/so04_release.rst`. Every stage margin is
-met at both levels, and flat timing across the levels passes in both modes.
-The block is not signed off as a whole, because one of the project's own
-checks misses on that build: the correlation of global route with extraction
-(top 70 of 500 paths over 5% and 30.0 ps of WNS apart, slice 4 paths), after
-four attempts. Every open item stands in `signoff/pending` with its reason, and
-the records of the runs are in `runs/`. Release 1.0 (tag `v1.0`, commit
-`6262e69`) missed shift-mode hold in flat timing at the top's inputs by up to
-15.3 ps; release 1.1 repairs it in the flow (run record r15).
+documents, run records, pictures and the recorded sign-off figures, none of
+which alter the layout. The build record is `runs/so05_release.rst`. Release
+1.2 routes the top's clock trunk, branches and slice taps under a routing rule
+of their own (double spacing) and estimates those nets from the kit's
+extraction rules at every stage before extraction, limits clock slew to 120 ps
+in the constraints of both levels and checks it at every clock pin, and adds
+tests for three of the slice's surviving mutants (run record r16, plan
+sections Clock trees and Layer values). Every stage margin is met at both
+levels, and flat timing across the levels passes in both modes. The block is
+not signed off as a whole, because one of the project's own checks misses on
+that build: the correlation of global route with extraction (top 57 of 500
+paths over 5% and 19.8 ps of WNS apart, slice 4 paths), after five attempts.
+Every open item stands in `signoff/pending` with its reason, and the records
+of the runs are in `runs/`. Releases 1.1 (tag `v1.1`, commit `3465bc9`) and
+1.0 (tag `v1.0`, commit `6262e69`) had the trunk without a rule; 1.0 missed
+shift-mode hold in flat timing at the top's inputs (run record r15).
 
 ## Targets and results
 
-Every figure below comes from the release 1.1 build of commit `3465bc9` (run
-`so04`), except where a row names another run.
+Every figure below comes from the release 1.2 build of commit `b5e6a41` (run
+`so05`), except where a row names another run.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
@@ -38,25 +43,27 @@ Every figure below comes from the release 1.1 build of commit `3465bc9` (run
 | Sign-off, top | SIGNOFF PASS | PASS, 29 checks, slices by their views | met |
 | Release runs (`--release`) | SIGNOFF PASS | PASS, slice 29 checks, top 30 checks | met |
 | Slice setup / hold, extracted, OCV 5%, both modes, SS to FF | >= 0 at 943 ps | +36.6 / +7.3 ps | met |
-| Top setup / hold, both modes, SS to FF | >= 0 | +94.6 / +12.1 ps | met |
+| Top setup / hold, both modes, SS to FF | >= 0 | +73.0 / +11.8 ps | met |
 | Slice IR drop | 0.5% per rail | VDD 0.25%, VSS 0.23% | met |
 | Top IR drop, fed at the bumps | 1.5% per rail | VDD 1.27%, VSS 1.09% | met |
 | DRC, LVS, routing, equivalence | clean | pass at both levels | met |
 | Outline (die area goals) | slice <= 10,090 um2, top <= 112,620 um2 | 10,087 and 112,618 um2 | met |
 | Stage margins, slice | 60 / 40 / 20 / 0 ps | +72.1 / +43.0 / +33.1 / +35.4 ps | met |
-| Stage margins, top | 60 / 40 / 20 / 0 ps | +104.5 / +99.9 / +77.8 / +76.0 ps | met |
-| Flat timing across the levels | >= 0, both modes at SS and FF | setup +56.4 ps, hold +9.2 ps (worst of both modes, SS and FF) | met |
-| Slice clock pins at the top | within 15 ps | 13.9 ps | met |
-| Correlation, global route to extracted | 5% per path, WNS within 15 ps | slice: 4 of 500 over 5%, WNS 2.2 ps apart; top: 70 of 500 over 5%, WNS 30.0 ps apart | open after four attempts; best on a trial layout 21 of 500 and 6.3 ps (run cr5, `runs/correlation/`); the clock trunk's estimate limits it (plan, section Layer values) |
+| Stage margins, top | 60 / 40 / 20 / 0 ps | +120.7 / +73.1 / +26.3 / +55.3 ps | met |
+| Flat timing across the levels | >= 0, both modes at SS and FF | setup +55.2 ps, hold +9.2 ps (worst of both modes, SS and FF) | met |
+| Slice clock pins at the top | within 15 ps | 10.8 ps | met |
+| Clock slew, every clock pin, both levels, modes and corners | <= 120 ps (SDC) | slice 56.7 ps, top 93.1 ps (SS) | met |
+| Clock rule's spacing at the top | the rule's 64 nm on M6 and M7 | 33 nets, no wire closer (check-rule-spacing, run on the release DEF after the build) | met; the sign-off's routing check holds such nets to the LEF's spacing only, so this own check stands in |
+| Correlation, global route to extracted | 5% per path, WNS within 15 ps | slice: 4 of 500 over 5%, WNS 2.2 ps apart; top: 57 of 500 over 5%, WNS 19.8 ps apart | open after five attempts; best on a trial layout 21 of 500 and 6.3 ps (run cr5, `runs/correlation/`); the spine's long data nets and the slice's port buffer nets limit it (plan, section Layer values) |
 | Slice cells | about 24,000 | 24,095 synthesized, 28,950 placed | met (synthesized) |
-| Top own cells | about 14,000 | 9,186 synthesized, 22,240 placed | over the estimate, by cause in the plan (Size) |
-| SLVT share, slice utilization, channels | <= 35%, about 52% at start, <= 12 um | pass (check-targets) | met |
+| Top own cells | about 14,000 | 9,186 synthesized, 25,966 placed | over the estimate, by cause in the plan (Size) |
+| SLVT share, slice utilization, channels | <= 35%, about 52% at start, <= 12 um | top's own cells 33.8% SLVT, slice 5.5%; 51.1%; 8.64 um (check-targets) | met |
 | Requests / completions per slice | 1000 per kcycle each | 1000 / 1000 | met |
 | Latency, ingress to egress | at most 11 cycles | 9 | met |
-| Mutants caught (all / control draw) | every survivor explained | slice 90% / 100%, top 96.7% / 95% | survivors listed in the verification document |
+| Mutants caught (all / control draw) | every survivor explained | slice 93.3% / 100%, top 96.7% / 95% | survivors listed in the verification document |
 | Scan shift, reset X check | every chain, no X | pass at both levels | met |
 | Hand-off views read back | no error, no unmatched object | 30 sessions pass | met |
-| CI | near 20 minutes | 17.1 minutes on a clean clone of `6a9e56a` (empty home folder, no input) | met |
+| CI | near 20 minutes | 17.0 minutes on a clean clone of `b5e6a41` (empty home folder, no input, beside the release build) | met |
 
 The stage-margin tables of the release build are in `runs/stage_margins.rst`,
 and the census of placed cells by cause, which explains the top's overrun of
@@ -72,7 +79,8 @@ the function checks of both levels (bench, mutants and coverage), the slice's
 flow to its routed views and the top's through placement, with the flow's own
 stops on untimed endpoints, unmatched constraints and supply faults, early
 sign-off of both placed levels, the equivalence of the placed slice netlist
-with the RTL, and the floorplan check. The top's function checks run beside the
+with the RTL, the floorplan check, and the registers run with a count
+deposited into the RTL (`make bench-backdoor`). The top's function checks run beside the
 rest. `make signoff` rebuilds every level, runs the sign-off of both levels and then the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` passes those options to the sign-off);
 `make model` runs the protocol models, which CI leaves out.
 
@@ -81,7 +89,8 @@ rest. `make signoff` rebuilds every level, runs the sign-off of both levels and 
 | `make synth` | synthesis of both levels |
 | `make slice-final` | slice from floorplan to GDS and routed views |
 | `make top-final` | top from floorplan to GDS |
-| `make checks` | the project's own checks: scan shift, reset X, targets, bump feed points, slice clock pins, flat timing, correlation |
+| `make checks` | the project's own checks: scan shift, reset X, targets, bump feed points, slice clock pins, clock slew, the clock rule's spacing, flat timing, correlation |
+| `make bench-backdoor` | the registers run with a count deposited into the RTL (carry into bit 25 of `UR_COUNT`) |
 | `make views` | hand-off views of both levels in `build/views/`, with a manifest; `make check-views` reads them back |
 | `make fit-layer-rc FIT_LEVEL=upr_top` | fit of a level's per-layer resistance and capacitance to its extraction |
 | `make MARGINS=report ...` | run on past a missed stage margin, recording it |
