@@ -15,8 +15,9 @@ slice `upr_slice`, placed six times, and the top `upr_top`.
 of that commit, built by `make signoff` with the flow's stage-margin stops in
 force, gives SIGNOFF PASS at both levels, and the sign-off's release runs
 (`--release`) pass at both levels too. The commits after it change only
-documents, run records, pictures and the recorded sign-off figures, none of
-which alter the layout. The build record is `runs/so05_release.rst`. Release
+documents, run records, pictures and the recorded sign-off figures, and add one
+project check (the clock rule's spacing, run on the release build's DEF), none
+of which alter the layout. The build record is `runs/so05_release.rst`. Release
 1.2 routes the top's clock trunk, branches and slice taps under a routing rule
 of their own (double spacing) and estimates those nets from the kit's
 extraction rules at every stage before extraction, limits clock slew to 120 ps
