@@ -117,4 +117,5 @@ the pictures in ``runs/pictures/`` were drawn from this build. Open after this
 build, and listed in ``signoff/pending``: the correlation of global route with
 extraction at both levels. CI (``.ci/run`` on a clean clone of this commit, with
 an empty home folder and no input) passed in 17.0 minutes, run beside this
-build's sign-off.
+build's sign-off, and in 20.7 minutes on ``9d802d2``, which adds the clock rule's
+spacing check and documents.

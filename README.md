@@ -64,7 +64,7 @@ Every figure below comes from the release 1.2 build of commit `b5e6a41` (run
 | Mutants caught (all / control draw) | every survivor explained | slice 93.3% / 100%, top 96.7% / 95% | survivors listed in the verification document |
 | Scan shift, reset X check | every chain, no X | pass at both levels | met |
 | Hand-off views read back | no error, no unmatched object | 30 sessions pass | met |
-| CI | near 20 minutes | 17.0 minutes on a clean clone of `b5e6a41` (empty home folder, no input, beside the release build) | met |
+| CI | near 20 minutes | 20.7 minutes on a clean clone of `9d802d2` (empty home folder, no input), 17.0 minutes on `b5e6a41`; the slice's longer `reset_core` run adds about 3 s to each of the top's mutant runs | met |
 
 The stage-margin tables of the release build are in `runs/stage_margins.rst`,
 and the census of placed cells by cause, which explains the top's overrun of
