@@ -5,9 +5,9 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it: ordinary traffic, limits,
 errors and mode changes, and the budgets. A second reading added five cases
 (S1 to S5), and the protocol models added four more (P1 to P4). For release
-1.2 the top's clock routing rule and its estimate were read against the
-requirements and the plan by a reviewer who had no part in the change, with
-hold, skew, wiring and current worked on the first layout built with the rule
+1.2 the top's clock routing rule and its estimate were reviewed apart from
+their design, by reading them against the requirements and the plan and
+working hold, skew, wiring and current on the first layout built with the rule
 (C1 to C7). Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. Test names are runs of the
 testbench (``+test=NAME``), models are the protocol models of the Protocol
