@@ -390,14 +390,57 @@ the requester's tag. All other bits are forwarded unchanged.
 
 The completer must return the tag unchanged in its completion.
 
-A completion that carries the tag of a request that still waits in its slice
-for the crossbar passes the tag check, is delivered, and retires the tag. The
-waiting request is then discarded at the tick that would have timed it out,
-with its handle released on ``pb<k>_rq_rel`` and no timeout completion. If it
-is granted before that tick, it is forwarded under the retired tag. A write
-forwarded that way is counted as outstanding at its target port and never
-retired, so a later fence on that port ends only by its timeout. Such a
-completion breaks the rule above, and the block does not guard against it.
+A tag passes the check only once its request has been forwarded, that is,
+once the request has crossed the request crossbar (the cycle after its
+grant). A completion for an allocated tag whose request still waits in its
+slice is dropped like any other completion that fails the check (see
+Completion path), and the waiting request goes on as if that completion had
+never come: it is forwarded when it is granted, or it times out at its tick
+and gets the one timeout completion that a request still waiting gets (see
+Completion timeout). The slice's own completions (fence and timeout) do not
+need a forward: a fence is never forwarded, and the timeout completion of a
+request that never left is what the requester gets. A completion from a
+completer that carries the tag of a fence is therefore always dropped.
+
+The cycles below count at the owning slice: ``G`` is the cycle in which the
+request is granted, the request is forwarded in ``G+1`` and is valid on
+``lnk<t>_rq_out`` in ``G+3``; a completion reaches the tag check 6 cycles
+after it was taken from ``lnk<k>_cp_in``, without contention, and a delivered
+completion is valid on ``lnk<s>_cp_out`` 2 cycles after the check. A completer
+that answers the header that it received on ``lnk<t>_rq_out`` therefore always
+finds the tag forwarded. The same holds in both tag banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Completion at the tag check, for a request that waits
+     - Outcome
+   * - in the cycle of the request's allocation (carrying the generation
+       that the allocation gives)
+     - Dropped: the tag is not yet allocated. The request is forwarded or
+       times out as usual.
+   * - after the allocation, while the request waits
+     - Dropped. The request is forwarded or times out as usual.
+   * - in the cycle of the grant ``G``
+     - Dropped. The request is forwarded in ``G+1`` under its tag; a
+       completion for it passes the check from ``G+2``.
+   * - in the cycle after the grant, ``G+1``
+     - Dropped, since the forward takes effect at the check from ``G+2``.
+       The request is forwarded and its tag stays allocated.
+   * - in the cycle of the tick that makes the tag three ticks old, the
+       request not granted
+     - Dropped. The request stops requesting in the next cycle, is
+       discarded with its handle released on ``pb<k>_rq_rel``, and the
+       slice makes its timeout completion.
+   * - the slice's own timeout completion of that request
+     - Passes the check while the tag is allocated and three ticks old,
+       whether the request was forwarded or not; it is delivered and
+       retires the tag. A write is retired at its target only if it was
+       forwarded.
+
+A write that is forwarded is retired at its target exactly once, by the
+first completion or timeout completion that passes the check for its tag, so
+a fence never waits for a write that a faulty completer cannot complete.
 
 Credits
 -------
@@ -480,7 +523,8 @@ handle is released on ``pb<k>_cp_rel`` and its queue credit is returned.
 
 Any other completion is sent through the completion crossbar to the owning
 slice. The owner checks the tag. The completion is delivered only if the
-index's entry is valid and its generation equals the tag's generation. The
+index's entry is valid, its generation equals the tag's generation, and its
+request has been forwarded (see Forwarded tag). The
 owner then restores the requester ID and the requester's tag from the entry,
 sends the completion on ``lnk<s>_cp_out``, and retires the tag. Every other
 field is forwarded unchanged.
@@ -640,6 +684,12 @@ Where requests meet
    * - Register access during traffic
      - Allowed. Counters read their value at the access. A read of a range
        register returns the programmed value, not the decode copy.
+   * - Completion for a request that still waits for the crossbar
+     - Dropped and counted in ``CPL_DROP_COUNT``; the request is forwarded
+       when granted, or times out with its timeout completion (Forwarded
+       tag).
+   * - Completion for the tag of a fence
+     - Dropped; the fence gets its own completion.
    * - Dropped completion and decode miss in one cycle
      - Both handles are released, on the completion and the request
        release channel.
