@@ -402,13 +402,18 @@ need a forward: a fence is never forwarded, and the timeout completion of a
 request that never left is what the requester gets. A completion from a
 completer that carries the tag of a fence is therefore always dropped.
 
-The cycles below count at the owning slice: ``G`` is the cycle in which the
-request is granted, the request is forwarded in ``G+1`` and is valid on
-``lnk<t>_rq_out`` in ``G+3``; a completion reaches the tag check 6 cycles
-after it was taken from ``lnk<k>_cp_in``, without contention, and a delivered
-completion is valid on ``lnk<s>_cp_out`` 2 cycles after the check. A completer
-that answers the header that it received on ``lnk<t>_rq_out`` therefore always
-finds the tag forwarded. The same holds in both tag banks.
+The cycles below count at the owning slice, without contention. A request
+taken from ``lnk<s>_rq_in`` in cycle ``R`` is allocated its tag in ``R+5``.
+While it waits for an egress credit, a credit that arrives on
+``lnk<t>_rq_out_credit`` in cycle ``X`` lets it be granted in ``X+3``. ``G`` is
+the cycle of the grant; the request is forwarded in ``G+1`` and is valid on
+``lnk<t>_rq_out`` in ``G+3``. A completion reaches the tag check 6 cycles after
+it was taken from ``lnk<k>_cp_in``, and a delivered completion is valid on
+``lnk<s>_cp_out`` 2 cycles after the check; a dropped one has its handle
+released on ``pb<s>_cp_rel`` 2 cycles after the check. ``T`` is the cycle in
+which the slice acts on a tick, one cycle after the tick reaches it. A
+completer that answers the header that it received on ``lnk<t>_rq_out``
+therefore always finds the tag forwarded. The same holds in both tag banks.
 
 .. list-table::
    :header-rows: 1
@@ -427,11 +432,13 @@ finds the tag forwarded. The same holds in both tag banks.
    * - in the cycle after the grant, ``G+1``
      - Dropped, since the forward takes effect at the check from ``G+2``.
        The request is forwarded and its tag stays allocated.
-   * - in the cycle of the tick that makes the tag three ticks old, the
-       request not granted
-     - Dropped. The request stops requesting in the next cycle, is
-       discarded with its handle released on ``pb<k>_rq_rel``, and the
-       slice makes its timeout completion.
+   * - in ``T``, the tick that makes the tag three ticks old, the request
+       not granted before
+     - Dropped. The request can still be granted in ``T``; if not, it
+       stops requesting from ``T+1``, its handle is released on
+       ``pb<s>_rq_rel`` in ``T+2``, and its timeout completion is valid on
+       ``lnk<s>_cp_out`` in ``T+7`` when no other tag times out in the slice
+       and its completion egress is free.
    * - the slice's own timeout completion of that request
      - Passes the check while the tag is allocated and three ticks old,
        whether the request was forwarded or not; it is delivered and
@@ -439,8 +446,9 @@ finds the tag forwarded. The same holds in both tag banks.
        forwarded.
 
 A write that is forwarded is retired at its target exactly once, by the
-first completion or timeout completion that passes the check for its tag, so
-a fence never waits for a write that a faulty completer cannot complete.
+first completion or timeout completion that passes the check for its tag. No
+write stays counted at its target once its tag is retired, so a fence waits
+at most until the timeout of the writes before it.
 
 Credits
 -------
@@ -544,7 +552,9 @@ Each slice owns 256 tags, in two banks of 128 (index bit 7). Either bank can
 allocate in every cycle, so one request a cycle is forwarded as long as tags
 are free. A tag's entry holds the requester ID, the requester's tag, the
 target port and whether the request is a write, a read or a fence. The
-generation of an index advances by one at each allocation.
+generation of an index advances by one at each allocation. Each bank holds
+its next tag ready, the lowest free index of the bank when its last tag was
+taken, and a request takes bank 0's next tag while bank 0 has one.
 
 A tag is retired by the first completion that passes the check for it, or by
 its timeout. 256 tags sustain one request a cycle while the round trip outside
@@ -619,8 +629,9 @@ opcode ``4'h8``, no handle, length and byte count 0, completer ID
 that they answer. They wait in one register of their own and request the slice's completion egress as a
 seventh requester, beside the six crossbar sources. They never occupy the
 completion queue. A fence or timeout completion is checked against the tag
-table like any other completion, so a timeout and a real completion for the
-same tag deliver exactly one completion.
+table like a completion from a completer, except that its request need not
+have been forwarded, so a timeout and a real completion for the same tag
+deliver exactly one completion.
 
 Latency and throughput
 ----------------------
