@@ -25,68 +25,26 @@ set limits_before [llength [regexp -all -inline {VIOLATED} [read $handle]]]
 close $handle
 puts "before the ECO: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps, $limits_before limit violations"
 
-# Spread of the slice clock pins on the extracted trunk
-set spread_before 0.0
-set early_before 0.0
+# Measure the slice taps, register groups and clock roots on the extracted trunk
+set taps_off 0
 if {$level eq "upr_top"} {
   source $flow_dir/clock_taps.tcl
   set ::slice_taps [find_slice_taps]
-  set spread_before [slice_spread]
-  puts "before the ECO: slice clock pins within [format %.1f $spread_before] ps"
-
-  # Register groups early against the slices' registers, at the corner of the balance
   set group_pins [register_groups]
-  set slice_total 0.0
-  foreach value [slice_arrivals $clock_balance_scene] {
-    set slice_total [expr {$slice_total + $value}]
-  }
-  set register_target [expr {$slice_total / [llength $::slice_taps] + [slice_insertion $clock_balance_scene]}]
-  set early_before 0.0
-  dict for {tap pins} $group_pins {
-    set early_before [expr {max($early_before, $register_target - [tap_arrival $pins $clock_balance_scene])}]
-  }
-  puts "before the ECO: register groups up to [format %.1f $early_before] ps before the slices' registers at $clock_balance_scene"
-
-  # Register and reference clock roots against the same target, since they were
-  # balanced on estimates like the groups
   set root_pins [clock_root_taps]
-  dict for {tap pins} $root_pins {
-    set early [expr {$register_target - [tap_arrival $pins $clock_balance_scene]}]
-    puts "before the ECO: $tap [format %.1f $early] ps before the slices' registers at $clock_balance_scene"
-    set early_before [expr {max($early_before, $early)}]
-  }
+  set taps_off [clock_taps_off [measure_clock_taps "before the ECO" $group_pins $root_pins]]
 }
 
 # Run the ECO on any miss, hold within its margin included
 set eco_rounds 0
-if {$setup_before < 0 || $hold_before < $eco_hold_margin || $limits_before > 0
-    || ($level eq "upr_top" && ($spread_before > $clock_slice_spread || $early_before > $clock_delay_step))} {
+if {$setup_before < 0 || $hold_before < $eco_hold_margin || $limits_before > 0 || $taps_off} {
   incr eco_rounds
 
   eco_note
 
-  # Repair on the extracted wires
-  # Delay the early slice taps to the latest on the extracted trunk, then size them again
+  # Rebalance the clock taps, then repair on the extracted wires
   if {$level eq "upr_top"} {
-    set latest [tcl::mathfunc::max {*}[slice_arrivals]]
-    foreach slice_tap $::slice_taps {
-      lassign $slice_tap tap iterm
-      delay_tap $tap [list [get_pins [$iterm getName /]]] $latest {}
-    }
-    rule_clock_trunk
-    size_slice_taps {}
-
-    # Delay the early register groups to the slices' registers again. The
-    # extracted group trees came out up to 40 ps faster than their estimate.
-    set slice_total 0.0
-    foreach value [slice_arrivals $clock_balance_scene] {
-      set slice_total [expr {$slice_total + $value}]
-    }
-    set register_target [expr {$slice_total / [llength $::slice_taps] + [slice_insertion $clock_balance_scene]}]
-    dict for {tap pins} [dict merge $group_pins $root_pins] {
-      set added [delay_tap $tap $pins $register_target {} $clock_balance_scene]
-      puts "ECO: $tap after $added delay cells, [format %.1f [tap_arrival $pins $clock_balance_scene]] ps against [format %.1f $register_target] ps"
-    }
+    rebalance_clock_taps $group_pins $root_pins
   }
 
   run_hook before_repair

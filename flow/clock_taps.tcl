@@ -52,6 +52,82 @@ proc delay_tap {tap pins target {refresh {estimate_wires -global_routing}} {scen
   return $added
 }
 
+# The delay cells of a tap's own chain, nearest the tap first: those ahead of its
+# input and, for a tap that is a delay cell itself, those behind its output.
+# Each cell of the chain drives nothing but the next.
+proc tap_delay_cells {tap} {
+  set inst [[ord::get_db_block] findInst $tap]
+  set cells {}
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL" && [llength [net_loads $net]] == 1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::clock_delay_cell} {
+      break
+    }
+    lappend cells [[$driver getInst] getName]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {[[$inst getMaster] getName] ne $::clock_delay_cell} {
+    return $cells
+  }
+  set net [[$inst findITerm Y] getNet]
+  while {$net ne "NULL" && [llength [net_loads $net]] == 1} {
+    set load [[lindex [net_loads $net] 0] getInst]
+    if {[[$load getMaster] getName] ne $::clock_delay_cell} {
+      break
+    }
+    lappend cells [$load getName]
+    set net [[$load findITerm Y] getNet]
+  }
+  return $cells
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Advance a late tap by taking delay cells out of its own chain, one at a time,
+# while a cell brings it nearer its target. The tap itself stays, so a root keeps
+# the head of its chain.
+proc advance_tap {tap pins target {refresh {estimate_wires -global_routing}} {scene ss}} {
+  set removed 0
+  set step $::clock_delay_step
+  set arrival [tap_arrival $pins $scene]
+  while {$arrival - $target > $step / 2} {
+    set cells [tap_delay_cells $tap]
+    if {[llength $cells] == 0} {
+      puts "clock taps: $tap has no delay cell left to take out"
+      break
+    }
+    set name [lindex $cells 0]
+    set inst [[ord::get_db_block] findInst $name]
+    set loads [lmap iterm [net_loads [[$inst findITerm Y] getNet]] {$iterm getName /}]
+    remove_buffers [list $name]
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+      fail "the delay cell $name of $tap could not be taken out"
+    }
+
+    # Have the ECO route the joined net again. Its pin count is unchanged, so
+    # the ECO's comparison of pin counts would not count it as touched.
+    set joined [[[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getNet] getName]
+    if {[info exists ::eco_before_pins]} {
+      dict unset ::eco_before_pins $joined
+    }
+    uplevel #0 $refresh
+    set earlier [tap_arrival $pins $scene]
+    set step [expr {max($arrival - $earlier, 1.0)}]
+    set arrival $earlier
+    incr removed
+  }
+  return $removed
+}
+
 proc slice_arrivals {{scene ss}} {
   set arrivals {}
   foreach slice_tap $::slice_taps {
@@ -102,6 +178,16 @@ proc size_slice_taps {{refresh {estimate_wires -global_routing}}} {
     }
   }
   puts "clock trunk: slice pins [join [lmap value [slice_arrivals] {format %.1f $value}]] ps after sizing the taps"
+}
+
+# Mean arrival of the slices' registers at a scene, which the top's registers
+# are balanced to
+proc register_target {scene} {
+  set total 0.0
+  foreach value [slice_arrivals $scene] {
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / [llength $::slice_taps] + [slice_insertion $scene]}]
 }
 
 # The slice's insertion delay at a corner, midway between the early and late
@@ -175,4 +261,68 @@ proc register_groups {} {
     }
   }
   return $group_pins
+}
+
+# Slice spread at SS, and how far each register group and clock root lies
+# before the slices' registers at the balance scene. Prints each figure after
+# the prefix and returns them.
+proc measure_clock_taps {prefix group_pins root_pins} {
+  set scene $::clock_balance_scene
+  set spread [slice_spread]
+  puts "$prefix: slice clock pins within [format %.1f $spread] ps"
+
+  set target [register_target $scene]
+  set offsets [dict create]
+  set early 0.0
+  set late 0.0
+  dict for {tap pins} $group_pins {
+    set offset [expr {$target - [tap_arrival $pins $scene]}]
+    dict set offsets $tap $offset
+    set early [expr {max($early, $offset)}]
+    set late [expr {max($late, -$offset)}]
+  }
+  puts "$prefix: register groups up to [format %.1f $early] ps before the slices' registers at $scene"
+  puts "$prefix: register groups up to [format %.1f $late] ps after the slices' registers at $scene"
+
+  # Roots balanced on estimates like the groups
+  dict for {tap pins} $root_pins {
+    set offset [expr {$target - [tap_arrival $pins $scene]}]
+    dict set offsets $tap $offset
+    puts "$prefix: $tap [format %.1f $offset] ps before the slices' registers at $scene"
+    set early [expr {max($early, $offset)}]
+    set late [expr {max($late, -$offset)}]
+  }
+  return [dict create spread $spread target $target early $early late $late offsets $offsets]
+}
+
+# Whether measured taps lie outside the ECO's limits
+proc clock_taps_off {taps} {
+  return [expr {[dict get $taps spread] > $::clock_slice_spread || [dict get $taps early] > $::clock_delay_step
+    || [dict get $taps late] > $::clock_delay_step}]
+}
+
+# Delay the early slice taps to the latest on the extracted trunk, then size them again
+proc rebalance_clock_taps {group_pins root_pins} {
+  set latest [tcl::mathfunc::max {*}[slice_arrivals]]
+  foreach slice_tap $::slice_taps {
+    lassign $slice_tap tap iterm
+    delay_tap $tap [list [get_pins [$iterm getName /]]] $latest {}
+  }
+  rule_clock_trunk
+  size_slice_taps {}
+
+  # Bring the register groups and clock roots to the slices' registers again.
+  # The extracted group trees came out up to 40 ps faster than their estimate,
+  # and a late one gives back delay cells of its own chain.
+  set scene $::clock_balance_scene
+  set target [register_target $scene]
+  dict for {tap pins} [dict merge $group_pins $root_pins] {
+    if {[tap_arrival $pins $scene] > $target} {
+      set removed [advance_tap $tap $pins $target {} $scene]
+      puts "ECO: $tap after $removed delay cells taken out, [format %.1f [tap_arrival $pins $scene]] ps against [format %.1f $target] ps"
+    } else {
+      set added [delay_tap $tap $pins $target {} $scene]
+      puts "ECO: $tap after $added delay cells, [format %.1f [tap_arrival $pins $scene]] ps against [format %.1f $target] ps"
+    }
+  }
 }

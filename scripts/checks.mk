@@ -321,15 +321,15 @@ check-bumps-bad:
 	@echo "check-bumps-bad: the moved bump failed, as it must"
 
 check-selftest: check-scan-bad check-xprop-bad check-targets-bad check-correlation-bad check-flat-timing-bad \
-  check-bumps-bad check-clock-slew-bad check-rule-spacing-bad
+  check-bumps-bad check-clock-slew-bad check-rule-spacing-bad check-eco-roots-bad
 
 # Every check that the existing layout allows
 CHECKS_READY := check-selftest check-scan check-xprop check-targets check-bumps
 CHECKS_WAITING :=
 ifneq ($(wildcard $(call final,upr_top).odb),)
-CHECKS_READY += check-clock-arrival check-flat-timing
+CHECKS_READY += check-clock-arrival check-flat-timing check-eco-roots
 else
-CHECKS_WAITING += check-clock-arrival check-flat-timing
+CHECKS_WAITING += check-clock-arrival check-flat-timing check-eco-roots
 endif
 ifneq ($(and $(wildcard $(call final,upr_slice).odb),$(wildcard $(call final,upr_top).odb)),)
 CHECKS_READY += check-clock-slew check-rule-spacing
@@ -347,3 +347,32 @@ endif
 checks: $(CHECKS_READY)
 	@echo "checks: passed $(CHECKS_READY)"
 	@$(if $(CHECKS_WAITING),echo "checks: FAIL, not run for want of a final layout: $(CHECKS_WAITING)"; exit 1)
+
+# Clock rebalancing of the ECO on the routed top, with one tap made late
+# by delay cells, by default the register clock's root at the head of its chain
+ECO_ROOTS_DB ?= $(BUILD)/upr_top/11_detail_route.odb
+# A clock port names its root, clock_group_N a register group
+ECO_ROOTS_TAP ?= clk_axil
+ECO_ROOTS_CELLS ?= 4
+ECO_ROOTS_THREADS ?= 4
+eco_roots_run = \
+	$(TOP_ENV) FLOW_RESULTS=$(2) CHECK_DB=$(ECO_ROOTS_DB) CHECK_LATE_TAP=$(ECO_ROOTS_TAP) \
+	  CHECK_LATE_CELLS=$(ECO_ROOTS_CELLS) $(1) $(PNR_RUN) -log $(2)/eco_roots.log scripts/eco_clock_roots.tcl > /dev/null; \
+	status=$$?; grep -E "^(eco roots|PASS|FAIL|ERROR|Error)" $(2)/eco_roots.log; exit $$status
+
+.PHONY: check-eco-roots check-eco-roots-bad
+check-eco-roots check-eco-roots-bad: LAYOUT_THREADS = $(ECO_ROOTS_THREADS)
+check-eco-roots:
+	@[ -f $(ECO_ROOTS_DB) ] || { echo "FAIL: check-eco-roots needs $(ECO_ROOTS_DB)"; exit 1; }
+	@mkdir -p $(CHECKS)/eco_roots
+	@$(call eco_roots_run,,$(CHECKS)/eco_roots)
+
+# The same run with the correction of late taps taken out
+check-eco-roots-bad:
+	@[ -f $(ECO_ROOTS_DB) ] || { echo "FAIL: check-eco-roots-bad needs $(ECO_ROOTS_DB)"; exit 1; }
+	@mkdir -p $(CHECKS)/bad/eco_roots
+	@! ( $(call eco_roots_run,CHECK_BAD=no_advance,$(CHECKS)/bad/eco_roots) ) || \
+	  { echo "check-eco-roots-bad: the late tap passed without its correction"; exit 1; }
+	@grep -q "^FAIL: [^ ]*$(ECO_ROOTS_TAP)[^ ]* lies .* ps after the slices' registers" $(CHECKS)/bad/eco_roots/eco_roots.log || \
+	  { echo "check-eco-roots-bad: the late tap was not found"; exit 1; }
+	@echo "check-eco-roots-bad: the late tap failed without its correction, as it must"
