@@ -200,7 +200,7 @@ detailed router's marker count, and area the standard-cell area in um2.
      - 0
      - 2857
    * - r17
-     - ``HEAD``
+     - ``ca987a7``
      - top
      - ECO on the release 1.2 routed top with the ``clk_axil`` root made late
      - +54.1
