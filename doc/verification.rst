@@ -22,8 +22,10 @@ include path and a time scale of 1 ns / 1 ps. You select a run with plusargs:
      - Meaning
    * - ``+test=NAME``
      - one of the twelve runs below (default ``workload``),
-       ``timeout_races`` (see Timeout races) or ``reset_allocation``, the
-       last phase of ``reset_core`` alone (see Mutant survivors)
+       ``timeout_races`` (see Timeout races), ``forwarding``, the last
+       phases of ``errors`` alone (see Forwarded tag), or
+       ``reset_allocation``, the last phase of ``reset_core`` alone (see
+       Mutant survivors)
    * - ``+seed=N``
      - seed of the bench's own random sequence, the same in every simulator
    * - ``+period_ns=P``
@@ -45,13 +47,13 @@ apart.
 Each run prints a line per phase and ends with ``BENCH PASS``. A failed check
 prints ``BENCH FAIL`` with the cycle and the reason, and the run stops with
 ``$error``. A watchdog stops any run that exceeds its cycle budget. All twelve
-runs together take about 16 s of processor time in Verilator when run one
-after another (15.8 s on this revision, of which 3.6 s for ``reset_core`` and
-2.6 s for ``timeouts``), and each prints ``FIGURE cycles N`` before its last
-line. The resets on every allocation in ``reset_core`` cost 3.1 s and 61,000
-cycles of that, and the completions for writes that wait for credit in
-``errors`` 0.3 s and 6,100 cycles. The same machine took 12.1 s for the runs
-without these two phases.
+runs together take about 20 s of processor time in Verilator when run one
+after another (20.4 s on this revision, of which 4.5 s for ``reset_core``,
+3.1 s for ``timeouts`` and 1.8 s for ``errors``), and each prints ``FIGURE
+cycles N`` before its last line. Run alone with their bring-up, the resets on
+every allocation (``+test=reset_allocation``) take 4.1 s and 62,800 cycles,
+and the phases of Forwarded tag (``+test=forwarding``) 1.1 s and 17,600
+cycles.
 
 Clocks
 ------
@@ -95,7 +97,8 @@ Bench structure
      - answers each forwarded request after a fixed or random delay, with a
        new requester ID, a payload handle for reads and a unique serial in the
        reserved bits; on request it holds, drops or duplicates a completion,
-       sends it after the timeout, or corrupts its source field
+       sends it after the timeout, or corrupts its source field, and it can
+       send a completion with the tag that a waiting request or a fence holds
    * - Register master
      - AXI4-Lite accesses with optional delays between the address and data
        channels, and a monitor for responses that no access waits for
@@ -123,10 +126,17 @@ These rules are applied to every header in every run:
 * The generation of an index advances by one at each allocation, and the
   first allocation of an index after a core reset has generation 1. Both
   checks are skipped while a fence or a discarded request may have taken the
-  index unseen.
+  index unseen. A fence or a discarded request whose tag the bench worked
+  out in advance keeps its index checked.
 * Every request gets exactly one completion at its own port, with its
   requester ID and tag restored. A completion from a completer is delivered
   bit for bit apart from those two fields.
+* A completion from a completer is delivered only for a request that has
+  left on ``lnk<t>_rq_out``. Its tag passes the check from two cycles after
+  the grant, and the header reaches the target one cycle before that
+  completion could leave on ``lnk<s>_cp_out``.
+* A request whose tag the bench has worked out in advance is forwarded with
+  exactly that tag (see Forwarded tag).
 * Completions made by the block are completions without data and carry no
   handle. Decode misses have status unsupported request, completer ID
   ``{13'b0, port}``, length and byte count 0, and release the request's handle.
@@ -221,11 +231,13 @@ Runs
        that both release causes meet while the release channel is busy; stray
        and malformed completions swept around decode misses of the same slice.
        Then ports 0 to 4 each hold two writes for a credit-starved port 5,
-       port 5 returns a completion with the tag of each write, and the ports
-       stream decode misses that carry handles until the writes are
-       discarded. This is done six times on tag bank 0 with a tick divider of
-       10 and once on bank 1, with bank 0 held, with a divider of 40.
-     - R2, R7, R18, completion for a request not yet forwarded
+       port 5 returns a completion with the tag of each write, which the
+       owner must drop, and the ports stream decode misses that carry handles
+       until the writes time out and are discarded. This is done six times on
+       tag bank 0 with a tick divider of 10 and once on bank 1, with bank 0
+       held, with a divider of 40. The phases of Forwarded tag come last.
+     - R2, R7, R18, completion for a request not yet forwarded, every case
+       of the Forwarded tag section
    * - ``hdm``
      - Every way count and granularity code, in three batches over every range
        of every slice, with random upper address bits; lowest-hit priority; commit and uncommit; a range reprogrammed while
@@ -274,7 +286,7 @@ Runs
        channel, each of which must be used exactly.
      - R13, R17, initial credits counted once
 
-The four further cases are covered as follows:
+The further cases are covered as follows:
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +310,10 @@ The four further cases are covered as follows:
    * - Reset assertion is synchronous inside each domain
      - all reset runs: the reset ports fall at an arbitrary phase, and the
        ports of the domain must be quiet from the fifth edge of its clock on
+   * - A completion for a request that still waits in its slice is dropped,
+       and the request is forwarded or times out as if it had never come
+     - ``errors``: every case of the Forwarded tag section, on both tag banks
+       (see Forwarded tag)
 
 Timeout races
 -------------
@@ -379,6 +395,146 @@ dropped before the fourth reuse, because the case is then not reached. It
 relies on a round-robin that, with port 0 served last, serves ports 1 to 4
 ahead of the own completions.
 
+Forwarded tag
+-------------
+
+From release 1.3 a completion passes the tag check only once its request has
+been forwarded, as the Forwarded tag section of the Interface specification
+sets out cycle by cycle. The last phases of the ``errors`` run check each case
+of that section on both tag banks, with port 5 starved of request credits and
+answering as the completer. You can run them alone with ``+test=forwarding``.
+The sign-off takes at most twelve runs, so they have no run of their own.
+
+The bench places a completion at the owner's tag check by the cycle in which
+it drives it on ``lnk5_cp_in``, 6 cycles ahead as the specification gives.
+The grant ``G`` is not seen at the pins. The bench gives port 5 one egress
+credit in a known cycle, measures when the waiting write leaves on
+``lnk5_rq_out`` and takes ``G`` to be 3 cycles before that. The tick that
+times a write out is found with the grant race of Timeout races. The last
+credit that still sends its write is granted in the tick cycle, so the tick
+comes 3 cycles after that credit. Before it works out a tag, the bench shows
+where allocation stands with two held reads (see Choices where the
+specification is open).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, measured at the pins
+     - Value
+   * - egress credit on ``lnk5_rq_out_credit`` to the write on
+       ``lnk5_rq_out``
+     - 6 cycles, so the grant comes 3 cycles after the credit
+   * - completion on ``lnk5_cp_in`` to ``lnk0_cp_out``, without contention
+     - 8 cycles
+   * - last check cycle that drops, first that delivers
+     - ``G+1`` and ``G+2``, in both banks
+   * - first credit that comes too late to send a write that times out,
+       counted from the timeout completion
+     - 9 cycles before it
+
+Both figures of the specification also hold inside the block. In a simulation
+that printed the slice's grant input, its send to the crossbar, its tag check
+and its tick beside the bench, the grant came 3 cycles after the credit, the
+write was sent in ``G+1`` and left on ``lnk5_rq_out`` in ``G+3``, and every
+completion reached the tag check exactly 6 cycles after it was taken on
+``lnk5_cp_in``. A write that waited for credit took its tag 5 cycles after it
+entered. The predicted tick was the slice's tick in bank 0 and one cycle late
+in bank 1, which the spread of five completions around it covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Completion at the owner's tag check
+     - Expected outcome
+   * - Write answered before it is forwarded
+     - while the write of port 0 waits for its credit
+     - Dropped. ``CPL_DROP_COUNT`` of slice 0 rises by one and the handle is
+       released on ``pb0_cp_rel``. One credit then sends the write with the
+       tag that the bench worked out, and the completion of the forwarded
+       header is the only one that the requester gets. A fence of port 0 then
+       completes successfully within 64 cycles.
+   * - Allocation
+     - in each cycle from the write's ingress to 8 cycles after it, one write
+       each
+     - Dropped. The write is forwarded on its credit and answered by the
+       completion of its forwarded header.
+   * - Grant
+     - ``G-2``, ``G-1``, ``G`` and ``G+1``, one write each
+     - Dropped, as above.
+   * - Boundary
+     - ``G+2`` and ``G+3``
+     - Delivered. The completion of the forwarded header comes later and is
+       dropped.
+   * - Fence
+     - a completer's completion with the tag of a fence of port 1 that waits
+       for a held write
+     - Dropped. The fence completes successfully within 64 cycles of the
+       write's completion. The next read on the fence's index must carry the
+       next generation, which shows that the bench had the fence's tag.
+   * - Timing-out tick
+     - one write each from ports 0 to 4, with completions from two cycles
+       before the predicted tick to two after it
+     - Dropped. Every write is discarded, never forwarded, has its handle
+       released on ``pb<k>_rq_rel`` and gets its timeout completion.
+       ``TIMEOUT_COUNT`` rises by one.
+   * - Own timeout completion
+     - a completer's completion with the same tag after the timeout completion
+     - Dropped. ``CPL_DROP_COUNT`` of each slice has risen by two over the
+       phase.
+
+Every phase but the first runs on bank 0 and again on bank 1, with 128 held
+reads filling bank 0. In the grant and boundary phases, a write that does not
+leave in the cycle predicted from its credit fails the phase, because its
+completion was then not placed.
+
+On the RTL of release 1.2, which delivers a completion for a request that
+still waits and retires its tag, ``+test=forwarding +seed=12`` fails at its
+first check, with the same lines in Verilator and in the simulator:
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 1344: completion 137 with tag 2802 delivered at port 0 for write 137, which waited in its slice and was not forwarded
+
+With ``+errors=8`` the run goes on. The write is still forwarded on its
+credit, under the retired tag, its completer's completion is dropped, and the
+fence of port 0 ends only by its timeout:
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 1376: completion 137 with tag 2802 of write 137, which waits for credit, was not dropped with its handle released on pb0_cp_rel (state 2)
+   BENCH FAIL: cycle 1394: CPL_DROP_COUNT after a completion for a write that waits for credit at 1008 reads 00000000, expected 00000001 under mask ffffffff
+   BENCH FAIL: cycle 1394: write 137 stopped waiting for credit after a completion for its tag came (state 3)
+   BENCH FAIL: cycle 1401: request 137 from port 0 forwarded to port 5 in state 3 (after its completion, its reset or a second time)
+   BENCH FAIL: cycle 1432: write 137 ended with status 000 from completion 137, expected the completion of its forwarded header
+   BENCH FAIL: cycle 4292: fence 140 of port 0 ended with status 101 2846 cycles after it entered, expected success within 64; the write answered before it was forwarded is still counted at port 5
+
+The ``errors`` run fails on that RTL in its phase with completions for writes
+that wait for credit:
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 6190: completion 2359 with tag 2001 delivered at port 0 for write 212, which waited in its slice and was not forwarded
+
+The checks that the release 1.2 RTL passes were seen to fail on copies of the
+release 1.3 RTL with one change to the tag allocator each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Failure
+   * - the send counts at the check one cycle later
+     - ``completion 152 at the tag check in G+2, after the forward, was not
+       delivered to write 149 (answered by 153, state 3)``
+   * - the send counts at the check in its own cycle
+     - ``completion 148 with tag 2001 delivered at port 0 for write 146, which
+       waited in its slice and was not forwarded``
+   * - a tag in quarantine still passes the check
+     - ``completion 2091 delivered for request 2123 in state 5 (a second
+       completion)``, then ``completion 2091 for write 2123 of port 0 after
+       its timeout completion was not dropped (state 2)``
+
 Figures
 -------
 
@@ -437,17 +593,17 @@ room. Each is a question for the specification's owner.
 * A timeout completion is counted in ``TIMEOUT_COUNT`` when it is made, also
   when the real completion passes the tag check first. It is then dropped and
   counted in ``CPL_DROP_COUNT``.
-* A completion whose tag is allocated to a request that still waits for
-  credit passes the tag check. It is delivered to that request and retires
-  the tag. The request is never forwarded, and it is discarded when it has
-  waited three ticks, with its handle released and no timeout completion.
-  The bench sends such a completion only while the target stays starved
-  past that point. A request that gets its credit earlier is forwarded under
-  the retired tag, which the bench does not try.
-* To address a request that waits for credit, the bench takes the next
-  index of a bank to be the lowest one that no forwarded request holds, once
-  two held reads have shown where allocation stands. A completion sent with
-  a wrong guess is dropped, and the phase then fails.
+* To address a request that waits for credit, or a fence, the bench takes
+  the next index of a bank to be the lowest one that no forwarded request
+  holds and that cannot be in quarantine, once two held reads have shown
+  where allocation stands. It waits until no index of the port can be
+  leaving quarantine before it works out a tag. A request whose tag was
+  worked out must be forwarded with it, and the read that takes a fence's
+  index next must carry the next generation, so a wrong guess fails the
+  phase.
+* The cycles from an egress credit to the grant, and from a tick to the
+  timeout completions at the pins, are not given. The bench measures the
+  first and finds the tick from the grant race (see Forwarded tag).
 * An index whose timeout completion was made but lost to the real completion
   may stay in quarantine or be free at once. The stale timeout phase waits up
   to four tick periods for a new request to take it.
@@ -458,22 +614,28 @@ Not checked
 Counter saturation at ``0xFFFF_FFFF`` would need 2\ :sup:`32` events and is
 not checked. Scan shift and ``test_mode`` are left to the scan simulation.
 Two accesses presented on the read and write channels in the same cycle, and
-misaligned addresses, are not tried.
+misaligned addresses, are not tried. The phases of Forwarded tag place every
+completion at the owner without contention. The allocation and the tick are
+not seen at the pins, so those phases cover each with completions in several
+cycles around it.
 
 Mutant survivors
 ----------------
 
 The sign-off draws mutants of the RTL, each one bit of an operator, a
-condition, a constant or a register, and runs all twelve runs against each.
-A mutant survives when every run still passes. In the whole sign-off runs of
+condition, a constant or a register, and runs all twelve runs against each. A
+mutant survives when every run still passes. In the whole sign-off runs of
 record so02 (slice at ``70158af``, top at ``d8aa8aa``) the slice caught 26 of
 30 mutants of the ``all`` draw and 17 of 20 of the ``control`` draw, and the
-top 29 of 30 and 19 of 20. With the bench of this revision, the bench and
-mutant checks of the slice catch 28 of 30 and 20 of 20, and mutants 14 and 28
-of the ``all`` draw survive. Those of the top, run on the RTL with the
-register stage of the slice configuration bus and the copied core reset
-(``7a7e8b2``), catch 29 of 30 and 19 of 20. That draw holds the same mutants
-as so02.
+top 29 of 30 and 19 of 20. With the bench of this revision and the RTL of
+release 1.3, the bench and mutant checks of the slice catch 27 of 30 and 20 of
+20, and mutants 5, 14 and 28 of the ``all`` draw survive. Mutant 5 was caught
+on the RTL of release 1.2 and cannot be reached at the pins from release 1.3
+(below). Those of the top, run on the RTL with the register stage of the slice
+configuration bus and the copied core reset (``7a7e8b2``), catch 29 of 30 and
+19 of 20. That draw holds the same mutants as so02. With the RTL of release
+1.3 and the bench of this revision the top again catches 29 of 30 and 19 of
+20, with the same survivors.
 
 The table lists every survivor of these runs, by level, draw and number, with
 the check that now catches it or the reason why none does. It also lists slice
@@ -495,9 +657,10 @@ purpose.
      - ``request_release`` drops its pending handle when a decode-miss
        release comes with no discard beside it (``first_valid`` stuck at 0
        in the update of ``pending_valid``)
-     - caught
-     - ``errors``, completions for writes that wait for credit: the handle
-       of a decode miss of port 0 is never released (below)
+     - survives
+     - not reachable at the pins from release 1.3 (below). ``errors`` caught
+       it on the release 1.2 RTL, where a completion retired the tag of a
+       request that was never forwarded.
    * - slice
      - all, 6
      - ``request_source`` lets the wait register request in the cycle after
@@ -568,17 +731,23 @@ cycle and holds one more when a decode miss and a discarded request release
 in the same cycle. The mutant loses a decode-miss handle that is released
 while the held handle has no discard beside it. A discard comes only from a
 request whose tag timed out while it waited for credit, in the cycle after the
-tick for the send register and in the next cycle for the wait register. When
-the tags time out, their timeouts are offered from the cycle after the
-second discard, and a decode miss does not take the own completion register
-twice in a row while a timeout waits, so no miss handle is released while the
-held handle stands alone. The case needs a discarded request whose tag was
-retired before it timed out, by a completion for a request that was never
-forwarded. The last phase of the ``errors`` run sends such completions for
-writes held in the send and wait registers, and with no timeout offered a
-second decode miss follows two cycles after the first.
-In the run of the mutant the handle of a decode miss of port 0 is never
-released (``handle 0192 of request 402 (port 0) was never released``).
+tick for the send register and in the next cycle for the wait register. The
+mutant therefore needs a miss beside the first discard and the next miss two
+cycles later, with no discard beside it. A decode miss does not take the own
+completion register twice in a row while a timeout waits, and the timeout of
+a discarded request's tag is offered from the cycle of the second discard, so
+it takes the register in the cycle in which that next miss would come.
+
+Up to release 1.2 a completion for a request that was never forwarded retired
+its tag. The request was then discarded with no timeout offered, and the
+``errors`` phase with completions for writes held in the send and wait
+registers caught the mutant (``handle 0192 of request 402 (port 0) was never
+released``). From release 1.3 that completion is dropped and every discard
+comes with its timeout. The phase still places the first discard beside a
+miss, and a simulation that printed the slice's release inputs showed the
+timeout taking the register two cycles after that miss. With the mutant
+applied to a copy of the release 1.3 RTL, all twelve runs pass, so it stays a
+survivor.
 
 Counter bit 25 (slice, all 14). ``UR_COUNT`` counts decode misses, and each
 miss holds the own completion register for two cycles. Bit 25 first rises
