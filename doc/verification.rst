@@ -23,9 +23,13 @@ include path and a time scale of 1 ns / 1 ps. You select a run with plusargs:
    * - ``+test=NAME``
      - one of the twelve runs below (default ``workload``),
        ``timeout_races`` (see Timeout races), ``forwarding``, the last
-       phases of ``errors`` alone (see Forwarded tag), or
-       ``reset_allocation``, the last phase of ``reset_core`` alone (see
-       Mutant survivors)
+       phases of ``errors`` alone (see Forwarded tag),
+       ``forwarding_late``, the index reuse, target fence and core reset
+       phases of Forwarded tag alone, or ``reset_allocation``, the last
+       phase of ``reset_core`` alone (see Mutant survivors)
+   * - ``+phase=NAME``
+     - in the ``forwarding_late`` run, only ``wrap``, ``target_fence`` or
+       ``reset``
    * - ``+seed=N``
      - seed of the bench's own random sequence, the same in every simulator
    * - ``+period_ns=P``
@@ -46,14 +50,15 @@ apart.
 
 Each run prints a line per phase and ends with ``BENCH PASS``. A failed check
 prints ``BENCH FAIL`` with the cycle and the reason, and the run stops with
-``$error``. A watchdog stops any run that exceeds its cycle budget. All twelve
-runs together take about 20 s of processor time in Verilator when run one
-after another (20.4 s on this revision, of which 4.5 s for ``reset_core``,
-3.1 s for ``timeouts`` and 1.8 s for ``errors``), and each prints ``FIGURE
-cycles N`` before its last line. Run alone with their bring-up, the resets on
-every allocation (``+test=reset_allocation``) take 4.1 s and 62,800 cycles,
-and the phases of Forwarded tag (``+test=forwarding``) 1.1 s and 17,600
-cycles.
+``$error``. A watchdog stops any run that exceeds its cycle budget. Each run
+prints ``FIGURE cycles N`` before its last line. In the simulator, with its
+build, the longest run takes 6.3 s (``reset_core``, 70,700 cycles), followed
+by ``timeouts`` with 5.1 s and ``errors`` with 3.8 s and 35,400 cycles, and
+all twelve take 35.1 s one after another. Run alone with their bring-up, the
+resets on every allocation (``+test=reset_allocation``) take 4.1 s and 62,800
+cycles in Verilator, the phases of Forwarded tag (``+test=forwarding``) 2.7 s
+and 20,600 cycles in the simulator, and the last three of them
+(``+test=forwarding_late``) 0.9 s and 6,200 cycles.
 
 Clocks
 ------
@@ -235,7 +240,8 @@ Runs
        owner must drop, and the ports stream decode misses that carry handles
        until the writes time out and are discarded. This is done six times on
        tag bank 0 with a tick divider of 10 and once on bank 1, with bank 0
-       held, with a divider of 40. The phases of Forwarded tag come last.
+       held, with a divider of 40. The phases of Forwarded tag come last,
+       and the last of them holds a core reset.
      - R2, R7, R18, completion for a request not yet forwarded, every case
        of the Forwarded tag section
    * - ``hdm``
@@ -314,6 +320,16 @@ The further cases are covered as follows:
        and the request is forwarded or times out as if it had never come
      - ``errors``: every case of the Forwarded tag section, on both tag banks
        (see Forwarded tag)
+   * - A duplicate that comes after four more allocations of its index is
+       dropped while the request that then holds the index waits, and
+       delivered to it from ``G+2``
+     - ``errors``: the reuse phase of Forwarded tag, on both tag banks
+   * - A core reset loses a waiting request without a trace, and the request
+       that next takes its index drops completions until it is forwarded
+     - ``errors``: the core reset phase of Forwarded tag
+   * - A fence of the target port, or of any other port, does not wait for a
+       write that waits for that target's credit
+     - ``errors``: the target fence phase of Forwarded tag
 
 Timeout races
 -------------
@@ -534,6 +550,145 @@ release 1.3 RTL with one change to the tag allocator each:
      - ``completion 2091 delivered for request 2123 in state 5 (a second
        completion)``, then ``completion 2091 for write 2123 of port 0 after
        its timeout completion was not dropped (state 2)``
+
+Index reuse, target fences and a core reset. Three more phases end the
+``errors`` run. You can run them alone with ``+test=forwarding_late``, which
+brings the block up, measures the credit-to-grant delay as above and then
+runs them, and ``+phase=wrap``, ``target_fence`` or ``reset`` selects one.
+They use a tick divider of 1000, so no write times out while it waits.
+
+In the reuse phase, two held reads keep the two lowest free indices of a bank
+and port 0 sends writes one at a time to port 3, each answered before the
+next enters. The writes then alternate between the next two free indices,
+and the ninth write is the fifth use of the first index, with the first
+write's tag. The ninth write goes to the starved port 5. A duplicate of the
+first write's completion, with a handle, is kept back and sent in one of two
+ways. The phase runs on bank 0 and, with 128 held reads filling bank 0, on
+bank 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Sequence
+     - Expected outcome
+   * - Reuse, duplicate while the fifth use waits
+     - the duplicate comes while the ninth write waits for credit, then port
+       5 gets one credit
+     - The duplicate is dropped, its handle is released on ``pb0_cp_rel``
+       and ``CPL_DROP_COUNT`` of slice 0 rises by one. The write keeps
+       waiting, is forwarded with the predicted tag and gets the completion
+       of its forwarded header. A fence of port 0 then completes
+       successfully within 64 cycles.
+   * - Reuse, duplicate in ``G+2``
+     - the duplicate reaches the tag check in ``G+2`` of the ninth write,
+       whose own completion, with a handle, is sent after it
+     - The duplicate is delivered to the ninth write, with its requester ID
+       and tag. The write's own completion is dropped, its handle is
+       released and ``CPL_DROP_COUNT`` rises by one. A fence of port 0 then
+       completes successfully within 64 cycles, so the write was retired at
+       port 5 exactly once.
+   * - Target fence
+     - a write of port 0 waits for credit at port 5, followed by a fence of
+       port 0, and port 5 returns a completion with each of their tags
+     - Both completions are dropped (``CPL_DROP_COUNT`` rises by two). A
+       fence of port 5 and one of port 2 each complete successfully within
+       64 cycles, once while the write waits and once while it is held at
+       port 5 after its credit. The fence of port 0 stays open until the
+       write is answered by the completion of its forwarded header, and then
+       completes successfully within 64 cycles of it. A second fence of port
+       0 completes within 64 cycles.
+   * - Core reset
+     - a write of port 0 waits for credit with a predicted tag, and
+       ``rst_core_n`` is held low for 16 cycles. During the quarantine, port
+       5 returns a completion with the old tag and one with the tag that the
+       index takes next, and gets one request credit. A tick divider of 2
+       then ends the quarantine.
+     - Both completions are dropped with their handles released, and
+       ``CPL_DROP_COUNT`` reads 2. Nothing leaves on ``lnk5_rq_out`` or
+       ``lnk0_cp_out`` and no handle is released on ``pb0_rq_rel`` for the
+       lost write. Held reads then fill the indices below the old one, and a
+       new write takes the old index with generation 1. A completion with
+       its tag while it waits is dropped (``CPL_DROP_COUNT`` 3), and the
+       write is forwarded on its credit and answered by the completion of
+       its forwarded header.
+
+The core reset clears the tallies, the tag mirror and the counters, and the
+wait for late timeout completions at the end of the run restarts from it.
+
+On the RTL of release 1.2, ``+test=forwarding_late`` fails in each phase that
+sends a completion for a waiting request. The reuse phase stops at its first
+case, so its later cases are checked on the copies below:
+
+.. code-block:: text
+
+   +phase=wrap
+   BENCH FAIL: cycle 1618: completion 148 with tag 3001 delivered at port 0 for write 148, which waited in its slice and was not forwarded
+   BENCH FAIL: cycle 1650: duplicate 148 of the first use's completion with tag 3001, sent while the fifth use 148 waits for credit, was not dropped with its handle released on pb0_cp_rel (state 2)
+   BENCH FAIL: cycle 1668: CPL_DROP_COUNT after a duplicate for the waiting fifth use of an index at 1008 reads 00000000, expected 00000001 under mask ffffffff
+   BENCH FAIL: cycle 1668: fifth use 148 stopped waiting for credit after the duplicate came (state 3)
+   BENCH FAIL: cycle 1668: fifth use 148 ended with status 000 from completion 148 (forwarded in cycle -1), expected its own completion after the forward
+   +phase=target_fence
+   BENCH FAIL: cycle 1406: completion 140 with tag 3001 delivered at port 0 for write 140, which waited in its slice and was not forwarded
+   BENCH FAIL: cycle 1407: completion 141 with tag 1002 delivered at port 0 for fence 141, which waited in its slice and was not forwarded
+   BENCH FAIL: cycle 1438: early completions 140 (write 140) and 141 (fence 141) from port 5 were not both dropped (states 2 and 2)
+   BENCH FAIL: cycle 1456: CPL_DROP_COUNT after early completions for a waiting write and its fence at 1008 reads 00000000, expected 00000002 under mask ffffffff
+   BENCH FAIL: cycle 1498: fence 141 of port 0 answered before its write was forwarded
+   BENCH FAIL: cycle 1558: fence 141 of port 0 answered before its write was answered
+   +phase=reset
+   BENCH FAIL: cycle 2943: completion 144 with tag 2801 delivered at port 0 for write 143, which waited in its slice and was not forwarded
+   BENCH FAIL: cycle 2975: completion 144 with tag 2801 of write 143, which waits for credit on the index of a write lost in the core reset, was not dropped with its handle released (state 2)
+   BENCH FAIL: cycle 2992: CPL_DROP_COUNT after a completion for the write on the old index at 1008 reads 00000002, expected 00000003 under mask ffffffff
+   BENCH FAIL: cycle 2992: write 143 on the old index ended with status 000 from completion 144, expected the completion of its forwarded header
+
+These lines come with ``+errors=30``. The checks that release 1.2 passes
+were seen to fail on copies of the release 1.3 RTL, each changed as listed,
+with ``+test=forwarding_late`` and the phase named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Phase
+     - Failure
+   * - the tag check reads the send one cycle late
+     - ``wrap``
+     - ``duplicate 162 of the first use's completion at the tag check in
+       G+2 was not delivered to the fifth use 162``, then ``own completion
+       163 of the fifth use 162, after the duplicate was delivered, was not
+       dropped``
+   * - the retirement at the target reads the send one cycle late
+     - ``wrap``
+     - ``fence 165 of port 0 after the duplicate answered the fifth use not
+       answered, expected success within 64 cycles``
+   * - the drain of a source reads the counters of the target with its
+       number
+     - ``target_fence``
+     - ``fence 144 of port 5 while a write of port 0 is at it not answered,
+       expected success within 64 cycles``
+   * - the drain of every source waits for every counter
+     - ``target_fence``
+     - as above, and ``fence 145 of port 2 while a write of port 0 is at
+       port 5 not answered``
+   * - every retirement goes to port 0
+     - ``target_fence``
+     - ``fence 141 of port 0 not answered after its write, expected success
+       within 64 cycles of the write's completion``, then ``fence 148 of
+       port 0 after its write was answered not answered``
+   * - the send register keeps its request through a core reset
+     - ``reset``
+     - ``write 140, lost in the core reset while it waited, left traces: 1
+       requests on lnk5_rq_out``
+   * - the tag table keeps its valid bits and generations through a core
+       reset, and the check needs no send
+     - ``reset``
+     - ``completion 140 with tag 3001, sent in the quarantine after the core
+       reset, was not dropped``, then ``CPL_DROP_COUNT after two completions
+       in the quarantine ... reads 00000001``
+   * - the generations survive a core reset
+     - ``reset``
+     - ``request 143 of port 0 forwarded with tag 3801, the bench expected
+       2801``, beside the check of the first generation after a core reset
 
 Figures
 -------
