@@ -171,7 +171,7 @@ class TagEntry:
     requester_tag: int = 0
     target: int = 0
     kind: str = ""
-    sent: bool = False
+    forwarded: bool = False
     handle_valid: bool = False
     handle: int = 0
 
@@ -331,7 +331,7 @@ class Router:
         entry.requester_tag = header.tag
         entry.target = target
         entry.kind = "write" if header.opcode == MEM_WRITE else "read"
-        entry.sent = False
+        entry.forwarded = False
         entry.handle_valid = header.handle_valid
         entry.handle = header.handle
         tag = forwarded_tag(header.opcode == MEM_WRITE, entry.generation, s.port, index)
@@ -350,7 +350,7 @@ class Router:
         entry.requester_tag = header.tag
         entry.target = s.port
         entry.kind = "fence"
-        entry.sent = False
+        entry.forwarded = False
         entry.handle_valid = False
         s.fence_index = index
         return True
@@ -373,7 +373,11 @@ class Router:
         header = decode_completion(word)
         fields = split_tag(header.tag)
         entry = s.tags[fields["index"]]
-        if not entry.valid or entry.generation != fields["generation"] or entry.kind == "fence":
+
+        # Pass only a tag whose request has crossed the crossbar
+        # A fence is never forwarded, so a completer's completion for its tag
+        # is dropped here. Own completions do not come through this check.
+        if not entry.valid or entry.generation != fields["generation"] or not entry.forwarded:
             s.count(CPL_DROP_COUNT)
             if header.handle_valid:
                 self.completion_releases[owner].append(header.handle)
@@ -386,7 +390,7 @@ class Router:
 
     def _retire(self, s, index, timed_out):
         entry = s.tags[index]
-        if entry.kind == "write" and entry.sent:
+        if entry.kind == "write" and entry.forwarded:
             self.slices[entry.target].outstanding[s.port] -= 1
             assert self.slices[entry.target].outstanding[s.port] >= 0
         if entry.kind == "fence":
@@ -443,7 +447,7 @@ class Router:
             self.egress_credits[key] -= 1
             s.waiting.remove(waiting)
             entry = s.tags[waiting.index]
-            entry.sent = True
+            entry.forwarded = True
             if entry.kind == "write":
                 target = self.slices[waiting.target]
                 target.outstanding[s.port] += 1

@@ -385,6 +385,125 @@ def test_case2_reset_keeps_old_completions_from_new_tags():
     assert m.split_tag(new.tag)["generation"] == 1
 
 
+# Completions for tags whose request has not been forwarded
+
+def claim_bank(router, bank):
+    """Index that port 0 allocates next, in the given bank."""
+    if bank == 0:
+        return 0
+
+    # hold every tag of bank 0 with reads forwarded to port 5
+    router.egress_credit(5, "rq", m.BANK_SIZE)
+    for number in range(m.BANK_SIZE):
+        router.request(0, request_word(m.MEM_READ, address_of(5), tag=0x3000 + number))
+    assert len(forwarded(router, 5)) == m.BANK_SIZE
+    return m.BANK_SIZE
+
+
+def answered(router, port, requester_tag):
+    return [c for c in delivered(router, port) if c.tag == requester_tag]
+
+
+@pytest.mark.parametrize("bank", [0, 1])
+@pytest.mark.parametrize("opcode", [m.MEM_READ, m.MEM_WRITE])
+def test_completion_for_a_waiting_request_is_dropped(opcode, bank):
+    write = opcode == m.MEM_WRITE
+    print(f"completion for a {'write' if write else 'read'} waiting for credit, bank {bank}")
+    router = ready_router()
+    router.egress_credit(0, "cp", 8)
+    index = claim_bank(router, bank)
+    router.request(0, request_word(opcode, address_of(1), requester=0x0321, tag=0x21, handle=0x40))
+    assert router.requests_out[1] == []
+    in_use = router.read_register(0, m.TAGS_IN_USE)
+
+    # a completer answers the tag before the request has left
+    tag = m.forwarded_tag(write, 1, 0, index)
+    router.completion(1, completion_word(tag, handle=0x66))
+    assert delivered(router, 0) == []
+    assert router.read_register(0, m.CPL_DROP_COUNT) == 1
+    assert router.completion_releases[0] == [0x66]
+    assert router.read_register(0, m.TAGS_IN_USE) == in_use
+
+    # the credit forwards it under the same tag and counts the write once
+    router.egress_credit(1, "rq", 1)
+    [header] = forwarded(router, 1)
+    assert header.tag == tag and header.handle == 0x40
+    assert router.slices[1].outstanding[0] == int(write)
+
+    # the real completion is delivered, a duplicate is dropped
+    router.completion(1, completion_word(tag, handle=0x67))
+    router.completion(1, completion_word(tag, handle=0x68))
+    [completion] = delivered(router, 0)
+    assert (completion.requester, completion.tag, completion.handle) == (0x0321, 0x21, 0x67)
+    assert router.slices[1].outstanding[0] == 0
+    assert router.completion_releases[0] == [0x66, 0x68]
+    assert router.read_register(0, m.CPL_DROP_COUNT) == 2
+    assert router.request_releases[0] == []
+
+    # nothing is left for a fence to wait for
+    router.request(0, request_word(m.FENCE, 0, tag=0x22))
+    [fence] = delivered(router, 0)
+    assert (fence.tag, fence.status) == (0x22, m.STATUS_SUCCESS)
+
+
+@pytest.mark.parametrize("bank", [0, 1])
+@pytest.mark.parametrize("opcode", [m.MEM_READ, m.MEM_WRITE])
+def test_waiting_request_answered_early_still_times_out(opcode, bank):
+    write = opcode == m.MEM_WRITE
+    print(f"{'write' if write else 'read'} answered while waiting, then timed out, bank {bank}")
+    router = ready_router()
+    router.egress_credit(0, "cp", m.MAX_EGRESS_CREDITS)
+    index = claim_bank(router, bank)
+    router.request(0, request_word(opcode, address_of(1), requester=0x0321, tag=0x21, handle=0x44))
+    router.completion(1, completion_word(m.forwarded_tag(write, 1, 0, index), handle=0x55))
+    assert delivered(router, 0) == []
+    assert router.completion_releases[0] == [0x55]
+
+    # exactly one completion, the timeout, and the handle of the request released
+    for _ in range(m.TIMEOUT_TICKS):
+        router.tick()
+    [completion] = answered(router, 0, 0x21)
+    assert completion.status == m.STATUS_TIMEOUT and completion.requester == 0x0321
+    assert router.request_releases[0] == [0x44]
+    assert router.read_register(0, m.CPL_DROP_COUNT) == 1
+    assert router.read_register(0, m.TIMEOUT_COUNT) == 1 + index
+
+    # the discarded write is never counted at its target
+    router.egress_credit(1, "rq", 1)
+    assert router.requests_out[1] == []
+    assert router.slices[1].outstanding[0] == 0
+    router.request(0, request_word(m.FENCE, 0, tag=0x22))
+    [fence] = answered(router, 0, 0x22)
+    assert fence.status == m.STATUS_SUCCESS
+
+
+@pytest.mark.parametrize("bank", [0, 1])
+def test_completion_for_a_fence_tag_is_dropped(bank):
+    print(f"completion from a completer with the tag of a fence, bank {bank}")
+    router = ready_router()
+    router.egress_credit(0, "cp", 8)
+    index = claim_bank(router, bank)
+    router.egress_credit(1, "rq", 1)
+    router.request(0, request_word(m.MEM_WRITE, address_of(1), tag=1))
+    [write] = forwarded(router, 1)
+    router.request(0, request_word(m.FENCE, 0, tag=2))
+    assert router.slices[0].fence_index == index + 1
+
+    router.completion(1, completion_word(m.forwarded_tag(False, 1, 0, index + 1), handle=0x70))
+    router.completion(1, completion_word(m.forwarded_tag(True, 1, 0, index + 1)))
+    assert delivered(router, 0) == []
+    assert router.read_register(0, m.CPL_DROP_COUNT) == 2
+    assert router.completion_releases[0] == [0x70]
+    assert router.slices[0].fence_index == index + 1
+
+    # the fence ends with its own completion once the write is retired
+    router.completion(1, completion_word(write.tag))
+    write_completion, fence = delivered(router, 0)
+    assert write_completion.tag == 1
+    assert (fence.tag, fence.status, fence.completer, fence.byte_count) == (2, m.STATUS_SUCCESS, 0, 0)
+    assert router.read_register(0, m.TIMEOUT_COUNT) == 0
+
+
 def test_fence_waits_for_earlier_writes():
     print("fence behind two writes to two targets")
     router = ready_router()

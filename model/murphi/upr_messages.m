@@ -31,6 +31,11 @@ const
   -- allocated GENERATIONS more times. With 0 it can come back at any time.
   REUSE_BOUND: 1;
 
+  -- 1: a completion from a completer passes the tag check only once its
+  -- request has been forwarded. 0 passes it while the request still waits
+  -- in its slice, as release 1.2 did.
+  FORWARD_CHECK: 1;
+
 type
   Port: 0..PORTS-1;
   Source: 0..SOURCES-1;
@@ -182,6 +187,26 @@ begin
   retire(p, i, Expired);
 end;
 
+-- Tag check of a completion from a completer
+procedure check_tag(p: Port; i: Index; g: Generation; r: Slot; u: Use);
+begin
+  alias e: tag[p][i] do
+    if e.state = Busy & e.generation = g & (e.sent | FORWARD_CHECK = 0) then
+      if u != Current then
+        error "completion of an earlier use of the tag is delivered";
+      endif;
+      if !e.sent then
+        error "completion for a request that was not forwarded is delivered";
+      endif;
+      if e.slot != r then
+        error "completion restored to another request";
+      endif;
+      deliver(p, e.slot);
+      retire(p, i, Answered);
+    endif;
+  endalias;
+end;
+
 -- A second completion is dropped only while its index has not come round
 -- to the same generation again. The model removes it at that allocation.
 procedure drop_beyond_reuse_bound(p: Port; i: Index);
@@ -320,20 +345,23 @@ ruleset m: MessageSlot do
   ==>
   begin
     alias c: network[m] do
-      alias e: tag[c.owner][c.index] do
-        if e.state = Busy & e.generation = c.generation then
-          if c.use != Current then
-            error "completion of an earlier use of the tag is delivered";
-          endif;
-          if e.slot != c.slot | e.kind = Fence | !e.sent then
-            error "completion restored to another request";
-          endif;
-          deliver(c.owner, e.slot);
-          retire(c.owner, c.index, Answered);
-        endif;
-      endalias;
+      check_tag(c.owner, c.index, c.generation, c.slot, c.use);
     endalias;
     undefine network[m];
+  end;
+endruleset;
+
+-- A faulty completer answers a tag that has not been forwarded: the tag of a
+-- request still waiting for the crossbar, or of a fence. Its completion
+-- reaches the owner in the same step. Sent through the network, or sent for a
+-- forwarded tag, it would only add the late and duplicate completions that
+-- the rules above already make, and the run would not end in five minutes.
+ruleset p: Source; i: Index do
+  rule "completer answers a tag that was not forwarded"
+    tag[p][i].state = Busy & !tag[p][i].sent
+  ==>
+  begin
+    check_tag(p, i, tag[p][i].generation, tag[p][i].slot, Current);
   end;
 endruleset;
 

@@ -10,9 +10,15 @@ const
   LOST_AT_AGE: 6;
   FENCE_GUARD: 8;
 
-  -- Each run leaves out either fences or ticks to stay within five minutes
+  -- Each run leaves out fences, ticks or the faulty completer to stay within
+  -- five minutes
   WITH_FENCES: 1;
   WITH_TICKS: 1;
+  WITH_FAULTY_COMPLETER: 1;
+
+  -- 0 leaves out the liveness check, whose proof takes longer than the
+  -- search itself once fences and ticks are both in
+  WITH_LIVENESS: 1;
 
   -- Rule set: 1 is the specification, 0 the rule as the plan first had it
   QUARANTINE_AFTER_TIMEOUT: 1;
@@ -31,6 +37,18 @@ const
   -- retire the new request.
   TIMEOUT_NEEDS_AGE: 1;
 
+  -- 1: a completion from a completer passes the tag check only once its
+  -- request has been forwarded, from the second cycle after the grant. 0
+  -- passes it while the request still waits in the slice, as release 1.2 did.
+  FORWARD_CHECK: 1;
+
+  -- 1: the tag check retires at the target a write whose header is in the
+  -- send register in that cycle. The header reaches the target, but its
+  -- forward shows at the check only one cycle later. With 0, a stale timeout
+  -- completion that meets the reused tag at the timeout age in that cycle
+  -- retires the write without a retire pulse.
+  RETIRE_IN_SEND: 1;
+
 type
   Index: 0..INDICES-1;
   Bank: 0..1;
@@ -40,12 +58,12 @@ type
   Guard: 0..FENCE_GUARD;
   Stage: 0..2;
   Kind: enum {Read, Write, Fence};
-  Use: enum {Current, Stale};
+  Use: enum {Current, Answered, Stale};
   Origin: enum {Completer, TimedOut, FenceDone};
   Remote: enum {Idle, Requested, Answering};
 
   -- use is a ghost field: whether the tag that the header belongs to is still
-  -- allocated
+  -- allocated, or was retired by a completion (Answered) or its timeout
   Header: record
     kind: Kind;
     index: Index;
@@ -113,14 +131,37 @@ begin
   return holds(s.request) & s.request.kind = Fence;
 end;
 
-function sent_writes(): Count;
-var count: Count;
+-- Writes on their way to the target counter, counted or not yet
+function counted_writes(): 0..INDICES+2;
+var count: 0..INDICES+2;
+begin
+  count := now.outstanding;
+  if holds(now.send) then
+    if now.send.kind = Write then count := count + 1; endif;
+  endif;
+  if holds(now.crossing) then
+    if now.crossing.kind = Write then count := count + 1; endif;
+  endif;
+  return count;
+end;
+
+-- Forwarded write tags and retire pulses on their way, each of which takes
+-- one write off the counter
+function retiring_writes(): 0..INDICES+3;
+var count: 0..INDICES+3;
 begin
   count := 0;
   for i: Index do
-    if now.tag[i].valid & now.tag[i].kind = Write & now.tag[i].sent then
-      count := count + 1;
+    if now.tag[i].valid & now.tag[i].kind = Write then
+      if now.tag[i].sent then
+        count := count + 1;
+      elsif holds(now.send) then
+        if now.send.index = i & now.send.use = Current then count := count + 1; endif;
+      endif;
     endif;
+  endfor;
+  for k: Stage do
+    if now.retire_line[k] then count := count + 1; endif;
   endfor;
   return count;
 end;
@@ -153,38 +194,39 @@ begin
 end;
 
 -- Mark every header of the retired use as stale
-procedure mark_stale(var n: Slice; i: Index);
+procedure mark_stale(var n: Slice; i: Index; reason: Use);
 begin
   if holds(n.request) then
-    if n.request.index = i & n.request.use = Current then n.request.use := Stale; endif;
+    if n.request.index = i & n.request.use = Current then n.request.use := reason; endif;
   endif;
   if holds(n.send) then
-    if n.send.index = i & n.send.use = Current then n.send.use := Stale; endif;
+    if n.send.index = i & n.send.use = Current then n.send.use := reason; endif;
   endif;
   if holds(n.crossing) then
-    if n.crossing.index = i & n.crossing.use = Current then n.crossing.use := Stale; endif;
+    if n.crossing.index = i & n.crossing.use = Current then n.crossing.use := reason; endif;
   endif;
   if full(n.own) then
-    if n.own.index = i & n.own.use = Current then n.own.use := Stale; endif;
+    if n.own.index = i & n.own.use = Current then n.own.use := reason; endif;
   endif;
   if full(n.check) then
-    if n.check.index = i & n.check.use = Current then n.check.use := Stale; endif;
+    if n.check.index = i & n.check.use = Current then n.check.use := reason; endif;
   endif;
 
-  -- a header still at the completer becomes a late completion
+  -- a header still at the completer becomes a late completion, unless its
+  -- tag was answered already (the model has no duplicate completions)
   if remote[i] != Idle then
-    if !full(late) then
+    if reason = Stale & !full(late) then
       late.origin := Completer;
       late.index := i;
       late.generation := n.tag[i].generation;
-      late.use := Stale;
+      late.use := reason;
       late_age := TIMEOUT_TICKS;
     endif;
     remote[i] := Idle;
   endif;
 end;
 
-procedure clock(arrival: 0..3; grant: boolean; ticked: boolean; pick: 0..INDICES+2);
+procedure clock(arrival: 0..3; grant: boolean; ticked: boolean; pick: 0..2*INDICES+2);
 var
   n: Slice;
   s: Slice;
@@ -214,14 +256,12 @@ begin
     alias c: s.check do
       alias e: s.tag[c.index] do
         if e.valid & e.generation = c.generation
-           & (c.origin != TimedOut | TIMEOUT_NEEDS_AGE = 0 | e.age = TIMEOUT_TICKS) then
+           & (c.origin != TimedOut | TIMEOUT_NEEDS_AGE = 0 | e.age = TIMEOUT_TICKS)
+           & (c.origin != Completer | e.sent | FORWARD_CHECK = 0) then
           -- a timeout completion takes everything from the entry, so it may
           -- come from an earlier use once the entry has timed out itself
           if c.use != Current & !(c.origin = TimedOut & e.age = TIMEOUT_TICKS) then
             error "completion of an earlier use of the tag is delivered";
-          endif;
-          if c.origin = Completer & (e.kind = Fence | !e.sent) then
-            error "completion restored to another request";
           endif;
           if c.origin = FenceDone then
             for j: Index do
@@ -236,6 +276,11 @@ begin
           timed_out := c.origin = TimedOut;
           if e.kind = Write & (e.sent | (timed_out & RETIRE_ONLY_SENT = 0)) then
             pulse := true;
+          endif;
+          if e.kind = Write & RETIRE_IN_SEND = 1 & holds(s.send) then
+            if s.send.index = c.index & s.send.use = Current then
+              pulse := true;
+            endif;
           endif;
 
           n.tag[c.index].valid := false;
@@ -262,12 +307,17 @@ begin
     n.check := late;
     undefine late;
     undefine late_age;
-  elsif pick >= 3 then
+  elsif pick >= 3 & pick < INDICES + 3 then
     n.check.origin := Completer;
     n.check.index := pick - 3;
     n.check.generation := s.tag[pick - 3].generation;
     n.check.use := Current;
     remote[pick - 3] := Idle;
+  elsif pick >= INDICES + 3 then
+    n.check.origin := Completer;
+    n.check.index := pick - INDICES - 3;
+    n.check.generation := s.tag[pick - INDICES - 3].generation;
+    n.check.use := Current;
   endif;
 
   -- Own completion register
@@ -283,8 +333,10 @@ begin
         n.own.use := Current;
       endif;
     endfor;
+    -- a fence whose tag has timed out waits for its timeout completion
     if !found & fence_waiting(s) then
       if s.request.guard = FENCE_GUARD & s.drained
+         & s.tag[s.request.index].age < TIMEOUT_TICKS
          & !(full(s.check) & s.check.origin = FenceDone) then
         n.own.origin := FenceDone;
         n.own.index := s.request.index;
@@ -303,7 +355,7 @@ begin
     endif;
     if s.crossing.use = Current then
       remote[s.crossing.index] := Requested;
-    elsif !full(late) then
+    elsif s.crossing.use = Stale & !full(late) then
       late.origin := Completer;
       late.index := s.crossing.index;
       late.generation := s.crossing.generation;
@@ -315,9 +367,14 @@ begin
     endif;
   endif;
 
-  -- Crossbar traversal
+  -- Crossbar traversal, which marks the tag forwarded
   n.crossing := s.send;
   undefine n.send;
+  if holds(s.send) then
+    if s.send.use = Current & n.tag[s.send.index].valid then
+      n.tag[s.send.index].sent := true;
+    endif;
+  endif;
 
   -- Request register and grant
   leaving := false;
@@ -334,9 +391,6 @@ begin
     elsif grant then
       leaving := true;
       n.send := s.request;
-      if s.request.use = Current & n.tag[s.request.index].valid then
-        n.tag[s.request.index].sent := true;
-      endif;
       undefine n.request;
     elsif retired & timed_out & retired_index = s.request.index
           & s.request.use = Current & DISCARD_WAITING = 1 then
@@ -442,7 +496,11 @@ begin
   endif;
 
   if retired then
-    mark_stale(n, retired_index);
+    if timed_out then
+      mark_stale(n, retired_index, Stale);
+    else
+      mark_stale(n, retired_index, Answered);
+    endif;
   endif;
 
   now := n;
@@ -470,7 +528,11 @@ begin
 end;
 
 -- One core clock cycle
-ruleset arrival: 0..3; grant: boolean; ticked: boolean; pick: 0..INDICES+2 do
+-- pick chooses the completion that enters the input register: 1 the own
+-- register, 2 the late completion, then an answer to a forwarded header per
+-- index, then a faulty completer's completion per index for a tag that has
+-- not been forwarded (a waiting request or a fence)
+ruleset arrival: 0..3; grant: boolean; ticked: boolean; pick: 0..2*INDICES+2 do
   rule "clock"
     (arrival != 3 | WITH_FENCES = 1)
     & (!ticked | WITH_TICKS = 1)
@@ -479,7 +541,9 @@ ruleset arrival: 0..3; grant: boolean; ticked: boolean; pick: 0..INDICES+2 do
                     | now.tag[now.request.index].age < TIMEOUT_TICKS)))
     & (pick != 1 | full(now.own))
     & (pick != 2 | full(late))
-    & (pick < 3 | remote[pick - 3] = Answering)
+    & (pick < 3 | pick >= INDICES + 3 | remote[pick - 3] = Answering)
+    & (pick < INDICES + 3 | (WITH_FAULTY_COMPLETER = 1 & now.tag[pick - INDICES - 3].valid
+                             & !now.tag[pick - INDICES - 3].sent))
   ==>
   begin
     clock(arrival, grant, ticked, pick);
@@ -517,10 +581,12 @@ invariant "next tag is neither free nor in use"
     | (!now.free[now.next[b]] & !now.tag[now.next[b]].valid & !now.tag[now.next[b]].quarantined)
   endforall;
 
-invariant "counter matches the writes sent and not retired while none is in flight"
-  holds(now.send) | holds(now.crossing) | exists k: Stage do now.retire_line[k] endexists
-  | now.outstanding = sent_writes();
+-- Every forwarded write is counted once and retired once, so no fence waits
+-- for a write that nothing will retire
+invariant "writes counted at the target match the forwarded write tags and retire pulses"
+  counted_writes() = retiring_writes();
 
 liveness "every tag is retired and the pipeline empties"
-  !holds(now.decode) & !holds(now.request) & !holds(now.send) & !holds(now.crossing)
+  WITH_LIVENESS = 0
+  | !holds(now.decode) & !holds(now.request) & !holds(now.send) & !holds(now.crossing)
   & forall i: Index do !now.tag[i].valid endforall;
