@@ -17,6 +17,7 @@ module upr_completion_egress
   output logic [7:0]          check_index,
   output logic [1:0]          check_generation,
   output logic                check_timeout,
+  output logic                check_own,
   input  logic                check_pass,
   input  logic                check_sent,
 
@@ -74,6 +75,7 @@ module upr_completion_egress
   // Let an own timeout completion pass only while its tag is still timed out,
   // so that one that waited for credit never retires a later request
   assign check_timeout = input_local && (input_hdr[STATUS_LSB +: 3] == STATUS_CTO);
+  assign check_own = input_local;
   assign table_read_enable = check_valid;
   assign table_read_index = check_index;
 

@@ -106,6 +106,7 @@ module upr_slice
   logic [7:0]            check_index;
   logic [1:0]            check_generation;
   logic                  check_timeout;
+  logic                  check_own;
   logic                  check_pass;
   logic                  check_sent;
   logic                  table_read_enable;
@@ -265,6 +266,7 @@ module upr_slice
     .check_index        (check_index),
     .check_generation   (check_generation),
     .check_timeout      (check_timeout),
+    .check_own          (check_own),
     .check_pass         (check_pass),
     .check_sent         (check_sent),
     .sent_valid         (sent_valid),
@@ -437,6 +439,7 @@ module upr_slice
     .check_index         (check_index),
     .check_generation    (check_generation),
     .check_timeout       (check_timeout),
+    .check_own           (check_own),
     .check_pass          (check_pass),
     .check_sent          (check_sent),
     .table_read_enable   (table_read_enable),

@@ -17,6 +17,7 @@ module upr_tag_allocator
   input  logic [7:0] check_index,
   input  logic [1:0] check_generation,
   input  logic       check_timeout,
+  input  logic       check_own,
   output logic       check_pass,
   output logic       check_sent,
 
@@ -75,10 +76,13 @@ module upr_tag_allocator
   // Check a returning completion
   // The retire reaches the tag state one cycle later, to keep the lookup
   // apart from the update of all 256 tags. A completion for the index that
-  // is still being retired fails the check.
+  // is still being retired fails the check. A completion from a completer
+  // passes only once its request has been sent through the crossbar; the
+  // slice's own fence and timeout completions need no send.
   assign check_pass = check_valid
                    && valid[check_index]
                    && (generation[check_index] == check_generation)
+                   && (check_own || sent[check_index])
                    && (!check_timeout || (age[check_index] == 2'(TAG_AGE_LIMIT)))
                    && !(retire && (retire_index == check_index));
   assign check_sent = sent[check_index];
