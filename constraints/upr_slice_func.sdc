@@ -42,13 +42,13 @@ set_output_delay {*}$core -min 0 $link_outputs
 set requests [get_ports {xrq_req_* xcp_req_*}]
 set grants [get_ports {xrq_gnt xcp_gnt xcp_gnt_local}]
 # Split of the one-cycle request-grant loop. A request must leave the slice by
-# 218 ps after the mean clock arrival and a grant may come 760 ps after it, so
-# the top has 542 ps between the two. The top's loop paths kept 126 ps of setup
-# slack after placement, 110 ps after the tree and 51 ps extracted, and the
-# slice's were the worst of its own.
+# 218 ps after the mean clock arrival and a grant may come 745 ps after it, so
+# the top has 527 ps between the two. The top's loop paths kept 91 ps of setup
+# slack at its final stage on release 1.3, while the grant window set the
+# slice's margin after its tree, so 15 ps of the top's share went to the grants.
 set_output_delay {*}$core -max 725 $requests
 set_output_delay {*}$core -min 0 $requests
-set_input_delay {*}$core -max 760 $grants
+set_input_delay {*}$core -max 745 $grants
 # The earliest grant at FF in the top came 32 ps after the slice's mean register
 # arrival. Less 10 ps of margin, hold is padded for 20 ps.
 set_input_delay {*}$core -min 20 $grants

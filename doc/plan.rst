@@ -256,6 +256,19 @@ wire). The wire itself carries the charge both ways, 0.30 mA rms (9.4 mA per
 um) and about 1.6 mA at the peak of an edge of 50 ps, which the single cuts
 down to the driver's pin carry as well.
 
+On the extracted top the ECO delays the early slice taps to the latest one and
+sizes them again. It then brings each register group and the roots of
+``clk_axil`` and ``clk_ref`` to the slices' registers at FF. It starts when the
+slice pins spread over more than 15 ps, or when a group or root lies more than
+one delay step (10 ps) before or after that target. An early tap gets delay
+cells one at a time. A late tap has delay cells taken out of its own chain, one
+at a time, while each removal brings it nearer the target. A root's chain is
+the delay cells behind its head cell, and the head always stays. A group's
+chain is the cells ahead of its tap buffer. The net joined by a removal is
+routed again with the ECO's other edits. ``make check-eco-roots`` makes the
+``clk_axil`` root about 40 ps late on the routed top and passes only when the
+ECO brings it back within the step (run record r17).
+
 Budgets
 -------
 
@@ -279,8 +292,8 @@ leaves 915 ps, of which the 5% OCV derate takes about 45 ps on a full path.
      - 190 ps, register to pin
    * - ``xrq_gnt``, ``xcp_gnt``
      - north
-     - 760 ps
-     - 155 ps, pin to register
+     - 745 ps
+     - 170 ps, pin to register
    * - ``xrq_out_*``, ``xcp_out_*``
      - north
      - 745 ps
@@ -332,6 +345,26 @@ layout, because sign-off extracts the top's clock trunk later than the flow
 and read the worst output hold 4 ps below the flow's figure. The ECO on the
 routed database runs whenever hold lies within its margin, not only when it
 fails.
+
+The slice's grant inputs have the narrowest window of any port. A grant may
+change from 20 ps after the mean clock arrival on, so its hold at FF needs a
+pad, and each picosecond of pad at FF costs about two of setup at SS. The
+request and grant registers of the loop also land on leaves of the slice's
+tree that arrive up to 30 ps before or after the mean, and which way differs
+from one netlist to the next, so the margin after the tree swings with them.
+Two measures keep it. The stages after the tree and at global route speed up
+the hold buffers on every path short of the stage's setup margin after their
+repair, one cell at a time, while hold stays at the 10 ps margin (the ECO's
+``trim_hold``), because the repair picks its cells for hold alone. And
+release 1.3 moved 15 ps of the request-grant loop from the top to the slice:
+a grant may come 745 ps after the mean arrival instead of 760 ps, so the top
+has 527 ps between a request and its grant. The top's loop paths kept 91 ps
+of setup slack at its final stage with the release 1.3 slice views (run
+record r18), and the top and flat timing time the loop as a whole. The slice
+then met 76.9, 49.0, 33.4 and 32.4 ps at its four stages. The same flow on
+the netlist without the forward-cycle retire term gave 28.6 ps after the tree,
+on a request output whose register came 32 ps late, so the margin after the
+tree still depends on where the tree puts these few registers.
 
 The stages before extraction time the functional constraints with scan enable
 free, so the scan paths inside each level are repaired under the functional
@@ -616,6 +649,20 @@ halos), pins facing the logic. Three upright macros would need 108.8 um with
 halos on an edge of about 97 um, which is why the tag-table banks stand back to
 back in the middle of the north half, pins facing west and east. Signals use
 M1 to M6, and the power pins are on M6.
+
+The tag check of the owner (section Slice, cycle 7 of the completion path)
+reads the tag field of the completion crossbar's input register, bits 32 to
+45 of ``xcp_in_hdr``. These ten registers (index, bank and generation) drive
+the read address of both tag banks and the lookup of the tag state, and take
+their input from north-edge pins with the 177 ps of a crossbar input. The
+placer put them east of bank 1 on release 1.2 (about 27 um from their pins)
+and, after the release 1.3 change to the tag check, under the banks, about
+50 um away, where the crossbar input paths fell from 81.5 to 52.8 ps of slack
+at placement, below the stage's 60 ps. They are held to a placement region
+of 4.32 x 10.8 um east of bank 1 (x 60.48 to 64.8 um, y 75.6 to 86.4 um),
+between the pins and the bank's address pins. The tag check's own logic lies
+south-east of the banks around (61, 48) um, beside the tag state, where the
+lookup of the new forward bit joins the existing ones.
 
 Top
 ~~~

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/corners.tcl
+source $flow_dir/eco.tcl
 set stage 10_global_route
 
 set ::clock_tree_built 1
@@ -28,6 +29,9 @@ global_route -start_incremental
 repair_nets -slew_margin $slew_margin
 repair_setup -setup_margin $route_setup_margin
 repair_hold -hold_margin $hold_margin
+if {$hold_trim} {
+  trim_hold $hold_mend_cells $hold_margin $route_setup_margin
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 check_placement

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/corners.tcl
+source $flow_dir/eco.tcl
 set stage 9_cts
 
 load_corner_stage 8_place
@@ -172,6 +173,12 @@ run_hook before_repair
 repair_nets
 repair_setup -setup_margin $cts_setup_margin
 repair_hold -hold_margin $hold_margin
+
+# Speed up the hold buffers that repair sized past its margin, on paths short of
+# the stage's setup margin. At the slice they sit on the grant inputs.
+if {$hold_trim} {
+  trim_hold $hold_mend_cells $hold_margin $cts_setup_margin
+}
 detailed_placement
 check_placement
 estimate_wires -placement

@@ -77,11 +77,11 @@ check_margin = $(PYTHON) scripts/stage_margins.py --stage $(2) --figures $(BUILD
 
 # Clock tree to final views
 define route_chain
-$(BUILD)/$(1)/9_cts.odb: $(BUILD)/$(1)/8_place.odb $(call src,flow/9_cts.tcl flow/clock_trunk.tcl)
+$(BUILD)/$(1)/9_cts.odb: $(BUILD)/$(1)/8_place.odb $(call src,flow/9_cts.tcl flow/clock_trunk.tcl flow/clock_taps.tcl flow/eco.tcl)
 	$(call check_margin,$(1),8_place,place_figures.txt)
 	$(2) $(PNR_RUN) -log $(BUILD)/$(1)/logs/9_cts.log flow/9_cts.tcl
 
-$(BUILD)/$(1)/10_global_route.odb: $(BUILD)/$(1)/9_cts.odb $(call src,flow/10_global_route.tcl)
+$(BUILD)/$(1)/10_global_route.odb: $(BUILD)/$(1)/9_cts.odb $(call src,flow/10_global_route.tcl flow/eco.tcl)
 	$(call check_margin,$(1),9_cts,9_cts_figures.txt)
 	$(2) $(PNR_RUN) -log $(BUILD)/$(1)/logs/10_global_route.log flow/10_global_route.tcl
 
@@ -89,7 +89,7 @@ $(BUILD)/$(1)/11_detail_route.odb: $(BUILD)/$(1)/10_global_route.odb $(call src,
 	$(call check_margin,$(1),10_global_route,10_global_route_figures.txt)
 	$(2) $(PNR_RUN) -log $(BUILD)/$(1)/logs/11_detail_route.log flow/11_detail_route.tcl
 
-$(BUILD)/$(1)/12_eco.odb: $(BUILD)/$(1)/11_detail_route.odb $(call src,flow/12_eco.tcl flow/eco.tcl)
+$(BUILD)/$(1)/12_eco.odb: $(BUILD)/$(1)/11_detail_route.odb $(call src,flow/12_eco.tcl flow/eco.tcl flow/clock_taps.tcl)
 	$(2) $(PNR_RUN) -log $(BUILD)/$(1)/logs/12_eco.log flow/12_eco.tcl
 
 # Hold of scan shift mode, which the stages before time only inside the level

@@ -38,12 +38,12 @@ output_ns = [0.0, 0.725]
 [[timing.port]]
 name = "xrq_gnt"
 modes = ["func"]
-input_ns = [0.020, 0.760]
+input_ns = [0.020, 0.745]
 
 [[timing.port]]
 name = "xcp_gnt*"
 modes = ["func"]
-input_ns = [0.020, 0.760]
+input_ns = [0.020, 0.745]
 
 [[timing.port]]
 name = "xrq_out_*"

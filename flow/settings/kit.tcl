@@ -54,5 +54,6 @@ set hold_mend_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set hold_mend_setup 0.5
 # Hold margin on the extracted layout, where the estimates' doubt is gone
 set eco_hold_margin 5
+set hold_trim 0
 # Setup slack kept in hand on the extracted layout for the wires that the ECO routes again
 set eco_setup_target 10

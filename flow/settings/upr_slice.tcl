@@ -86,7 +86,13 @@ set hold_barred_cells {BUF*_ASAP7_75t_R HB*_ASAP7_75t_R}
 
 set place_density 0.70
 set place_options {}
-set placement_regions {}
+# The tag field of the completion crossbar input goes from the north pins to the
+# read address of both tag banks and into the tag check. Its registers stay east of
+# bank 1, between its pins and the bank's address pins, since the placer otherwise
+# pulls them under the banks, 50 um from their pins.
+set placement_regions {
+  completion_tag {60.48 75.6 64.8 86.4} {completion_egress.input_hdr*\\[3[2-9]* completion_egress.input_hdr*\\[4[34]*}
+}
 set congestion_check 0
 # Placement repairs to a little over its stage margin of 60 ps
 set setup_margin 65.0
@@ -126,6 +132,8 @@ set route_setup_margin 25
 # The register files need about 50 ps of hold at every corner, and hold inside the
 # slice reads a few picoseconds worse in flat timing than alone.
 set hold_margin 10
+# Speed up hold buffers after the repairs of the tree and global route stages
+set hold_trim 1
 
 # Global route
 set route_layer_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.15}
