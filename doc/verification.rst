@@ -29,7 +29,8 @@ include path and a time scale of 1 ns / 1 ps. You select a run with plusargs:
        phase of ``reset_core`` alone (see Mutant survivors)
    * - ``+phase=NAME``
      - in the ``forwarding_late`` run, only ``wrap``, ``target_fence`` or
-       ``reset``
+       ``reset``; in the ``timeout_races`` run, the grant race and then
+       only ``stale_grant`` or ``fence_timeout``
    * - ``+seed=N``
      - seed of the bench's own random sequence, the same in every simulator
    * - ``+period_ns=P``
@@ -52,9 +53,10 @@ Each run prints a line per phase and ends with ``BENCH PASS``. A failed check
 prints ``BENCH FAIL`` with the cycle and the reason, and the run stops with
 ``$error``. A watchdog stops any run that exceeds its cycle budget. Each run
 prints ``FIGURE cycles N`` before its last line. In the simulator, with its
-build, the longest run takes 6.3 s (``reset_core``, 70,700 cycles), followed
-by ``timeouts`` with 5.1 s and ``errors`` with 3.8 s and 35,400 cycles, and
-all twelve take 35.1 s one after another. Run alone with their bring-up, the
+build and four threads, the longest run takes 6.9 s (``timeouts``, 70,800
+cycles), followed by ``reset_core`` with 6.4 s and 70,700 cycles and
+``errors`` with 3.4 s and 34,300 cycles, and all twelve take 35.0 s one after
+another. Run alone with their bring-up, the
 resets on every allocation (``+test=reset_allocation``) take 4.1 s and 62,800
 cycles in Verilator, the phases of Forwarded tag (``+test=forwarding``) 2.7 s
 and 20,600 cycles in the simulator, and the last three of them
@@ -225,7 +227,7 @@ Runs
        must all be answered within 500 cycles of the credits returning, and a
        fence behind an unanswered write among them must release the port's
        later read at its own timeout, before the credits return;
-       reads answered near the timeout; the two timeout races below.
+       reads answered near the timeout; the four timeout races below.
      - R6, R12, P3, P4, timeout while waiting for credit
    * - ``errors``
      - 48 decode misses of every kind without contention (latency at most 11);
@@ -330,18 +332,36 @@ The further cases are covered as follows:
    * - A fence of the target port, or of any other port, does not wait for a
        write that waits for that target's credit
      - ``errors``: the target fence phase of Forwarded tag
+   * - A stale timeout completion that passes the check in ``G+1`` of a
+       write granted in its timing-out tick retires the write at its target
+     - ``timeouts``: the stale timeout phase in ``G+1`` (see Timeout races)
+   * - A fence drained in the tick that times it out gets exactly one
+       completion, and the next use of its index none of the fence's
+     - ``timeouts``: the fence phase of Timeout races
 
 Timeout races
 -------------
 
-The last two phases of the ``timeouts`` run repeat on the RTL the traces of
+The last four phases of the ``timeouts`` run repeat on the RTL the traces of
 the protocol models' runs ``pipeline_grant_at_timeout`` and
-``pipeline_stale_timeout`` (review findings P3 and P4). You can run them
-alone with ``+test=timeout_races``. Both use a tick divider of 20, which
-gives 212 core cycles a tick. The cycle in which a tick reaches the slices is
-not visible at the pins, so the bench counts time from the cycle in which the
-timeout completions of a tick leave the block. A read that is never answered
-gives that cycle first, and every batch of the grant race gives it again.
+``pipeline_stale_timeout`` (review findings P3 and P4) and two counterexamples
+of the protocol models, a stale timeout completion in the cycle after a grant
+and a fence drained in the tick that times it out. You can run them alone
+with ``+test=timeout_races``, and ``+phase=stale_grant`` or
+``fence_timeout`` runs the grant race and then one of the last two. All four
+use a tick divider of 20, which gives 212.09 core cycles a tick. The cycle in
+which a tick reaches the slices is not visible at the pins, so the bench
+counts time from the cycle in which the timeout completions of a tick leave
+the block. A read that is never answered gives that cycle first, and every
+batch of the grant race gives it again.
+
+A tick is seen in the first core cycle after an edge of ``clk_ref``, so tick
+``k`` leaves its timeout completions in cycle ``floor(origin + 212.09 k)`` for
+one real origin. Each observed tick bounds the origin to an interval one cycle
+wide, and the bench keeps the intersection of these intervals and predicts
+from its middle. After the grant race the origin is known to 0.11 cycles in
+the ``timeouts`` run, which places a later tick on the right cycle. A single
+observation left the prediction one cycle off for some ticks.
 
 Grant in the timeout cycle. Every request egress is held with no credit left
 in the block. Each port sends a write to the next port in the middle of a tick
@@ -410,6 +430,107 @@ The phase fails when the timeout completion takes the first credit, or is
 dropped before the fourth reuse, because the case is then not reached. It
 relies on a round-robin that, with port 0 served last, serves ports 1 to 4
 ahead of the own completions.
+
+Stale timeout completion in ``G+1``. This phase builds the same stale timeout
+completion, but the fifth use of the index is a write of port 5 to port 0,
+whose request egress is starved, and the completer drops it. The fillers go
+to port 1 and the first three reuses to ports 2, 3 and 4. A decode miss of
+port 5 that waits behind the starved completion egress first measures the
+cycles from a completion egress credit to an own completion on
+``lnk5_cp_out`` (7), and leaves the own completions served last. The credit
+that retires the third reuse comes in the middle of a tick period, so the
+write takes the index then and times out at the third tick after it. Port 0
+then gets one request credit in the last cycle that still sends the write at
+that tick, so the grant ``G`` falls in the tick cycle ``T``, and port 5 gets
+one completion credit that places the stale timeout completion at the tag
+check in ``G+1``. Both credits are shifted together by -2 to +2 cycles, one
+placement per repetition of the whole sequence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift
+     - Outcome at the pins
+   * - -2 and -1
+     - The write is forwarded. The stale completion reaches the check before
+       the tag is three ticks old and is dropped (``CPL_DROP_COUNT`` rises by
+       one), and the write gets its own timeout completion later.
+   * - 0
+     - The write is forwarded 6 cycles after its credit, and the stale
+       timeout completion is delivered to it in the same cycle, with its
+       requester ID and tag and status completion timeout. This is the case.
+   * - +1 and +2
+     - The write is discarded at its timeout and gets the stale completion.
+
+For every shift the write must end with exactly one completion, with status
+completion timeout, and every held tag must be answered and ``TAGS_IN_USE``
+read 0. Once the quarantine is over, a fence of port 5 must then complete
+successfully within 64 cycles of its entry, which shows that the write was
+retired at port 0. The phase fails if no shift reaches the case. A simulation
+that printed the tag check of slice 5 showed the stale completion at the check
+one cycle after the tick, with the index being sent through the crossbar in
+that cycle and not yet marked as sent.
+
+On the RTL at ``25699c7``, which takes the send for the retirement only from
+the cycle after the forward, the ``timeouts`` run stops at the fence after
+the case:
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 56536: fence 38503 of port 5 ended with status 101 451 cycles after it entered, expected success within 64; a write of port 5 is still counted at port 0 (write 38502 of shift 0 forwarded)
+
+With ``+errors=30`` every later fence of port 5 fails in the same way, because
+the write stays counted at port 0. The earlier shifts pass on that RTL.
+
+Fence drained at its timeout. Ports 0 to 4 each send a write whose completion
+the completer holds and a fence behind it, both in the middle of a tick
+period, so that the tags of both time out at the third tick after it. The
+held completion is then sent so that the fence would be answered at a chosen
+offset from the predicted timeout completion of that tick. A first batch, with
+the drain well before the tick, measures the cycles from the completion on
+``lnk<t>_cp_in`` to the fence completion (20). Three batches then place the
+drains at offsets -6 to -2, -4 to 0 and -2 to +2, one port each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Expected outcome
+   * - Fence
+     - Exactly one completion, either the fence completion (successful) or
+       the completion timeout. Within one batch, no fence drained later ends
+       successfully when one drained earlier timed out.
+   * - Sweep
+     - At least one batch has both outcomes, so some fence was drained in
+       the tick that timed it out.
+   * - Next use of the index
+     - Once the quarantine is over, held reads take the free indices below
+       the fence's, and the next read takes the fence's index with the next
+       generation. It must get its completer's completion and none made by
+       the block.
+
+The last fence to end successfully was drained at -2 cycles in every batch,
+and the first batch had no timeout. A simulation that printed slice 2 showed
+that fence's completion taken in the tick cycle itself, its timeout taken one
+cycle later, the fence completion passing the tag check and the timeout
+completion dropped. A fence that ends successfully may have had its timeout
+made and dropped, and its index may stay in quarantine, so the bench allows
+one such timeout in the counters and waits out the quarantine before the next
+use.
+
+The RTL at ``25699c7`` passes this phase too. On a copy of the current RTL in
+which the retire reaches the tag state one cycle later while the check still
+guards only the first cycle, ``+test=timeout_races +phase=fence_timeout
++errors=20`` fails in exactly the fence drained in the tick of each batch:
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 11922: second completion (status 101) delivered for request 2249
+   BENCH FAIL: cycle 13619: second completion (status 101) delivered for request 2285
+   BENCH FAIL: cycle 15316: second completion (status 101) delivered for request 2321
+
+followed by ``CPL_DROP_COUNT`` and ``TAGS_IN_USE`` failures in the final
+checks.
 
 Forwarded tag
 -------------
