@@ -446,7 +446,11 @@ therefore always finds the tag forwarded. The same holds in both tag banks.
        forwarded.
 
 A write that is forwarded is retired at its target exactly once, by the
-first completion or timeout completion that passes the check for its tag. No
+first completion or timeout completion that passes the check for its tag. For
+its retirement a write counts as forwarded already in ``G+1``, so a timeout
+completion that passes the check in that cycle (one left from an earlier use
+of the index with the same generation, while the request was granted in the
+tick that timed it out) retires it at its target too. No
 write stays counted at its target once its tag is retired, so a fence waits
 at most until the timeout of the writes before it.
 

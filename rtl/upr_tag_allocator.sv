@@ -85,7 +85,9 @@ module upr_tag_allocator
                    && (check_own || sent[check_index])
                    && (!check_timeout || (age[check_index] == 2'(TAG_AGE_LIMIT)))
                    && !(retire && (retire_index == check_index));
-  assign check_sent = sent[check_index];
+  // A write crossing the crossbar in this cycle counts as sent for its retire,
+  // because a stale timeout completion can pass the check in that very cycle
+  assign check_sent = sent[check_index] || (sent_valid && (sent_index == check_index));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
