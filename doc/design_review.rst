@@ -8,7 +8,11 @@ errors and mode changes, and the budgets. A second reading added five cases
 1.2 the top's clock routing rule and its estimate were reviewed apart from
 their design, by reading them against the requirements and the plan and
 working hold, skew, wiring and current on the first layout built with the rule
-(C1 to C7). Each row gives the failing case, its severity, the fix now in the
+(C1 to C7). For release 1.3 the change of the tag check, which passes a
+completion only once its request has been forwarded, was reviewed apart from
+its design against the requirements, the plan and the changed specification,
+with the cases worked cycle by cycle and simulated (F1 to F12); the protocol
+models, changed for the new rule, added two more (F13 and F14). Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. Test names are runs of the
 testbench (``+test=NAME``), models are the protocol models of the Protocol
 models document, and layout runs are recorded under ``runs/``.
@@ -296,6 +300,125 @@ models document, and layout runs are recorded under ``runs/``.
        root (the reference clock's, 13.8 ps late at FF on the first build) is
        not corrected at all.
      - minor
-     - Listed as a known limit. A late root costs setup on the paths that it
-       launches, which the final stage and the sign-off time.
-     - not exercised; final stage and sign-off timing only
+     - The ECO also starts on a group or root more than one delay step
+       (10 ps) late and takes delay cells out of its own chain
+       (Implementation plan, section Clock trees).
+     - ``make check-eco-roots``: on the routed release 1.2 top it brought
+       ``clk_axil`` from 42.8 ps late to 3.0 ps early, and
+       ``check-eco-roots-bad`` fails without the correction (run record
+       r17); it runs again on every release build among the project's
+       checks
+   * - F1
+     - A completion for a waiting request reaches the tag check in the cycle
+       of its allocation, of its grant ``G`` or in ``G+1``, on either bank.
+     - none
+     - Dropped in each case, and passed from ``G+2`` on, as the Forwarded
+       tag section states.
+     - ``errors``: allocation and grant sweeps on both banks
+   * - F2
+     - A completion for a waiting request reaches the tag check in the cycle
+       of the tick that times it out, and the request then gets its timeout
+       completion.
+     - none
+     - Dropped; the request is discarded with its handle released and gets
+       one timeout completion, which passes without a forward.
+     - ``errors``: tick phase on both banks
+   * - F3
+     - "The cycle of the tick" had no point of reference: the slice acts on
+       a tick one cycle after it arrives, and the request can still be
+       granted in that cycle.
+     - minor
+     - The Forwarded tag section defines ``T`` and gives the cycles of the
+       grant, the handle release (``T+2``) and the timeout completion
+       (``T+7``).
+     - ``errors``: tick phase, with completions spread from two cycles
+       before to two after the predicted tick
+   * - F4
+     - The specification gave neither the order in which the banks hand out
+       tags, nor the allocation cycle, nor the delay from an egress credit to
+       the grant, so no test could aim a completion at a waiting request from
+       the pins.
+     - minor
+     - Tags gives the order; Forwarded tag gives allocation in ``R+5`` and
+       the grant in ``X+3``.
+     - ``errors``: credit calibration and allocation sweep
+   * - F5
+     - The index's generation repeats while a new request on it waits, and a
+       completion of the first use arrives.
+     - none
+     - Dropped while the new request waits; delivered to it once it has been
+       forwarded, as Completion path states for so late a duplicate.
+     - ``errors``: generation wrap phase
+   * - F6
+     - A core reset comes between a request's allocation and its forward.
+     - none
+     - The request is lost without a release or a completion, and a
+       completion with its tag is dropped in the quarantine and while the
+       next request on that index waits.
+     - ``errors``: core reset before the forward phase (bank 0)
+   * - F7
+     - The fence-drain counts of the source and the target port after a
+       completion for a waiting write.
+     - none
+     - Every forwarded write is counted and retired once at its target, and
+       a fence of the target port is unaffected.
+     - ``errors``: the release 1.2 case and the target-port fence phase;
+       protocol model ``messages``
+   * - F8
+     - Latency and throughput with one request and one completion a cycle;
+       the new term lies on the slice's longest internal path.
+     - none
+     - No cycle or stall is added (9 and 8 cycles, 1000 per kcycle). The
+       slice's tag-field registers are held near their pins (Implementation
+       plan, Floorplan), and its stage margins are met.
+     - ``workload``; the slice's stage margins of the release build
+   * - F9
+     - A completion from a completer carries a fence's tag.
+     - none
+     - Dropped, since a fence is never forwarded; the fence completes by its
+       own completion.
+     - ``errors``: fence tag phase on both banks
+   * - F10
+     - The testbench, the reference model and the protocol models still held
+       the release 1.2 rule, so a tag check that ignored the forward (the
+       release 1.2 RTL) passed every run.
+     - serious
+     - All three now hold the 1.3 rule.
+     - ``errors`` fails on the release 1.2 RTL (Verification, section
+       Forwarded tag); reference model tests; ``make model`` and the
+       original-rule run of ``make model-original``
+   * - F11
+     - Documents still stated the release 1.2 outcome (Known limits, the
+       verification plan, Own completions, RTL freeze).
+     - minor
+     - Each was brought to release 1.3.
+     - reading of the documents at the release build
+   * - F12
+     - The timeout completion of a request granted in the tick's cycle, the
+       stale timeout completion, the quarantine, the handle releases,
+       ``CPL_DROP_COUNT`` and ``TAGS_IN_USE`` after the change.
+     - none
+     - Unchanged by the forward condition.
+     - ``timeouts`` (timeout races), ``errors``
+   * - F13
+     - A timeout completion left from an earlier use of an index with the
+       same generation passes the tag check in the forward cycle ``G+1`` of
+       a write that was granted in the tick that timed it out. The sent bit
+       is set only at the end of that cycle, so the tag is retired without a
+       retire pulse and the write stays counted at its target; every later
+       fence of its port ends by its timeout. Present since release 1.0.
+     - serious
+     - The check counts the write as sent when the send register holds its
+       index; Forwarded tag states it.
+     - ``timeouts``: stale-grant phase, which fails without the change;
+       protocol model run ``pipeline_retire_sent_only`` of ``make
+       model-original``
+   * - F14
+     - A fence whose guard and drain end in the tick that times it out:
+       the pipeline model gave it both its fence and its timeout completion,
+       and the second could pass for the next use of the index.
+     - none
+     - The RTL stops offering the fence completion at that tick, and the
+       model now does the same; exactly one completion reaches the fence.
+     - ``timeouts``: fence-at-timeout phase; protocol model ``pipeline_full``
+

@@ -575,8 +575,8 @@ and its tick beside the bench, the grant came 3 cycles after the credit, the
 write was sent in ``G+1`` and left on ``lnk5_rq_out`` in ``G+3``, and every
 completion reached the tag check exactly 6 cycles after it was taken on
 ``lnk5_cp_in``. A write that waited for credit took its tag 5 cycles after it
-entered. The predicted tick was the slice's tick in bank 0 and one cycle late
-in bank 1, which the spread of five completions around it covers.
+entered. The predicted tick can lie a cycle off the slice's tick, which the
+spread of five completions around it covers.
 
 .. list-table::
    :header-rows: 1
