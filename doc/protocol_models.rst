@@ -396,6 +396,8 @@ its port ends only by its timeout::
     invariant "writes counted at the target match the forwarded write tags and retire pulses" failed
 
 The same trace is found without the faulty completer, with the completer's
-own answers. The specification should say that the tag check retires at its
-target a write whose request crosses the crossbar in the cycle of the check,
-as the pipeline model does. The testbench does not repeat this trace yet.
+own answers. The specification now says that a write counts as forwarded for
+its retirement already in the cycle in which it crosses the crossbar, and the
+RTL checks the send register as the pipeline model does. Testbench case: the
+stale-grant phase of the ``timeouts`` run, which failed on the RTL without
+the change.
