@@ -308,7 +308,7 @@ the same windows.
      - 0, 725
    * - ``xrq_gnt``, ``xcp_gnt``, ``xcp_gnt_local``
      - func
-     - 20, 760
+     - 20, 745
      -
    * - ``xrq_out_*``, ``xcp_out_*``
      - func
@@ -960,17 +960,6 @@ Known limits
        values). At global route the top's estimate is about 20 ps pessimistic,
        so its repair there adds buffers that the extracted layout would not
        need.
-   * - A completion whose tag belongs to a request that still waits for the
-       crossbar retires the tag (Interface specification, Forwarded tag).
-     - A completer that returns a tag it never received can leave a write
-       counted as outstanding for good, so that later fences on that port end
-       by their timeout.
-   * - The ECO's rebalancing of the slice taps and of the register and
-       reference clock roots on the extracted layout has not run on a layout
-       with the clock rule, since nothing was early enough to start it, and a
-       late root is not corrected.
-     - None on the release build. A late root costs setup on the paths that
-       it launches, which sign-off times.
    * - The sign-off's extraction joins long trunk wires into one resistor,
        and reads the core clock about 20 ps later at the reference registers
        of the port budgets than the flow's extraction.
