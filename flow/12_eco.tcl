@@ -58,6 +58,11 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $limits_before > 0 |
   eco_place_route
 }
 
+# Give back SLVT that the repairs on estimated wires took and the extracted layout does not need
+if {$threshold_share_aim > 0} {
+  recover_threshold $threshold_share_aim $threshold_slack_floor
+}
+
 # Fill the rows and tie the new cells to the supplies
 filler_placement $filler_cells
 global_connect

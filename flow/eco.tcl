@@ -148,3 +148,61 @@ proc trim_hold {cells hold_floor setup_target} {
   puts "hold trim: $swapped buffers made faster"
 }
 
+
+# Swap SLVT cells back to their LVT twins, those with the most setup slack first,
+# until the level's SLVT share is down to its aim. A swap is kept only while the
+# worst path through the cell keeps the slack floor. The twins share their
+# layout apart from the implant, so no wire moves. Clock network cells stay SLVT.
+proc recover_threshold {share_aim slack_floor} {
+  set block [ord::get_db_block]
+  set cells 0
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || ![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+      continue
+    }
+    incr cells
+    if {$flavour ne "SL" || [string match ICG* $master]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[string match clkbuf_* $name] || [string match clock_* $name] || [string match *clk* $name]
+        || [string match *_delay* $name]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set pin [get_pins [$output getName /]]
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack >= $slack_floor} {
+      lappend candidates [list $slack [$inst getName] $master]
+    }
+  }
+  set slvt_before [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {_ASAP7_75t_SL$}]]
+  set aim [expr {int(floor($share_aim * $cells))}]
+  set needed [expr {$slvt_before - $aim}]
+  puts "threshold recovery: $slvt_before SLVT of $cells cells, aim $aim ([format %.1f [expr {100.0 * $share_aim}]]%), [llength $candidates] candidates"
+  set swapped 0
+  set kept 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    if {$swapped >= $needed} {
+      break
+    }
+    lassign $candidate slack name master
+    set twin [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
+    set cell [get_cells $name]
+    replace_cell $cell $twin
+    set pin [get_pins -of_objects $cell -filter "direction == output"]
+    set after [get_property [lindex $pin 0] slack_max]
+    if {[string is double -strict $after] && $after >= $slack_floor} {
+      incr swapped
+    } else {
+      replace_cell $cell $master
+      incr kept
+    }
+  }
+  puts "threshold recovery: $swapped cells swapped to LVT, $kept kept SLVT, [expr {$slvt_before - $swapped}] SLVT left"
+}

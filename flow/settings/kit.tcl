@@ -55,5 +55,7 @@ set hold_mend_setup 0.5
 # Hold margin on the extracted layout, where the estimates' doubt is gone
 set eco_hold_margin 5
 set hold_trim 0
+set threshold_share_aim 0
+set threshold_slack_floor 30
 # Setup slack kept in hand on the extracted layout for the wires that the ECO routes again
 set eco_setup_target 10

@@ -185,6 +185,11 @@ set hold_margin 6
 # Sign-off extracts the top's clock trunk about 20 ps later than the flow does,
 # and read the worst output hold 4 ps below the flow's figure (+0.8 ps).
 set eco_hold_margin 10
+# The SLVT share of the top's own cells must stay within 35%. The repairs on the
+# global-route estimate, about 20 ps pessimistic on the crossbar paths, take it
+# there, so the ECO swaps cells with setup slack back to LVT down to 32%.
+set threshold_share_aim 0.32
+set threshold_slack_floor 30
 
 # Global route
 # The spine is sized for 70% track use on M4 and M6, so the upper layers keep little back.
