@@ -873,4 +873,17 @@ commit message, and the coverage check runs in CI.
 One change has been made since, at commit ``7a7e8b2``, for the top's stage
 margins after the clock tree: the configuration bus passes a register stage in
 the spine, and the core reset's last flip-flop has a copy for each region
-(sections Top and Clocks and resets). The slice's RTL is unchanged since the freeze.
+(sections Top and Clocks and resets).
+
+Release 1.3 changes the slice's RTL after the freeze, for a weakness that the
+Interface specification itself listed: a completion for a request still
+waiting in its slice passed the tag check, and a write then forwarded under
+the retired tag stayed counted at its target for good. The tag check now
+passes a completer's completion only once the request has crossed the
+crossbar (commit ``25699c7``, with the failing ``errors`` run as its reason),
+and a write counts as sent for its retirement already in the cycle in which it
+crosses (commit ``f371df5``, for the protocol models' counterexample and the
+failing stale-grant phase of ``timeouts``). They add to the tag check one
+term for the forward and, for the retire, a compare of the checked index with
+the send register's, and no flip-flop and no port. The top's RTL is
+unchanged.
