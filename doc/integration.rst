@@ -10,14 +10,20 @@ slices. The slice views are delivered so that the top's own views can be
 checked. The Implementation plan derives both outlines (section Outline), and
 the Interface specification gives the function of every port.
 
-Every figure in these notes comes from the release 1.2 build, commit
-``b5e6a41`` (run so05), which ``make signoff SIGNOFF_FLAGS=--record`` built
+Every figure in these notes comes from the release 1.3 build, commit
+``7cb27c7`` (run so06), which ``make signoff SIGNOFF_FLAGS=--record`` built
 from a clean checkout, unless it names another run. In that build both levels
 pass the sign-off command, the slice on 28 checks and the top on 29, and the
 sign-off's release runs (``--release``) pass at both levels. Every project
 check passes (``make checks``) except the correlation of global route with
 extraction, which misses at both levels, so the router is not yet signed off as
 a whole. Sign-off results and Known limits give the details.
+
+Release 1.3 changes the slice's tag check (Interface specification, Forwarded
+tag). The slice's LEF abstract is equal byte for byte to release 1.2's, so
+its outline, pins and obstructions are the same; its Liberty views, its GDS
+and the top's views and GDS change. The grant inputs of the slice now have
+745 ps of the request-grant loop instead of 760 ps (Slice ports).
 
 Clocks
 ------
@@ -97,38 +103,40 @@ the top's tree stage and ECO balance the top's registers to it at FF.
      - TT (ps)
      - FF (ps)
    * - ``core_clk`` (func)
-     - 463.9
-     - 358.2
-     - 298.7
+     - 474.9
+     - 367.2
+     - 306.7
    * - ``axil_clk`` (func)
-     - 487.3
-     - 364.9
-     - 296.6
+     - 486.3
+     - 363.5
+     - 295.0
    * - ``ref_clk`` (func)
-     - 481.4
-     - 359.9
-     - 291.6
+     - 485.2
+     - 362.4
+     - 293.3
    * - ``scan_clk`` (shift)
-     - 465.9
-     - 358.8
-     - 298.5
+     - 475.9
+     - 366.9
+     - 305.7
    * - ``core_clk`` in the slice, from its clock pin
-     - 146.5
-     - 113.5
-     - 95.8
+     - 143.5
+     - 112.1
+     - 95.4
 
 Note that the register and reference trees do not meet the core registers
-exactly. Their mean arrivals lie 23.4 and 17.5 ps after that of ``core_clk``
-at SS and 2.1 and 7.1 ps before it at FF. The lock-up latches of the scan
+exactly. Their mean arrivals lie 11.4 and 10.3 ps after that of ``core_clk``
+at SS and 11.7 and 13.4 ps before it at FF. The lock-up latches of the scan
 chains absorb this in shift mode (see Scan), and sign-off times the paths
 between ``core_clk`` and ``axil_clk`` with these arrivals.
 
 On the extracted trunk the ECO stage read the six slice clock pins at SS
-within 10.8 ps of each other, so it left the taps as the tree stage had matched
-them on global routes. The project's clock-arrival check, which times the final
-extraction, read their late arrivals at SS between 308.5 ps (``u_slice2``) and
-319.3 ps (``u_slice5``), 10.8 ps apart, within the 15 ps that the crossbar
-paths allow between slices.
+within 10.6 ps of each other and the reference clock's root 17.5 ps after the
+slices' registers at FF, more than its 10 ps step. It took one delay cell out
+of that root's chain (312.4 ps against a target of 310.9 ps), delayed two
+register groups by one cell, and matched the slice taps again on the extracted
+trunk. The project's clock-arrival check, which times the final extraction,
+read their late arrivals at SS between 320.8 and 323.8 ps, 3.0 ps apart,
+within the 15 ps that the crossbar paths allow between slices.
 
 Resets
 ------
@@ -511,20 +519,20 @@ is outside this share.
    * - ``upr_slice``
      - 0.5%
      - its M6 pins
-     - 0.245%
-     - 0.232%
+     - 0.31%
+     - 0.34%
    * - ``upr_top``
      - 1.5%
      - the bump feed points, with each slice drawing its current at the
        middle of its pins
-     - 1.267%
-     - 1.087%
+     - 1.26%
+     - 1.08%
 
-The top's drop is worst on VDD at ``u_slice1`` (8.9 mV) and on VSS at
+The top's drop is worst on VDD at ``u_slice1`` (8.8 mV) and on VSS at
 ``u_slice0`` (7.6 mV), both within its share. Added to the slice's, the drop is
-1.51% on VDD and 1.32% on VSS, inside the 2% of the whole. The sign-off
-estimated 364.7 mW for the top under the testbench's workload at TT, of which
-351.1 mW is the six slices at 58.52 mW each.
+1.57% on VDD and 1.42% on VSS, inside the 2% of the whole. The sign-off
+estimated 364.0 mW for the top under the testbench's workload at TT, of which
+349.8 mW is the six slices at 58.30 mW each.
 
 Views
 -----
@@ -581,7 +589,7 @@ pin's clock arrival at that corner, late for ``-max`` and early for ``-min``,
 is added to an input budget and subtracted from an output budget.
 
 The views in ``build/views`` were written by ``make views`` on the release
-build after its sign-off. Their manifests name commit ``b5e6a41`` and final
+build after its sign-off. Their manifests name commit ``7cb27c7`` and final
 databases with the same SHA-256 as those of the release build, so every view
 was made from the release build's layout. The manifests also record one
 changed tracked file in the tree, ``runs/signoff.csv``, which the sign-off's
@@ -602,34 +610,34 @@ beside the figures of the release build's sign-off.
      - FF
    * - sign-off, full database
      - func
-     - +34.3
-     - +19.8
-     - +11.8
+     - +38.9
+     - +22.2
+     - +13.8
    * - written constraints, full database
      - func
-     - +35.5
-     - +20.9
-     - +12.4
+     - +39.1
+     - +22.7
+     - +14.3
    * - timing model
      - func
-     - +57.4
-     - +29.9
-     - +12.9
+     - +60.3
+     - +54.2
+     - +24.0
    * - sign-off, full database
      - shift
-     - +34.3
-     - +19.8
-     - +11.8
+     - +38.9
+     - +22.2
+     - +13.8
    * - written constraints, full database
      - shift
-     - +35.5
-     - +20.9
-     - +12.4
+     - +39.1
+     - +22.7
+     - +14.3
    * - timing model
      - shift
-     - -20.0
-     - -12.4
-     - -7.0
+     - -18.4
+     - -14.4
+     - -11.7
 
 The written constraints are timed on the flow's own extraction, which the
 views deliver, and sign-off extracts afresh. The two differ on the long wires
@@ -639,14 +647,14 @@ Budgets). The core clock then reaches the reference registers of the port
 budgets about 20 ps later in sign-off, and shift-mode hold at the inputs,
 which counts from those registers, reads that much better there. The flow
 repairs it on its own extraction to 10 ps, so the written constraints read
-shift hold at +12.4 ps at FF. Use the delivered parasitics with the written
+shift hold at +14.3 ps at FF. Use the delivered parasitics with the written
 constraints, and expect the inputs' shift hold about 20 ps lower than with
 parasitics extracted like the sign-off's.
 
 The layout tool's timing model leaves out path exceptions given with
 ``-through`` or ``-to``. The shift constraints exclude hold from the reset
 ports into the synchronizers' asynchronous pins with ``-to``, so the top's
-shift models read hold of -20.0, -12.4 and -7.0 ps at the reset
+shift models read hold of -18.4, -14.4 and -11.7 ps at the reset
 synchronizers, where the full database reads positive. Use the top's shift
 models only with that in mind. The functional models carry no such exception
 at the ports.
@@ -806,26 +814,26 @@ flat. Slacks are worst slacks in ps, given for SS, TT and FF.
      - pass, 28 checks
      - pass, 29 checks
    * - Setup, func
-     - +36.6, +80.1, +98.9
-     - +73.0, +224.8, +255.9
+     - +34.1, +80.7, +102.1
+     - +34.4, +202.3, +234.6
    * - Hold, func
-     - +12.7, +11.3, +7.3
-     - +34.3, +19.8, +11.8
+     - +28.0, +16.3, +8.2
+     - +38.9, +22.2, +13.8
    * - Setup, shift
-     - +5,661.9, +5,763.2, +5,822.7
-     - +4,689.9, +4,753.3, +4,784.4
+     - +5,674.4, +5,763.4, +5,811.8
+     - +4,642.1, +4,730.8, +4,763.1
    * - Hold, shift
-     - +12.7, +11.3, +7.3
-     - +34.3, +19.8, +11.8
+     - +28.0, +16.3, +8.2
+     - +38.9, +22.2, +13.8
    * - IR drop, VDD and VSS
-     - 0.245%, 0.232%
-     - 1.267%, 1.087%
+     - 0.31%, 0.34%
+     - 1.26%, 1.08%
    * - Power at TT, testbench workload
-     - 58.5 mW
-     - 364.7 mW
+     - 58.3 mW
+     - 364.0 mW
    * - Placed standard cells
-     - 28,950
-     - 25,966
+     - 29,626
+     - 27,079
    * - Router and DRC violations
      - 0, 0
      - 0, 0
@@ -843,11 +851,11 @@ the top (Implementation plan, section Budgets), which the FF hold of +7.3 and
 the flow's own extraction in a stage of its own, so sign-off reads it well
 above the margin. Both levels met every setup margin of the flow's stages,
 after placement, after the tree, at global route and extracted: the slice with
-+72.1, +43.0, +33.1 and +35.4 ps and the top with +120.7, +73.1, +26.3 and
-+55.3 ps, against 60, 40, 20 and 0 ps (Stage margins of the release build).
++76.9, +49.0, +33.4 and +32.4 ps and the top with +101.8, +47.2, +25.9 and
++18.2 ps, against 60, 40, 20 and 0 ps (Stage margins of the release build).
 
 The sign-off's DRC deck ran on a sample of windows, 36 of 110 in the slice
-and 234 of 1,170 at the top. The slice's mutation check caught 28 of 30
+and 234 of 1,170 at the top. The slice's mutation check caught 26 of 30
 mutants and 20 of 20 of the control draw. The top's passed with 29 of 30
 mutants caught and 19 of 20 of the control draw, and its search for
 differences that no output uses was killed (exit -9). The surviving mutants are
@@ -877,31 +885,36 @@ must while that target is missed. The table gives every check's result.
        400 cycles after reset, in the RTL and the final netlists
    * - ``check-targets``
      - pass
-     - SLVT share of 5.5% in the slice, 33.8% in the top's own cells and
-       9.2% with six slices, against 35%, a starting slice utilization of
-       51.1% against 52%, and channels of 8.64 um between the slices
+     - SLVT share of 2.8% in the slice, 32.0% in the top's own cells and
+       6.7% with six slices, against 35%, a starting slice utilization of
+       51.4% against 52%, and channels of 8.64 um between the slices
    * - ``check-bumps``
      - pass
      - 4,140 feed points match the bump list
    * - ``check-clock-arrival``
      - pass
-     - slice clock pins 10.8 ps apart at SS, against 15 ps
+     - slice clock pins 3.0 ps apart at SS, against 15 ps
    * - ``check-clock-slew``
      - pass
      - every clock pin at SS, TT and FF in both modes within 120 ps, worst
-       56.7 ps in the slice (its clock port) and 93.1 ps at the top
-       (``clock_west/A``), both at SS
+       55.1 ps in the slice (its first clock buffer) and 93.7 ps at the top
+       (a delay cell of slice tap 0), both at SS
    * - ``check-rule-spacing``
      - pass
-     - 33 nets of the clock rule, every M6 and M7 wire at least 64 nm from
-       the next (added after the build, run on its final DEF)
+     - 40 nets of the clock rule, every M6 and M7 wire at least 64 nm from
+       the next
+   * - ``check-eco-roots``
+     - pass
+     - ``clk_axil``'s root made 45.8 ps late on the routed top, 0.3 ps late
+       after the ECO's rebalancing, every group and root within 10 ps and the
+       slice pins within 15 ps
    * - ``check-flat-timing``
      - pass
      - both modes at SS and FF, in the table below
    * - ``check-correlation``
      - fail
-     - slice: 4 of the 500 worst paths more than 5% apart, WNS 2.2 ps apart;
-       top: 57 of 500, WNS 19.8 ps apart (limits 0 paths and 15 ps)
+     - slice: 4 of the 500 worst paths more than 5% apart, WNS 0.2 ps apart;
+       top: 60 of 500, WNS 3.9 ps apart (limits 0 paths and 15 ps)
 
 The flat timing check times the top's final netlist with six copies of the
 slice's, with the final extraction of both levels and propagated clocks, at SS
@@ -917,29 +930,33 @@ and FF. Its worst slacks in ps are these.
      - Hold TNS
    * - func
      - SS
-     - +55.2
-     - +24.4
+     - +18.2
+     - +28.5
      - 0.0
    * - func
      - FF
-     - +274.1
-     - +9.2
+     - +255.2
+     - +9.1
      - 0.0
    * - shift
      - SS
-     - +4,705.3
-     - +24.4
+     - +4,617.4
+     - +28.5
      - 0.0
    * - shift
      - FF
-     - +4,802.6
-     - +9.2
+     - +4,783.7
+     - +9.1
      - 0.0
 
 Flat timing counts the port budgets from the same reference registers as
 sign-off and reads the top's worst paths on the flow's extraction. The worst
-hold in both modes at FF (+9.2 ps) lies inside a slice, at
-``u_slice5/decoder.stage1_hdr[111]``. On release
+hold in both modes at FF (+9.1 ps) lies inside a slice, at
+``u_slice3/tags.age[92][1]``. The worst setup (+18.2 ps at SS) is the top's own
+read-data path of the register block, from the spine register of slice 4's
+read data to ``u_reg_master.rdata_q[6]``, where the repair at global route
+left two pairs of small RVT inverters driving spine wires of up to 11 fF; sign-off reads
+the top's worst setup at +34.4 ps. On release
 1.0 flat timing missed shift-mode hold by up to 15.3 ps at the reset and
 register-address inputs, which the shift-mode stage of the flow now repairs
 (run record r15).

@@ -359,8 +359,9 @@ repair, one cell at a time, while hold stays at the 10 ps margin (the ECO's
 release 1.3 moved 15 ps of the request-grant loop from the top to the slice:
 a grant may come 745 ps after the mean arrival instead of 760 ps, so the top
 has 527 ps between a request and its grant. The top's loop paths kept 91 ps
-of setup slack at its final stage with the release 1.3 slice views (run
-record r18), and the top and flat timing time the loop as a whole. The slice
+of setup slack at its final stage with the first release 1.3 slice views (run
+record r18) and 62.9 ps on the release 1.3 build, and the top and flat timing
+time the loop as a whole. The slice
 then met 76.9, 49.0, 33.4 and 32.4 ps at its four stages. The same flow on
 the netlist without the forward-cycle retire term gave 28.6 ps after the tree,
 on a request output whose register came 32 ps late, so the margin after the
@@ -660,9 +661,11 @@ and, after the release 1.3 change to the tag check, under the banks, about
 50 um away, where the crossbar input paths fell from 81.5 to 52.8 ps of slack
 at placement, below the stage's 60 ps. They are held to a placement region
 of 4.32 x 10.8 um east of bank 1 (x 60.48 to 64.8 um, y 75.6 to 86.4 um),
-between the pins and the bank's address pins. The tag check's own logic lies
-south-east of the banks around (61, 48) um, beside the tag state, where the
-lookup of the new forward bit joins the existing ones.
+between the pins and the bank's address pins. The tag check's own logic,
+with the lookup of the forward bit and the compare for the forward cycle,
+lies just south of the banks around (50 to 54, 53) um on the release 1.3
+layout, where the placer puts it between the tag state below and the banks,
+whose read address it shares.
 
 Top
 ~~~
@@ -773,9 +776,9 @@ state takes 7 bits for each of 256 tags.
 
 The top's own logic was estimated at 14,000 cells placed, about 8,000 from
 synthesis and the rest repeaters and port buffers. The whole block was planned
-at about 158,000 placed cells. Placed and routed, it holds 199,666: six slices
-of 28,950 and the top's 25,966. ``scripts/cell_census.py`` counts a final DEF's
-cells by the step that added them (release 1.2 build; the top of release 1.1
+at about 158,000 placed cells. Placed and routed, it holds 204,871: six slices
+of 29,632 and the top's 27,079. ``scripts/cell_census.py`` counts a final DEF's
+cells by the step that added them (release 1.3 build; the top of release 1.2
 in brackets):
 
 .. list-table::
@@ -785,34 +788,39 @@ in brackets):
      - Slice
      - Top
    * - Synthesized logic, after the layout's restructuring
-     - 23,834
-     - 9,225 (9,461)
+     - 24,433
+     - 9,225 (9,225)
    * - Port buffers, one for every signal port
-     - 1,196
-     - 3,430 (3,432)
+     - 1,197
+     - 3,434 (3,430)
    * - Hold cells
-     - 2,601
-     - 2,229 (2,563)
+     - 2,544
+     - 2,502 (2,229)
    * - Repeaters and slew repair
-     - 1,090
-     - 10,844 (6,543)
+     - 1,236
+     - 11,691 (10,844)
    * - Clock tree, taps and delay cells
-     - 229
-     - 231 (234)
+     - 222
+     - 220 (231)
    * - Scan lock-up latches
      - 0
      - 7 (7)
    * - Placed standard cells
-     - 28,950
-     - 25,966 (22,240)
+     - 29,632
+     - 27,079 (25,966)
 
 The top's overrun is wire and ports, not function. About 1,620 crossbar wires
 cross the spine's middle and run up to 600 um at a repeater spacing of about
 100 um, which accounts for most of the repeaters. Release 1.2 added about
-4,300 of them. With the clock trunk estimated at its extraction, the
-global-route stage reads the crossbar paths about 20 ps worse than extraction
-and repairs 689 endpoints to its 25 ps target with about 3,300 buffers, which
-the extracted layout would largely not need (section Layer values). The 3,432 port buffers
+4,300 of them and release 1.3, with the new slice views, another 850. With the
+clock trunk estimated at its extraction, the global-route stage reads the
+crossbar paths about 20 ps worse than extraction and repairs them to its 25 ps
+target with buffers that the extracted layout would largely not need (section
+Layer values). Those repairs also take SLVT cells: on release 1.3 they left
+37.9% of the top's own cells SLVT, over the 35% limit, so the ECO swaps cells
+that keep at least 30 ps of setup slack back to LVT until the share is 32%
+(1,587 cells on the release 1.3 build). The twins differ only in the implant,
+so no wire moves. The 3,434 port buffers
 are one for each of the top's signal ports, which sign-off requires. The hold
 cells pad the link-layer inputs, which feed the slices' registers directly, and
 hold repair on the extracted layout to its 10 ps margin, and 5 of them delay

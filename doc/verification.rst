@@ -903,11 +903,14 @@ condition, a constant or a register, and runs all twelve runs against each. A
 mutant survives when every run still passes. In the whole sign-off runs of
 record so02 (slice at ``70158af``, top at ``d8aa8aa``) the slice caught 26 of
 30 mutants of the ``all`` draw and 17 of 20 of the ``control`` draw, and the
-top 29 of 30 and 19 of 20. With the bench of this revision and the RTL of
-release 1.3, the bench and mutant checks of the slice catch 27 of 30 and 20 of
-20, and mutants 5, 14 and 28 of the ``all`` draw survive. Mutant 5 was caught
-on the RTL of release 1.2 and cannot be reached at the pins from release 1.3
-(below). Those of the top, run on the RTL with the register stage of the slice
+top 29 of 30 and 19 of 20. The sign-off draws its mutants from the RTL, so
+the draw changes with the RTL. In the release 1.3 build (run so06) the slice
+caught 26 of 30 of the ``all`` draw and 20 of 20 of the ``control`` draw, and
+mutants 5, 14, 15 and 28 survived. Mutant 5 was caught on the RTL of release
+1.2 and cannot be reached at the pins from release 1.3 (below). Mutant 15 is
+new to this draw: the bench reaches its case but reports no lost handle,
+because a core reset later in the same run marks every completion still in the
+block as lost, and it has no test yet in this release. Those of the top, run on the RTL with the register stage of the slice
 configuration bus and the copied core reset (``7a7e8b2``), catch 29 of 30 and
 19 of 20. That draw holds the same mutants as so02. With the RTL of release
 1.3 and the bench of this revision the top again catches 29 of 30 and 19 of

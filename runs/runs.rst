@@ -209,3 +209,33 @@ detailed router's marker count, and area the standard-cell area in um2.
      - -
      - 0
      - -
+   * - r18
+     - ``25699c7``
+     - slice
+     - GDS, forward check with the flow of release 1.2 (run w13)
+     - +29.6
+     - 0.0
+     - +9.3 (FF)
+     - 0
+     - -
+     - -
+   * - r18
+     - ``f371df5``
+     - slice
+     - GDS, tag-field region, hold trim, grants at 745 ps (run b3)
+     - +32.4
+     - 0.0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - -
+   * - r18
+     - ``7cb27c7``
+     - top
+     - GDS, release 1.3 slice views, ECO threshold recovery
+     - +18.2
+     - 0.0
+     - +14.3 (FF)
+     - 0
+     - 0
+     - -

@@ -343,6 +343,18 @@ long nets (the configuration bus from its spine register to the far slices,
 the requests from the end slices to the arbiters, crossbar traversals), 5% to
 12% off in either direction.
 
+Release 1.3
+-----------
+
+On the release 1.3 build (run so06) the check reads the slice at 4 of 500
+paths over 5% and its WNS 0.2 ps apart (32.5 ps after global route, 32.4 ps
+extracted), and the top at 60 of 500 and 3.9 ps apart (22.1 and 18.2 ps), so
+the WNS target is met at both levels for the first time and the path count
+still misses. The estimate is unchanged from release 1.2; the top's worst
+extracted path is now its own read-data path of the register block, where
+release 1.2 had a crossbar path. The path tables of this build were not kept
+in this folder.
+
 Input paths of the slice
 ------------------------
 

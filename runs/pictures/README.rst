@@ -69,7 +69,7 @@ Sources
 -------
 
 All three pictures were drawn by the commands of ``layout-pictures`` in the
-release 1.2 build of commit ``b5e6a41`` (run so05), from
+release 1.3 build of commit ``7cb27c7`` (run so06), from
 ``build/upr_slice/final/upr_slice.def``, ``build/upr_top/final/upr_top.def``
 and, for the top, the slice's abstract ``build/upr_slice/views/upr_slice.lef``.
 ``upr_top_spine_channel.png`` is the window x 222 to 422 um, y 65 to 175 um,

@@ -11,60 +11,66 @@ slice `upr_slice`, placed six times, and the top `upr_top`.
 
 ![Routed top, 643.7 x 175.0 um: the six slices along the south edge and the spine's cells by function](runs/pictures/upr_top_spine.png)
 
-**Release 1.2 (tag `v1.2`), built from commit `b5e6a41`.** One clean checkout
+**Release 1.3 (tag `v1.3`), built from commit `7cb27c7`.** One clean checkout
 of that commit, built by `make signoff` with the flow's stage-margin stops in
 force, gives SIGNOFF PASS at both levels, and the sign-off's release runs
-(`--release`) pass at both levels too. The commits after it change only
-documents, run records, pictures and the recorded sign-off figures, and add one
-project check (the clock rule's spacing, run on the release build's DEF), none
-of which alter the layout. The build record is `runs/so05_release.rst`. Release
-1.2 routes the top's clock trunk, branches and slice taps under a routing rule
-of their own (double spacing) and estimates those nets from the kit's
-extraction rules at every stage before extraction, limits clock slew to 120 ps
-in the constraints of both levels and checks it at every clock pin, and adds
-tests for three of the slice's surviving mutants (run record r16, plan
-sections Clock trees and Layer values). Every stage margin is met at both
-levels, and flat timing across the levels passes in both modes. The block is
-not signed off as a whole, because one of the project's own checks misses on
-that build: the correlation of global route with extraction (top 57 of 500
-paths over 5% and 19.8 ps of WNS apart, slice 4 paths), after five attempts.
-Every open item stands in `signoff/pending` with its reason, and the records
-of the runs are in `runs/`. Releases 1.1 (tag `v1.1`, commit `3465bc9`) and
-1.0 (tag `v1.0`, commit `6262e69`) had the trunk without a rule; 1.0 missed
-shift-mode hold in flat timing at the top's inputs (run record r15).
+(`--release`) pass at both levels too. The commits after it up to the tag change
+only documents, run records, pictures and the recorded sign-off figures. The
+build record is `runs/so06_release.rst`. Release 1.3 changes the slice's tag
+check: a completion passes only once its request has been forwarded, so a
+completion for a request still waiting in its slice is dropped, and a write
+whose tag is retired in the cycle it crosses the crossbar is still retired at
+its target (Interface specification, section Forwarded tag; Verification,
+section Forwarded tag; run record r18). This removes the known limit of release 1.2, where one
+faulty completer could hold every later fence of a port to its timeout. The
+slice's outline, pins and LEF abstract are unchanged (equal byte for byte to
+release 1.2's), so integration takes its new Liberty views and GDS. The top's
+RTL, floorplan and clock plan are unchanged; its ECO now also corrects a late
+clock root (run record r17; on this build it took a delay cell out of the
+reference clock's root, 17.5 ps late) and gives back SLVT cells that keep 30 ps
+of setup slack. Every stage margin is met at both levels, and flat timing
+across the levels passes in both modes. The block is not signed off as a
+whole, because one of the project's own checks misses on that build: the
+correlation of global route with extraction (top 60 of 500 paths over 5%,
+slice 4; both WNS within 15 ps), after five attempts. Every open item stands in
+`signoff/pending` with its reason, and the records of the runs are in `runs/`.
+Releases 1.2 (tag `v1.2`, commit `b5e6a41`), 1.1 (`v1.1`, `3465bc9`) and 1.0
+(`v1.0`, `6262e69`) had the release 1.2 tag check.
 
 ## Targets and results
 
-Every figure below comes from the release 1.2 build of commit `b5e6a41` (run
-`so05`), except where a row names another run.
+Every figure below comes from the release 1.3 build of commit `7cb27c7` (run
+`so06`), except where a row names another run.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | PASS, 28 checks | met |
 | Sign-off, top | SIGNOFF PASS | PASS, 29 checks, slices by their views | met |
 | Release runs (`--release`) | SIGNOFF PASS | PASS, slice 29 checks, top 30 checks | met |
-| Slice setup / hold, extracted, OCV 5%, both modes, SS to FF | >= 0 at 943 ps | +36.6 / +7.3 ps | met |
-| Top setup / hold, both modes, SS to FF | >= 0 | +73.0 / +11.8 ps | met |
-| Slice IR drop | 0.5% per rail | VDD 0.25%, VSS 0.23% | met |
-| Top IR drop, fed at the bumps | 1.5% per rail | VDD 1.27%, VSS 1.09% | met |
+| Slice setup / hold, extracted, OCV 5%, both modes, SS to FF | >= 0 at 943 ps | +34.1 / +8.2 ps | met |
+| Top setup / hold, both modes, SS to FF | >= 0 | +34.4 / +13.8 ps | met |
+| Slice IR drop | 0.5% per rail | VDD 0.31%, VSS 0.34% | met |
+| Top IR drop, fed at the bumps | 1.5% per rail | VDD 1.26%, VSS 1.08% | met |
 | DRC, LVS, routing, equivalence | clean | pass at both levels | met |
 | Outline (die area goals) | slice <= 10,090 um2, top <= 112,620 um2 | 10,087 and 112,618 um2 | met |
-| Stage margins, slice | 60 / 40 / 20 / 0 ps | +72.1 / +43.0 / +33.1 / +35.4 ps | met |
-| Stage margins, top | 60 / 40 / 20 / 0 ps | +120.7 / +73.1 / +26.3 / +55.3 ps | met |
-| Flat timing across the levels | >= 0, both modes at SS and FF | setup +55.2 ps, hold +9.2 ps (worst of both modes, SS and FF) | met |
-| Slice clock pins at the top | within 15 ps | 10.8 ps | met |
-| Clock slew, every clock pin, both levels, modes and corners | <= 120 ps (SDC) | slice 56.7 ps, top 93.1 ps (SS) | met |
-| Clock rule's spacing at the top | the rule's 64 nm on M6 and M7 | 33 nets, no wire closer (check-rule-spacing, run on the release DEF after the build) | met; the sign-off's routing check holds such nets to the LEF's spacing only, so this own check stands in |
-| Correlation, global route to extracted | 5% per path, WNS within 15 ps | slice: 4 of 500 over 5%, WNS 2.2 ps apart; top: 57 of 500 over 5%, WNS 19.8 ps apart | open after five attempts; best on a trial layout 21 of 500 and 6.3 ps (run cr5, `runs/correlation/`); the spine's long data nets and the slice's port buffer nets limit it (plan, section Layer values) |
-| Slice cells | about 24,000 | 24,095 synthesized, 28,950 placed | met (synthesized) |
-| Top own cells | about 14,000 | 9,186 synthesized, 25,966 placed | over the estimate, by cause in the plan (Size) |
-| SLVT share, slice utilization, channels | <= 35%, about 52% at start, <= 12 um | top's own cells 33.8% SLVT, slice 5.5%; 51.1%; 8.64 um (check-targets) | met |
+| Stage margins, slice | 60 / 40 / 20 / 0 ps | +76.9 / +49.0 / +33.4 / +32.4 ps | met |
+| Stage margins, top | 60 / 40 / 20 / 0 ps | +101.8 / +47.2 / +25.9 / +18.2 ps | met |
+| Flat timing across the levels | >= 0, both modes at SS and FF | setup +18.2 ps, hold +9.1 ps (worst of both modes, SS and FF) | met |
+| Slice clock pins at the top | within 15 ps | 3.0 ps | met |
+| Clock slew, every clock pin, both levels, modes and corners | <= 120 ps (SDC) | slice 55.1 ps, top 93.7 ps (SS) | met |
+| Clock rule's spacing at the top | the rule's 64 nm on M6 and M7 | 40 nets, no wire closer (check-rule-spacing) | met; the sign-off's routing check holds such nets to the LEF's spacing only, so this own check stands in |
+| Late clock root corrected by the ECO | within one delay step (10 ps) | `clk_axil` made 45.8 ps late on the routed top, 0.3 ps after the ECO (check-eco-roots); in the flow the reference clock's root, 17.5 ps late, lost one delay cell | met |
+| Completion for a request not yet forwarded | dropped, the request goes on | the release 1.2 case (errors run) fails on the release 1.2 RTL and passes; every case of the specification's table and of the review is a test | met |
+| Correlation, global route to extracted | 5% per path, WNS within 15 ps | slice: 4 of 500 over 5%, WNS 0.2 ps apart; top: 60 of 500 over 5%, WNS 3.9 ps apart | open after five attempts on the path count; WNS within 15 ps at both levels; the spine's long data nets and the slice's port buffer nets limit it (plan, section Layer values) |
+| Slice cells | about 24,000 | 24,431 synthesized, 29,626 placed | met (synthesized); the release 1.3 change adds no flip-flop (5,157) |
+| Top own cells | about 14,000 | 9,186 synthesized, 27,079 placed | over the estimate, by cause in the plan (Size) |
+| SLVT share, slice utilization, channels | <= 35%, about 52% at start, <= 12 um | top's own cells 32.0% SLVT (37.9% before the ECO gave cells back), slice 2.8%; 51.4%; 8.64 um (check-targets) | met |
 | Requests / completions per slice | 1000 per kcycle each | 1000 / 1000 | met |
 | Latency, ingress to egress | at most 11 cycles | 9 | met |
-| Mutants caught (all / control draw) | every survivor explained | slice 93.3% / 100%, top 96.7% / 95% | survivors listed in the verification document |
+| Mutants caught (all / control draw) | every survivor explained | slice 86.7% / 100%, top 96.7% / 95% | survivors listed in the verification document; slice survivor 15 of this draw gets a test after the tag (below) |
 | Scan shift, reset X check | every chain, no X | pass at both levels | met |
 | Hand-off views read back | no error, no unmatched object | 30 sessions pass | met |
-| CI | near 20 minutes | 20.7 minutes on a clean clone of `9d802d2` (empty home folder, no input), 17.0 minutes on `b5e6a41`; the slice's longer `reset_core` run adds about 3 s to each of the top's mutant runs | met |
+| CI | near 20 minutes | 20.7 minutes on a clean clone of `9d802d2` and 17.0 minutes on `b5e6a41` (release 1.2); release 1.3 not yet measured | open until measured |
 
 The stage-margin tables of the release build are in `runs/stage_margins.rst`,
 and the census of placed cells by cause, which explains the top's overrun of
@@ -90,7 +96,7 @@ rest. `make signoff` rebuilds every level, runs the sign-off of both levels and 
 | `make synth` | synthesis of both levels |
 | `make slice-final` | slice from floorplan to GDS and routed views |
 | `make top-final` | top from floorplan to GDS |
-| `make checks` | the project's own checks: scan shift, reset X, targets, bump feed points, slice clock pins, clock slew, the clock rule's spacing, flat timing, correlation |
+| `make checks` | the project's own checks: scan shift, reset X, targets, bump feed points, slice clock pins, clock slew, the clock rule's spacing, the ECO's correction of a late clock root, flat timing, correlation |
 | `make bench-backdoor` | the registers run with a count deposited into the RTL (carry into bit 25 of `UR_COUNT`) |
 | `make views` | hand-off views of both levels in `build/views/`, with a manifest; `make check-views` reads them back |
 | `make fit-layer-rc FIT_LEVEL=upr_top` | fit of a level's per-layer resistance and capacitance to its extraction |
