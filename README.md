@@ -70,7 +70,7 @@ Every figure below comes from the release 1.3 build of commit `7cb27c7` (run
 | Mutants caught (all / control draw) | every survivor explained | slice 86.7% / 100%, top 96.7% / 95% | survivors listed in the verification document; slice survivor 15 of this draw gets a test after the tag (below) |
 | Scan shift, reset X check | every chain, no X | pass at both levels | met |
 | Hand-off views read back | no error, no unmatched object | 30 sessions pass | met |
-| CI | near 20 minutes | 20.7 minutes on a clean clone of `9d802d2` and 17.0 minutes on `b5e6a41` (release 1.2); release 1.3 not yet measured | open until measured |
+| CI | near 20 minutes | 20.7 minutes on a clean clone of `94dc670` (empty home folder, no input), which differs from `7cb27c7` in documents alone | met |
 
 The stage-margin tables of the release build are in `runs/stage_margins.rst`,
 and the census of placed cells by cause, which explains the top's overrun of
