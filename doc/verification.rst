@@ -22,8 +22,8 @@ include path and a time scale of 1 ns / 1 ps. You select a run with plusargs:
      - Meaning
    * - ``+test=NAME``
      - one of the twelve runs below (default ``workload``),
-       ``timeout_races`` (see Timeout races), ``forwarding``, the last
-       phases of ``errors`` alone (see Forwarded tag),
+       ``timeout_races`` (see Timeout races), ``forwarding``, the phases
+       of Forwarded tag from ``errors`` alone (see Forwarded tag),
        ``forwarding_late``, the index reuse, target fence and core reset
        phases of Forwarded tag alone, or ``reset_allocation``, the last
        phase of ``reset_core`` alone (see Mutant survivors)
@@ -53,10 +53,10 @@ Each run prints a line per phase and ends with ``BENCH PASS``. A failed check
 prints ``BENCH FAIL`` with the cycle and the reason, and the run stops with
 ``$error``. A watchdog stops any run that exceeds its cycle budget. Each run
 prints ``FIGURE cycles N`` before its last line. In the simulator, with its
-build and four threads, the longest run takes 6.9 s (``timeouts``, 70,800
-cycles), followed by ``reset_core`` with 6.4 s and 70,700 cycles and
-``errors`` with 3.4 s and 34,300 cycles, and all twelve take 35.0 s one after
-another. Run alone with their bring-up, the
+build and four threads, the longest run takes 7.5 s (``timeouts``, 70,800
+cycles), followed by ``reset_core`` with 6.1 s and 70,700 cycles, ``hdm`` with
+4.4 s and 38,100 cycles and ``errors`` with 4.2 s and 35,600 cycles, and all
+twelve take 38.1 s one after another. Run alone with their bring-up, the
 resets on every allocation (``+test=reset_allocation``) take 4.1 s and 62,800
 cycles in Verilator, the phases of Forwarded tag (``+test=forwarding``) 2.7 s
 and 20,600 cycles in the simulator, and the last three of them
@@ -242,10 +242,18 @@ Runs
        owner must drop, and the ports stream decode misses that carry handles
        until the writes time out and are discarded. This is done six times on
        tag bank 0 with a tick divider of 10 and once on bank 1, with bank 0
-       held, with a divider of 40. The phases of Forwarded tag come last,
-       and the last of them holds a core reset.
+       held, with a divider of 40. The phases of Forwarded tag come next,
+       and the last of them holds a core reset. In the last phase the five
+       other ports send stray completions that fail the tag check of slice 2,
+       one a cycle, while port 2 receives completions with source fields 6
+       and 7, 30 of each with handles in each of 13 trials. The first bad
+       source reaches the head of the completion queue from 8 cycles before
+       to 4 cycles after the first drop is released. Every handle must be
+       released once on ``pb2_cp_rel``, and ``CPL_DROP_COUNT`` and
+       ``SRC_DROP_COUNT`` of slice 2 must each rise by 390.
      - R2, R7, R18, completion for a request not yet forwarded, every case
-       of the Forwarded tag section
+       of the Forwarded tag section, two dropped completions in one slice in
+       one cycle
    * - ``hdm``
      - Every way count and granularity code, in three batches over every range
        of every slice, with random upper address bits; lowest-hit priority; commit and uncommit; a range reprogrammed while
@@ -537,7 +545,7 @@ Forwarded tag
 
 From release 1.3 a completion passes the tag check only once its request has
 been forwarded, as the Forwarded tag section of the Interface specification
-sets out cycle by cycle. The last phases of the ``errors`` run check each case
+sets out cycle by cycle. The late phases of the ``errors`` run check each case
 of that section on both tag banks, with port 5 starved of request credits and
 answering as the completer. You can run them alone with ``+test=forwarding``.
 The sign-off takes at most twelve runs, so they have no run of their own.
@@ -889,6 +897,9 @@ Not checked
 
 Counter saturation at ``0xFFFF_FFFF`` would need 2\ :sup:`32` events and is
 not checked. Scan shift and ``test_mode`` are left to the scan simulation.
+A core reset marks every completion still in the block as lost, so a
+completion handle that was lost before a core reset of the same run is not
+reported by the final checks.
 Two accesses presented on the read and write channels in the same cycle, and
 misaligned addresses, are not tried. The phases of Forwarded tag place every
 completion at the owner without contention. The allocation and the tick are
@@ -908,9 +919,9 @@ the draw changes with the RTL. In the release 1.3 build (run so06) the slice
 caught 26 of 30 of the ``all`` draw and 20 of 20 of the ``control`` draw, and
 mutants 5, 14, 15 and 28 survived. Mutant 5 was caught on the RTL of release
 1.2 and cannot be reached at the pins from release 1.3 (below). Mutant 15 is
-new to this draw: the bench reaches its case but reports no lost handle,
+new to this draw: the bench reached its case but reported no lost handle,
 because a core reset later in the same run marks every completion still in the
-block as lost, and it has no test yet in this release. Those of the top, run on the RTL with the register stage of the slice
+block as lost. A phase added after the release build catches it (below). Those of the top, run on the RTL with the register stage of the slice
 configuration bus and the copied core reset (``7a7e8b2``), catch 29 of 30 and
 19 of 20. That draw holds the same mutants as so02. With the RTL of release
 1.3 and the bench of this revision the top again catches 29 of 30 and 19 of
@@ -962,6 +973,14 @@ purpose.
      - equivalent at the pins for resets of the specified length;
        ``reset_core`` places a reset on every allocation of bank 0 and does
        not catch it (below)
+   * - slice
+     - all, 15 (release 1.3 draw)
+     - ``completion_head_take`` takes a completion with source field 6 or 7
+       and a handle while the release channel cannot accept its handle
+       (``source_release_ready || !completion_has_handle`` stuck at 1)
+     - caught
+     - ``errors``, tag-check drops beside bad source fields: a handle of
+       port 2 is never released
    * - slice
      - control, 91
      - ``request_release`` never holds a second handle
@@ -1027,6 +1046,22 @@ miss, and a simulation that printed the slice's release inputs showed the
 timeout taking the register two cycles after that miss. With the mutant
 applied to a copy of the release 1.3 RTL, all twelve runs pass, so it stays a
 survivor.
+
+Bad source beside tag-check drops (slice, all 15 of the release 1.3 draw).
+The completion release channel of a slice sends one handle a cycle and holds
+one more. A completion dropped at the tag check is never refused, so a
+completion with source field 6 or 7 must wait at the head of the completion
+queue while a handle is held and a drop is released beside it. The mutant
+takes that completion anyway, counts it in ``SRC_DROP_COUNT`` and loses its
+handle. The earlier ``errors`` phase with stray and bad-source completions
+for each owner reaches this case, but the core reset in the phases of
+Forwarded tag marks the completions still in the block as lost, so the lost
+handles went unreported (see Not checked). The last phase of ``errors``
+therefore comes after that reset and checks its own handles. With the mutant
+applied to a copy of the release 1.3 RTL, it fails with ``completion 7516
+(handle 1d5c, source field 7, via port 2) was not released on pb2_cp_rel``.
+With ``+errors=1000``, 331 of the 390 bad-source handles are not released,
+while both counters still match. The phase passes on the RTL of release 1.3.
 
 Counter bit 25 (slice, all 14). ``UR_COUNT`` counts decode misses, and each
 miss holds the own completion register for two cycles. Bit 25 first rises

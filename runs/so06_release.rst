@@ -132,3 +132,15 @@ mutants of its release 1.3 draw: 5 (unreachable from release 1.3, Verification
 document), 14 (needs the deposit of ``make bench-backdoor``), 28 (needs a
 one-cycle reset) and 15 survive; the test for 15 was added after this build
 (README). The stage-margin tables are in ``runs/stage_margins.rst``.
+
+CI (``.ci/run`` on a clean clone of ``94dc670``, which differs from this
+commit in documents alone, with an empty home folder and no input) passed in
+20.7 minutes. After the tag, the slice's function checks with the phase that
+catches mutant 15 (``signoff run signoff/upr_slice.toml --only
+lock,design,bench,mutants,coverage``) caught 27 of 30 and 20 of 20::
+
+   PASS  mutants      2 of 2 items passed, 334 s
+           note: survivor 5 (all): rtl/upr_handle_release.sv:37: request_release.first_valid stuck at 0 ...
+           note: survivor 14 (all): rtl/upr_event_counter.sv:23: bit 25 of the value after 'count <= 32'd0;' stuck at 0 ...
+           note: survivor 28 (all): rtl/upr_tag_allocator.sv:182: reset_n stuck at 1 in 'if (!reset_n) begin' ...
+

@@ -37,6 +37,17 @@ slice 4; both WNS within 15 ps), after five attempts. Every open item stands in
 Releases 1.2 (tag `v1.2`, commit `b5e6a41`), 1.1 (`v1.1`, `3465bc9`) and 1.0
 (`v1.0`, `6262e69`) had the release 1.2 tag check.
 
+**After the tag.** The release build's mutation check left one new survivor
+in the slice, mutant 15 of its draw (a completion with source field 6 or 7
+taken while the release channel could not accept its handle). The bench
+reached the case but a later core reset in the same run hid the lost handles,
+so the next commit adds a last phase to the `errors` run that checks them; it
+fails on the mutant applied to a copy of the RTL. The slice's function checks
+on that commit (`signoff run --only lock,design,bench,mutants,coverage`) catch
+27 of 30 and 20 of 20, with survivors 5, 14 and 28 as explained in the
+verification document. The design, the layout and the views are those of the
+release.
+
 ## Targets and results
 
 Every figure below comes from the release 1.3 build of commit `7cb27c7` (run
@@ -67,7 +78,7 @@ Every figure below comes from the release 1.3 build of commit `7cb27c7` (run
 | SLVT share, slice utilization, channels | <= 35%, about 52% at start, <= 12 um | top's own cells 32.0% SLVT (37.9% before the ECO gave cells back), slice 2.8%; 51.4%; 8.64 um (check-targets) | met |
 | Requests / completions per slice | 1000 per kcycle each | 1000 / 1000 | met |
 | Latency, ingress to egress | at most 11 cycles | 9 | met |
-| Mutants caught (all / control draw) | every survivor explained | slice 86.7% / 100%, top 96.7% / 95% | survivors listed in the verification document; slice survivor 15 of this draw gets a test after the tag (below) |
+| Mutants caught (all / control draw) | every survivor explained | slice 86.7% / 100%, top 96.7% / 95%; slice 90.0% / 100% with the phase added after the tag | survivors listed in the verification document |
 | Scan shift, reset X check | every chain, no X | pass at both levels | met |
 | Hand-off views read back | no error, no unmatched object | 30 sessions pass | met |
 | CI | near 20 minutes | 20.7 minutes on a clean clone of `94dc670` (empty home folder, no input), which differs from `7cb27c7` in documents alone | met |
