@@ -306,8 +306,9 @@ models document, and layout runs are recorded under ``runs/``.
      - ``make check-eco-roots``: on the routed release 1.2 top it brought
        ``clk_axil`` from 42.8 ps late to 3.0 ps early, and
        ``check-eco-roots-bad`` fails without the correction (run record
-       r17); it runs again on every release build among the project's
-       checks
+       r17). On the release 1.3 top it brought ``clk_axil`` from 45.8 to
+       0.3 ps late, and the release flow itself took a delay cell out of
+       the reference clock's root, 17.5 ps late (runs r17 and so06)
    * - F1
      - A completion for a waiting request reaches the tag check in the cycle
        of its allocation, of its grant ``G`` or in ``G+1``, on either bank.

@@ -141,3 +141,20 @@ sign-off ran on a corrected layout. Lateness at SS, where the top's registers
 are expected to come out a little late, is not judged. A root late by more than
 its chain holds, and a late slice tap, were not tried. A late slice tap is
 handled as before, by delaying the other five to it.
+
+Release 1.3
+-----------
+
+On the release 1.3 build (run so06) the correction ran in the flow itself: the
+reference clock's root came out 17.5 ps late at FF on the extracted top, and
+the ECO took one delay cell out of its chain and went on with its repairs, the
+shift-mode stage, the final stage and both sign-off runs, all of which
+passed::
+
+   before the ECO: clk_ref_delay18916_delay18917 -17.5 ps before the slices' registers at ff
+   ECO: clk_ref_delay18916_delay18917 after 1 delay cells taken out, 312.4 ps against 310.9 ps
+
+``make check-eco-roots``, which now runs among the project's checks, passed on
+that build's routed top::
+
+   PASS: the ECO brought clk_axil from 45.8 to 0.3 ps late, groups and roots within 10.0 ps, slices within 15.0 ps
