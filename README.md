@@ -69,7 +69,7 @@ Every figure below comes from the release 1.3 build of commit `7cb27c7` (run
 | Flat timing across the levels | >= 0, both modes at SS and FF | setup +18.2 ps, hold +9.1 ps (worst of both modes, SS and FF) | met |
 | Slice clock pins at the top | within 15 ps | 3.0 ps | met |
 | Clock slew, every clock pin, both levels, modes and corners | <= 120 ps (SDC) | slice 55.1 ps, top 93.7 ps (SS) | met |
-| Clock rule's spacing at the top | the rule's 64 nm on M6 and M7 | 40 nets, no wire closer (check-rule-spacing) | met; the sign-off's routing check holds such nets to the LEF's spacing only, so this own check stands in |
+| Clock rule's spacing at the top | the rule's 64 nm on M6 and M7 | 40 nets, no wire closer (check-rule-spacing) | pending (tool): the sign-off's routing check holds such nets to the LEF's spacing only, so this own check stands in (`signoff/pending`, row `rule_spacing`) |
 | Late clock root corrected by the ECO | within one delay step (10 ps) | `clk_axil` made 45.8 ps late on the routed top, 0.3 ps after the ECO (check-eco-roots); in the flow the reference clock's root, 17.5 ps late, lost one delay cell | met |
 | Completion for a request not yet forwarded | dropped, the request goes on | the release 1.2 case (errors run) fails on the release 1.2 RTL and passes; every case of the specification's table and of the review is a test | met |
 | Correlation, global route to extracted | 5% per path, WNS within 15 ps | slice: 4 of 500 over 5%, WNS 0.2 ps apart; top: 60 of 500 over 5%, WNS 3.9 ps apart | open after five attempts on the path count; WNS within 15 ps at both levels; the spine's long data nets and the slice's port buffer nets limit it (plan, section Layer values) |
