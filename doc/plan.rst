@@ -771,8 +771,9 @@ synthesized slice (at SS, before scan insertion, tools/synth.tcl) counted:
 ``HDM_RANGES`` is therefore 4. Each range costs about 206 flip-flops (the
 programmed registers and the decode copy) and 300 to 1,100 cells, which
 synthesis does not add up evenly. The slice is about 1% over its estimate at
-4 ranges; the flip-flops are about 450 over the plan's 4,700 because the tag
-state takes 7 bits for each of 256 tags.
+4 ranges, and 1.8% (24,431 cells) with the tag check of release 1.3, which
+adds no flip-flop; the flip-flops are about 450 over the plan's 4,700 because
+the tag state takes 7 bits for each of 256 tags.
 
 The top's own logic was estimated at 14,000 cells placed, about 8,000 from
 synthesis and the rest repeaters and port buffers. The whole block was planned
