@@ -135,7 +135,8 @@ one-cycle reset) and 15 survive; the test for 15 was added after this build
 
 CI (``.ci/run`` on a clean clone of ``94dc670``, which differs from this
 commit in documents alone, with an empty home folder and no input) passed in
-20.7 minutes. After the tag, the slice's function checks with the phase that
+20.7 minutes, and on ``97fabb7``, which adds the bench phase below, in 19.1
+minutes. After the tag, the slice's function checks with the phase that
 catches mutant 15 (``signoff run signoff/upr_slice.toml --only
 lock,design,bench,mutants,coverage``) caught 27 of 30 and 20 of 20::
 

@@ -81,7 +81,7 @@ Every figure below comes from the release 1.3 build of commit `7cb27c7` (run
 | Mutants caught (all / control draw) | every survivor explained | slice 86.7% / 100%, top 96.7% / 95%; slice 90.0% / 100% with the phase added after the tag | survivors listed in the verification document |
 | Scan shift, reset X check | every chain, no X | pass at both levels | met |
 | Hand-off views read back | no error, no unmatched object | 30 sessions pass | met |
-| CI | near 20 minutes | 20.7 minutes on a clean clone of `94dc670` (empty home folder, no input), which differs from `7cb27c7` in documents alone | met |
+| CI | near 20 minutes | 20.7 minutes on a clean clone of `94dc670` (empty home folder, no input), which differs from `7cb27c7` in documents alone, and 19.1 minutes on `97fabb7`, with the bench phase added after the tag | met |
 
 The stage-margin tables of the release build are in `runs/stage_margins.rst`,
 and the census of placed cells by cause, which explains the top's overrun of
