@@ -232,7 +232,13 @@ foreach line [split $annotation \n] {
   }
   if {$name eq "" || $section ne "unannotated"} continue
   incr listed
-  with_output_to_variable net_report {report_net [get_full_name [get_nets -of_objects [get_pins $name]]]}
+  # An output pin that no net joins, such as an unused adder carry, drives nothing
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net eq ""} {
+    incr unloaded
+    continue
+  }
+  with_output_to_variable net_report {report_net [get_full_name $net]}
   if {![regexp {Number of loads: (\d+)} $net_report -> loads]} {
     puts "ERROR: no load count for the net of $name"
     exit 1
