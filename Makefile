@@ -30,6 +30,13 @@ $(STAMP_DIR)/%.sha: % FORCE
 	@mkdir -p $(@D)
 	@sum=$$(sha1sum $< | cut -d' ' -f1); if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
 
+# The layout is built once, at the faster grade's constraints (1.10 GHz, core
+# clock 909 ps), and signed off at both grades. Synthesis reads them too.
+SLICE_SDC ?= constraints/upr_slice_1100_func.sdc
+SLICE_SHIFT_SDC ?= constraints/upr_slice_1100_shift.sdc
+TOP_SDC ?= constraints/upr_top_1100_func.sdc
+TOP_SHIFT_SDC ?= constraints/upr_top_1100_shift.sdc
+
 include tech/tech.mk
 include tools/tools.mk
 include flow/flow.mk
@@ -77,15 +84,21 @@ include scripts/checks.mk
 include scripts/fit.mk
 include scripts/views.mk
 
-# Every level from the sources to sign-off, the slice first
+# Every level from the sources to sign-off, the slice first, at both grades
 # A missed stage margin stops it; give MARGINS=report to run on and record the miss.
-# SIGNOFF_FLAGS passes options to both sign-off runs (--record, --release).
+# SIGNOFF_FLAGS passes options to every sign-off run (--record, --release).
+# The project's checks run at the layout's grade, and those that read the
+# functional constraints again at 1.06 GHz; both sets run before either fails.
 .PHONY: signoff signoff-slice signoff-top
 signoff: signoff-slice signoff-top
-	$(MAKE) -k checks
+	@$(MAKE) -k checks CHECK_GRADE=1100; fast=$$?; \
+	$(MAKE) -k checks-grade CHECK_GRADE=1060; slow=$$?; \
+	[ $$fast -eq 0 ] && [ $$slow -eq 0 ] || { echo "signoff: the project's checks failed at one grade or both"; exit 1; }
 
 signoff-slice: slice-final
 	$(SIGNOFF) run signoff/upr_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/upr_slice
+	$(SIGNOFF) run signoff/upr_slice_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/upr_slice_1100
 
 signoff-top: top-final signoff-slice
 	$(SIGNOFF) run signoff/upr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/upr_top
+	$(SIGNOFF) run signoff/upr_top_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/upr_top_1100

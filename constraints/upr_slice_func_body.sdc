@@ -1,7 +1,8 @@
-# Slice constraints, functional mode
+# Slice constraints, functional mode, for every grade
+# A grade's file sets upr_core_period, the core clock's period in ps, and sources this one.
 
 # Core clock
-create_clock -name core_clk -period 943 [get_ports clk_core]
+create_clock -name core_clk -period $upr_core_period [get_ports clk_core]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -38,30 +39,32 @@ set_input_delay {*}$core -min 0 $link_inputs
 set_output_delay {*}$core -max 450 $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
 
-# Crossbar requests and grants, north edge
+# Crossbar ports, north edge
+# Each crossbar port has a window inside the slice, in ps from the mean clock
+# arrival at its registers, the same at every grade: a request leaves within
+# its window, a grant or header in arrives a window ahead of the next edge.
+# The top takes what the period leaves between them. Plan, section Budgets.
+set request_window 224
+set grant_window 192
+set header_out_window 198
+set header_in_window 205
+
+# Requests and grants: the one-cycle request-grant loop
 set requests [get_ports {xrq_req_* xcp_req_*}]
 set grants [get_ports {xrq_gnt xcp_gnt xcp_gnt_local}]
-# Split of the one-cycle request-grant loop. A request must leave the slice by
-# 218 ps after the mean clock arrival and a grant may come 745 ps after it, so
-# the top has 527 ps between the two. The top's loop paths kept 91 ps of setup
-# slack at its final stage on release 1.3, while the grant window set the
-# slice's margin after its tree, so 15 ps of the top's share went to the grants.
-set_output_delay {*}$core -max 725 $requests
+set_output_delay {*}$core -max [expr {$upr_core_period - $request_window}] $requests
 set_output_delay {*}$core -min 0 $requests
-set_input_delay {*}$core -max 745 $grants
+set_input_delay {*}$core -max [expr {$upr_core_period - $grant_window}] $grants
 # The earliest grant at FF in the top came 32 ps after the slice's mean register
 # arrival. Less 10 ps of margin, hold is padded for 20 ps.
 set_input_delay {*}$core -min 20 $grants
 
-# Crossbar headers, north edge
+# Headers, crossing the crossbar in one cycle
 set headers_out [get_ports {xrq_out_* xcp_out_*}]
 set headers_in [get_ports {xrq_in_* xcp_in_*}]
-# The traversal's split leaves the slice 198 ps for a header out and 205 ps
-# for a header in. The top's traversal paths kept 79 ps after placement, 99 ps
-# after the tree and 41 ps extracted, and gave 17 ps of them.
-set_output_delay {*}$core -max 745 $headers_out
+set_output_delay {*}$core -max [expr {$upr_core_period - $header_out_window}] $headers_out
 set_output_delay {*}$core -min 0 $headers_out
-set_input_delay {*}$core -max 738 $headers_in
+set_input_delay {*}$core -max [expr {$upr_core_period - $header_in_window}] $headers_in
 # The earliest header input at FF in the top, the destination multiplexer's
 # valid register, came 22 ps after the slice's mean register arrival. Less 7 ps
 # of margin, hold is padded for 15 ps. The top's own hold check at the slice

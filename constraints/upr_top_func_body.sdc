@@ -1,10 +1,12 @@
-# Top constraints, functional mode
+# Top constraints, functional mode, for every grade
+# A grade's file sets upr_core_period, the core clock's period in ps, and sources this one.
 
 # Core clock
-create_clock -name core_clk -period 943 [get_ports clk_core]
+create_clock -name core_clk -period $upr_core_period [get_ports clk_core]
 
 # Register clock, divided by two from the core clock outside the block with rising edges aligned
-create_clock -name axil_clk -period 1886 [get_ports clk_axil]
+set upr_axil_period [expr {2 * $upr_core_period}]
+create_clock -name axil_clk -period $upr_axil_period [get_ports clk_axil]
 
 # Reference clock, asynchronous to both
 create_clock -name ref_clk -period 10000 [get_ports clk_ref]
@@ -66,11 +68,11 @@ set_output_delay {*}$core -min 0 $scan_outputs
 # Resets, west end
 # Each reset is asserted asynchronously into the two-stage synchronizer of its domain and
 # released through it, so only the wire from the port is bounded, to one period of that domain.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $upr_core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # The synchronizer's second stage absorbs a release near the clock edge, so removal is not checked.
 set_false_path -hold -from [get_ports rst_core_n]
 # The register-clock reset is bounded to one period of axil_clk, as above.
-set_max_delay 1886 -ignore_clock_latency -from [get_ports rst_axil_n]
+set_max_delay $upr_axil_period -ignore_clock_latency -from [get_ports rst_axil_n]
 # The synchronizer's second stage absorbs a release near the clock edge, so removal is not checked.
 set_false_path -hold -from [get_ports rst_axil_n]
 # The reference reset is bounded to one period of ref_clk, as above.
@@ -81,7 +83,7 @@ set_false_path -hold -from [get_ports rst_ref_n]
 # Reference to core crossing
 # The reference toggle enters the core domain through the two-flop synchronizer upr_sync. Its wire
 # is bounded to one core period, so that each toggle reaches the first stage within a cycle.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk]
+set_max_delay $upr_core_period -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk]
 # The clocks are unrelated, so a hold check across the synchronizer has no meaning.
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
 
@@ -90,6 +92,6 @@ set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
 # paths are the scan chains' lock-up latches into the reference flip-flops' scan inputs, which
 # shift mode times with one clock. They are bounded here to one core period like the crossing
 # above.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks {core_clk axil_clk}] -to [get_clocks ref_clk]
+set_max_delay $upr_core_period -ignore_clock_latency -from [get_clocks {core_clk axil_clk}] -to [get_clocks ref_clk]
 # Scan data into the reference domain is captured only in shift mode, so hold is not checked here.
 set_false_path -hold -from [get_clocks {core_clk axil_clk}] -to [get_clocks ref_clk]

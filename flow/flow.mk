@@ -6,11 +6,11 @@ LAYOUT_HOOKS ?= tools/hooks
 PYTHON ?= python3
 
 SLICE_NETLIST ?= $(BUILD)/upr_slice/synth/upr_slice.v
-SLICE_SDC ?= constraints/upr_slice_func.sdc
-SLICE_SHIFT_SDC ?= constraints/upr_slice_shift.sdc
+SLICE_SDC ?= constraints/upr_slice_1100_func.sdc
+SLICE_SHIFT_SDC ?= constraints/upr_slice_1100_shift.sdc
 TOP_NETLIST ?= $(BUILD)/upr_top/synth/upr_top.v
-TOP_SDC ?= constraints/upr_top_func.sdc
-TOP_SHIFT_SDC ?= constraints/upr_top_shift.sdc
+TOP_SDC ?= constraints/upr_top_1100_func.sdc
+TOP_SHIFT_SDC ?= constraints/upr_top_1100_shift.sdc
 
 LAYOUT_STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_power 6_scan 7_global_place 8_place
 LAYOUT_SETTINGS = flow/common.tcl flow/settings/kit.tcl flow/macro_plan.tcl flow/scan_cells.tcl \
@@ -38,7 +38,7 @@ layout-final: slice-final top-final
 
 # Stage chains
 define layout_chain
-$(BUILD)/$(1)/1_floorplan.odb: $(call src,flow/1_floorplan.tcl) $(2) $(call src,$(3))
+$(BUILD)/$(1)/1_floorplan.odb: $(call src,flow/1_floorplan.tcl) $(2) $(call src,$(3) constraints/$(1)_func_body.sdc constraints/upr_common.sdc)
 	@mkdir -p $(BUILD)/$(1)/logs
 	$(4) $(PNR_RUN) -log $(BUILD)/$(1)/logs/1_floorplan.log flow/1_floorplan.tcl
 	@! grep -E "\[WARNING STA-[0-9]+\] .* not found" $(BUILD)/$(1)/logs/1_floorplan.log || { echo "ERROR: a constraint matches nothing"; exit 1; }
@@ -93,7 +93,7 @@ $(BUILD)/$(1)/12_eco.odb: $(BUILD)/$(1)/11_detail_route.odb $(call src,flow/12_e
 	$(2) $(PNR_RUN) -log $(BUILD)/$(1)/logs/12_eco.log flow/12_eco.tcl
 
 # Hold of scan shift mode, which the stages before time only inside the level
-$(BUILD)/$(1)/12_shift_hold.odb: $(BUILD)/$(1)/12_eco.odb $(call src,flow/12_shift_hold.tcl flow/eco.tcl constraints/$(1)_shift.sdc)
+$(BUILD)/$(1)/12_shift_hold.odb: $(BUILD)/$(1)/12_eco.odb $(call src,flow/12_shift_hold.tcl flow/eco.tcl constraints/$(1)_shift.sdc constraints/$(1)_1100_shift.sdc)
 	$(2) $(PNR_RUN) -log $(BUILD)/$(1)/logs/12_shift_hold.log flow/12_shift_hold.tcl
 
 $(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/12_shift_hold.odb $(call src,flow/13_final.tcl)

@@ -90,7 +90,12 @@ proc reference_arrival {clock pin} {
 # Write the constraints as read, with port budgets on reference pins
 set handoff $results/handoff
 file mkdir $handoff
-set referenced $handoff/${level}_${mode}_${corner}_referenced.sdc
+# A grade other than 1.06 GHz names its constraints views
+set grade ""
+if {[info exists ::env(FLOW_VIEW_GRADE)] && $::env(FLOW_VIEW_GRADE) ne ""} {
+  set grade _$::env(FLOW_VIEW_GRADE)
+}
+set referenced $handoff/${level}${grade}_${mode}_${corner}_referenced.sdc
 write_sdc $referenced
 
 # Join the continued lines
@@ -151,9 +156,9 @@ foreach command $commands {
 }
 
 # Write the resolved constraints
-set written $views/${level}_${mode}_$corner.sdc
+set written $views/${level}${grade}_${mode}_$corner.sdc
 set handle [open $written w]
-puts $handle "# $level, $mode mode, $corner corner, port budgets resolved from the clock arrival at this corner"
+puts $handle "# $level, $mode mode, $corner corner, grade [expr {$grade eq {} ? {1.06 GHz} : {1.10 GHz}}], port budgets resolved from the clock arrival at this corner"
 puts $handle [join $resolved \n]
 close $handle
 puts "resolved $count port budgets on [array size arrivals] reference pins into $written"

@@ -125,13 +125,21 @@ def port_constraints(sdc, path):
     return len(kept)
 
 
+def library_mode(mode):
+    """The mode of the timing model that a grade's constraints go with (1100_func: func)."""
+    return mode.split("_")[-1]
+
+
 def sessions(args, views):
-    """Every session of the check as (part, level, mode, corner)."""
+    """Every session of the check as (part, level, mode, corner). A grade's constraints
+    views are read as the mode GRADE_MODE."""
     jobs = []
     for level in LEVELS:
         for mode in args.modes:
             for corner in args.corners:
                 jobs.append(("constraints", level, mode, corner))
+                for grade in args.grades:
+                    jobs.append(("constraints", level, f"{grade}_{mode}", corner))
                 jobs.append(("model", level, mode, corner))
                 if level == "upr_slice":
                     jobs.append(("context", level, mode, corner))
@@ -146,7 +154,7 @@ def run_session(args, views, job):
     out = Path(args.out)
     tech = Path(args.build) / "tech"
     lefs = read_list(tech / "lefs.txt")
-    slice_lib = views("upr_slice", f"upr_slice_{mode}_{corner}.lib")
+    slice_lib = views("upr_slice", f"upr_slice_{library_mode(mode)}_{corner}.lib")
     environment = dict(os.environ, CHECK_PART=part, CHECK_LEVEL=level, CHECK_MODE=mode, CHECK_CORNER=corner,
                        CHECK_THREADS=str(args.threads), CHECK_LIBS=str(tech / f"libs_{corner}.txt"))
     faults = []
@@ -225,6 +233,8 @@ def main():
     parser.add_argument("--pnr", required=True, help="command that runs a Tcl timing script")
     parser.add_argument("--out", required=True)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--grades", nargs="*", default=["1100"],
+                        help="grades besides 1.06 GHz whose constraints views are read too")
     parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
     parser.add_argument("--only", nargs="+", help="sessions to run, as part:level:mode:corner")
     parser.add_argument("--replace", nargs="+", default=[], metavar="VIEW=FILE",
@@ -250,7 +260,7 @@ def main():
     needed = set()
     for part, level, mode, corner in jobs:
         needed.update(views(level, name) for name in
-                      (f"{level}.lef", f"{level}_{mode}_{corner}.lib", f"{level}_{mode}_{corner}.sdc",
+                      (f"{level}.lef", f"{level}_{library_mode(mode)}_{corner}.lib", f"{level}_{mode}_{corner}.sdc",
                        f"{level}_{corner}.spef"))
         if part == "context":
             needed.update(views("upr_top", name) for name in

@@ -9,6 +9,15 @@ MACRO_MODELS := sim/fakeregfile_128x64.sv
 CLOCK_SPREAD_LIMIT_PS ?= 15
 CORRELATION_PATHS ?= 500
 
+# Grade of the checks that read the functional constraints: 1100 (core clock
+# 909 ps, the layout's own) or 1060 (943 ps). Each grade writes its own folder.
+CHECK_GRADE ?= 1100
+grade_suffix = $(if $(filter 1060,$(CHECK_GRADE)),,_$(CHECK_GRADE))
+grade_sdc = FLOW_SDC=constraints/$(1)$(grade_suffix)_func.sdc FLOW_SHIFT_SDC=constraints/$(1)$(grade_suffix)_shift.sdc
+GRADE_CHECKS := $(CHECKS)/grade_$(CHECK_GRADE)
+SLICE_CHECK_ENV = $(SLICE_ENV) $(call grade_sdc,upr_slice)
+TOP_CHECK_ENV = $(TOP_ENV) $(call grade_sdc,upr_top)
+
 # Final views once the layout reaches them, placed views until then
 final = $(BUILD)/$(1)/final/$(1)
 have_final = $(and $(wildcard $(call final,upr_slice).v),$(wildcard $(call final,upr_top).v))
@@ -61,16 +70,16 @@ check-targets: $(call check_def,upr_slice) $(call check_def,upr_top) $(BUILD)/up
 # Clock arrival at the six slices. Before the tree exists this runs on the
 # placed top with ideal clocks, and fails.
 check-clock-arrival:
-	@mkdir -p $(CHECKS)/clock
+	@mkdir -p $(GRADE_CHECKS)/clock
 	@if [ -f $(call final,upr_top).odb ]; then \
-	  echo "check-clock-arrival: final top"; \
-	  $(TOP_ENV) CHECK_DB=$(call final,upr_top).odb CHECK_SPEF=$(call final,upr_top)_ss.spef \
+	  echo "check-clock-arrival: final top, grade $(CHECK_GRADE)"; \
+	  $(TOP_CHECK_ENV) CHECK_DB=$(call final,upr_top).odb CHECK_SPEF=$(call final,upr_top)_ss.spef \
 	    CHECK_SKEW_LIMIT=$(CLOCK_SPREAD_LIMIT_PS) \
-	    $(PNR_RUN) -log $(CHECKS)/clock/arrival.log scripts/slice_clock_arrival.tcl; \
+	    $(PNR_RUN) -log $(GRADE_CHECKS)/clock/arrival.log scripts/slice_clock_arrival.tcl; \
 	else \
 	  echo "check-clock-arrival: no final top, dry run on the placed top"; \
-	  $(TOP_ENV) CHECK_DB=$(BUILD)/upr_top/8_place.odb CHECK_SKEW_LIMIT=$(CLOCK_SPREAD_LIMIT_PS) \
-	    $(PNR_RUN) -log $(CHECKS)/clock/arrival.log scripts/slice_clock_arrival.tcl; \
+	  $(TOP_CHECK_ENV) CHECK_DB=$(BUILD)/upr_top/8_place.odb CHECK_SKEW_LIMIT=$(CLOCK_SPREAD_LIMIT_PS) \
+	    $(PNR_RUN) -log $(GRADE_CHECKS)/clock/arrival.log scripts/slice_clock_arrival.tcl; \
 	fi
 
 # Flat timing across both levels. Until extracted parasitics exist, the
@@ -84,17 +93,18 @@ $(CHECKS)/flat/%_place.spef: $(BUILD)/%/8_place.odb scripts/estimate_spef.tcl
 FLAT_TIMING_JOBS ?= 2
 FLAT_TIMING_THREADS ?= 2
 FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --jobs $(FLAT_TIMING_JOBS) --libs '$(BUILD)/tech/libs_{corner}.txt' \
+  --sdc 'constraints/upr_top$(grade_suffix)_{mode}.sdc' \
   --pnr "$(PNR) -exit -no_splash -threads $(FLAT_TIMING_THREADS)"
 
 ifeq ($(CHECK_VIEW),final)
 check-flat-timing:
-	$(FLAT_TIMING) --out $(CHECKS)/flat/final \
+	$(FLAT_TIMING) --out $(GRADE_CHECKS)/flat/final \
 	  --top-netlist $(call final,upr_top).v --slice-netlist $(call final,upr_slice).v \
 	  --top-spef '$(call final,upr_top)_{corner}.spef' --slice-spef '$(call final,upr_slice)_{corner}.spef'
 else
 check-flat-timing: $(CHECKS)/netlists/upr_slice_place.v $(CHECKS)/netlists/upr_top_place.v \
   $(CHECKS)/flat/upr_slice_place.spef $(CHECKS)/flat/upr_top_place.spef
-	$(FLAT_TIMING) --out $(CHECKS)/flat/place --estimated \
+	$(FLAT_TIMING) --out $(GRADE_CHECKS)/flat/place --estimated \
 	  --top-netlist $(CHECKS)/netlists/upr_top_place.v --slice-netlist $(CHECKS)/netlists/upr_slice_place.v \
 	  --top-spef $(CHECKS)/flat/upr_top_place.spef --slice-spef $(CHECKS)/flat/upr_slice_place.spef
 endif
@@ -104,10 +114,10 @@ endif
 # so two at a time on two threads each suffice.
 CLOCK_SLEW_JOBS ?= 2
 CLOCK_SLEW_THREADS ?= 2
-CLOCK_SLEW_OUT ?= $(CHECKS)/clock_slew
+CLOCK_SLEW_OUT ?= $(GRADE_CHECKS)/clock_slew
 CLOCK_SLEW_SESSIONS := $(foreach level,upr_slice upr_top,$(foreach corner,ss tt ff,$(foreach mode,func shift,$(level)-$(corner)-$(mode))))
 clock_slew_part = $(word $(2),$(subst -, ,$(1)))
-clock_slew_env = $(if $(filter upr_top,$(1)),$(TOP_ENV),$(SLICE_ENV))
+clock_slew_env = $(if $(filter upr_top,$(1)),$(TOP_CHECK_ENV),$(SLICE_CHECK_ENV))
 clock_slew_run = \
 	$(1) CHECK_DB=$(2) CHECK_SPEF=$(3) CHECK_CORNER=$(4) CHECK_MODE=$(5) CHECK_TABLE=$(6).tsv \
 	  $(PNR_RUN) -log $(6).log scripts/clock_slew.tcl > /dev/null; status=$$?; \
@@ -138,7 +148,7 @@ check-clock-slew:
 # end and the endpoint's transition. The global-route stage's own database gives a
 # second figure for information only, since the later repairs change its netlist.
 CORRELATION_BUILD ?= $(BUILD)
-CORRELATION_OUT ?= $(CHECKS)/correlation
+CORRELATION_OUT ?= $(GRADE_CHECKS)/correlation
 CORRELATION_THREADS ?= 4
 CORRELATION_ROUTED = $(CORRELATION_BUILD)/$(1)/10_global_route.odb
 correlation_final = $(CORRELATION_BUILD)/$(1)/final/$(1)
@@ -186,11 +196,11 @@ check-correlation:
 check-correlation-upr_slice check-correlation-upr_top: LAYOUT_THREADS = $(CORRELATION_THREADS)
 check-correlation-upr_slice:
 	@mkdir -p $(CORRELATION_OUT)
-	$(call correlation_level,upr_slice,$(SLICE_ENV))
+	$(call correlation_level,upr_slice,$(SLICE_CHECK_ENV))
 
 check-correlation-upr_top:
 	@mkdir -p $(CORRELATION_OUT)
-	$(call correlation_level,upr_top,$(TOP_ENV))
+	$(call correlation_level,upr_top,$(TOP_CHECK_ENV))
 
 # Each check seen to fail on a known bad input
 check-scan-bad: $(CHECKS)/sim/cells.v $(CHECKS)/netlists/upr_slice_place.v
@@ -345,8 +355,15 @@ endif
 # The set is fixed when make reads this file, so make signoff calls it anew once
 # the layouts stand. A check left waiting fails the target.
 checks: $(CHECKS_READY)
-	@echo "checks: passed $(CHECKS_READY)"
+	@echo "checks: passed $(CHECKS_READY) at grade $(CHECK_GRADE)"
 	@$(if $(CHECKS_WAITING),echo "checks: FAIL, not run for want of a final layout: $(CHECKS_WAITING)"; exit 1)
+
+# The checks that read the functional constraints, at one grade
+GRADE_CHECK_NAMES := check-clock-arrival check-flat-timing check-clock-slew check-correlation
+.PHONY: checks-grade
+checks-grade: $(filter $(GRADE_CHECK_NAMES),$(CHECKS_READY))
+	@echo "checks-grade: passed $(filter $(GRADE_CHECK_NAMES),$(CHECKS_READY)) at grade $(CHECK_GRADE)"
+	@$(if $(filter $(GRADE_CHECK_NAMES),$(CHECKS_WAITING)),echo "checks-grade: FAIL, not run for want of a final layout: $(filter $(GRADE_CHECK_NAMES),$(CHECKS_WAITING))"; exit 1)
 
 # Clock rebalancing of the ECO on the routed top, with one tap made late
 # by delay cells, by default the register clock's root at the head of its chain

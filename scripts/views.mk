@@ -30,6 +30,13 @@ $(VIEWS)/$(1)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final/$(1).odb $(VIEW_SOURCES) \
 	$(call view_env,$(1)) FLOW_SDC=constraints/$(1)_$(2).sdc FLOW_MODE=$(2) FLOW_CORNER=$(3) FLOW_VIEW_PART=constraints \
 	  $(PNR_RUN) -log $(call view_log,$(1),$(2)_$(3)_constraints) flow/handoff.tcl > /dev/null
 	$(call no_unmatched,$(call view_log,$(1),$(2)_$(3)_constraints))
+
+$(VIEWS)/$(1)/$(1)_1100_$(2)_$(3).sdc: $(BUILD)/$(1)/final/$(1).odb $(VIEW_SOURCES) \
+  $(call src,flow/settings/$(1).tcl constraints/$(1)_1100_$(2).sdc constraints/$(1)_$(2).sdc) $(call view_blocks,$(1),$(2),$(3))
+	@mkdir -p $$(@D)
+	$(call view_env,$(1)) FLOW_SDC=constraints/$(1)_1100_$(2).sdc FLOW_MODE=$(2) FLOW_CORNER=$(3) FLOW_VIEW_PART=constraints \
+	  FLOW_VIEW_GRADE=1100 $(PNR_RUN) -log $(call view_log,$(1),1100_$(2)_$(3)_constraints) flow/handoff.tcl > /dev/null
+	$(call no_unmatched,$(call view_log,$(1),1100_$(2)_$(3)_constraints))
 endef
 
 # Every view of one level
@@ -51,7 +58,8 @@ $(VIEWS)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final/$(1).odb
 	cp $(BUILD)/$(1)/final/$(1)_$$*.spef $$@
 
 VIEW_FILES_$(1) := $(addprefix $(VIEWS)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_physical.v \
-  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)_$(mode)_$(corner).lib $(1)_$(mode)_$(corner).sdc)) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)_$(mode)_$(corner).lib $(1)_$(mode)_$(corner).sdc \
+    $(1)_1100_$(mode)_$(corner).sdc)) \
   $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).spef))
 
 # The manifest is made again on every call, since the commit changes without the views

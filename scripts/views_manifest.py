@@ -27,7 +27,10 @@ def expected(level):
                 f"timing model of the {mode} mode in a session of {corner.upper()} libraries and parasitics alone, "
                 "outside drivers left out (write_timing_model)")
             steps[f"{level}_{mode}_{corner}.sdc"] = (
-                f"constraints of the {mode} mode as timed at {corner.upper()}, "
+                f"constraints of the {mode} mode at the 1.06 GHz grade as timed at {corner.upper()}, "
+                "port budgets resolved to plain delays (write_sdc)")
+            steps[f"{level}_1100_{mode}_{corner}.sdc"] = (
+                f"constraints of the {mode} mode at the 1.10 GHz grade as timed at {corner.upper()}, "
                 "port budgets resolved to plain delays (write_sdc)")
     for corner in CORNERS:
         steps[f"{level}_{corner}.spef"] = (

@@ -28,22 +28,22 @@ output_ns = [0.0, 0.450]
 [[timing.port]]
 name = "xrq_req_*"
 modes = ["func"]
-output_ns = [0.0, 0.725]
+output_ns = [0.0, 0.719]
 
 [[timing.port]]
 name = "xcp_req_*"
 modes = ["func"]
-output_ns = [0.0, 0.725]
+output_ns = [0.0, 0.719]
 
 [[timing.port]]
 name = "xrq_gnt"
 modes = ["func"]
-input_ns = [0.020, 0.745]
+input_ns = [0.020, 0.751]
 
 [[timing.port]]
 name = "xcp_gnt*"
 modes = ["func"]
-input_ns = [0.020, 0.745]
+input_ns = [0.020, 0.751]
 
 [[timing.port]]
 name = "xrq_out_*"
