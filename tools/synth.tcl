@@ -1,6 +1,6 @@
 # Synthesis with gatesyn
 
-lassign $argv top out threads
+lassign $argv top out threads sdc
 set tech build/tech
 
 proc lines {path} {
@@ -48,8 +48,8 @@ if {$top eq "upr_top"} {
   read_rtl -top $top {*}$sources
 }
 
-# Read the functional constraints
-read_sdc -read_dir /opt/signoff constraints/${top}_func.sdc
+# Read the functional constraints of the grade that the layout is built for
+read_sdc -read_dir /opt/signoff $sdc
 
 # Build, keeping the inner stages and hints that guide the equivalence check
 synthesize -stages $out/stages

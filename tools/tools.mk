@@ -13,16 +13,16 @@ EQCHECK ?= eqcheck
 SYNTH_THREADS ?= 8
 SYNTH_SOURCES := $(call src,tools/synth.tcl $(wildcard rtl/*.sv) constraints/upr_common.sdc)
 
-build/upr_slice/synth/upr_slice.v: $(SYNTH_SOURCES) $(call src,constraints/upr_slice_func.sdc) $(TECH_OUTPUTS)
+build/upr_slice/synth/upr_slice.v: $(SYNTH_SOURCES) $(call src,$(SLICE_SDC) constraints/upr_slice_func_body.sdc) $(TECH_OUTPUTS)
 	@mkdir -p $(@D)
 	@echo "synth: upr_slice, log in $(@D)/synth.log"
-	@$(GATESYN) tools/synth.tcl upr_slice $(@D) $(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@$(GATESYN) tools/synth.tcl upr_slice $(@D) $(SYNTH_THREADS) $(SLICE_SDC) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E "FLOW-040|^(cells|LVT|RVT|SLVT|macro|other|worst)" $(@D)/synth.log
 
-build/upr_top/synth/upr_top.v: $(SYNTH_SOURCES) $(call src,constraints/upr_top_func.sdc) $(TECH_OUTPUTS)
+build/upr_top/synth/upr_top.v: $(SYNTH_SOURCES) $(call src,$(TOP_SDC) constraints/upr_top_func_body.sdc) $(TECH_OUTPUTS)
 	@mkdir -p $(@D)
 	@echo "synth: upr_top, log in $(@D)/synth.log"
-	@$(GATESYN) tools/synth.tcl upr_top $(@D) $(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@$(GATESYN) tools/synth.tcl upr_top $(@D) $(SYNTH_THREADS) $(TOP_SDC) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E "FLOW-040|^(cells|LVT|RVT|SLVT|macro|other|worst)" $(@D)/synth.log
 
 .PHONY: synth synth-slice synth-top
