@@ -393,3 +393,22 @@ check-eco-roots-bad:
 	@grep -q "^FAIL: [^ ]*$(ECO_ROOTS_TAP)[^ ]* lies .* ps after the slices' registers" $(CHECKS)/bad/eco_roots/eco_roots.log || \
 	  { echo "check-eco-roots-bad: the late tap was not found"; exit 1; }
 	@echo "check-eco-roots-bad: the late tap failed without its correction, as it must"
+
+# Worst path of each path class after placement, the tree, global route and
+# extraction, at the layout's grade (a report, not a check)
+CLASS_PATH_STAGES := 8_place 9_cts 10_global_route final
+CLASS_PATH_SESSIONS := $(foreach level,upr_slice upr_top,$(foreach stage,$(CLASS_PATH_STAGES),$(level)-$(stage)))
+CLASS_PATHS := $(CHECKS)/class_paths
+.PHONY: class-paths $(addprefix class-paths-,$(CLASS_PATH_SESSIONS))
+$(addprefix class-paths-,$(CLASS_PATH_SESSIONS)): LAYOUT_THREADS = 2
+$(addprefix class-paths-,$(CLASS_PATH_SESSIONS)): class-paths-%:
+	@mkdir -p $(CLASS_PATHS)
+	@level=$(word 1,$(subst -, ,$*)); stage=$(word 2,$(subst -, ,$*)); \
+	$(if $(filter upr_top-%,$*),$(TOP_ENV),$(SLICE_ENV)) CHECK_STAGE=$$stage CHECK_TABLE=$(CLASS_PATHS)/$*.tsv \
+	  $(PNR_RUN) -log $(CLASS_PATHS)/$*.log scripts/class_paths.tcl > /dev/null || { tail -5 $(CLASS_PATHS)/$*.log; exit 1; }
+
+class-paths:
+	@$(MAKE) --no-print-directory -j 4 $(addprefix class-paths-,$(CLASS_PATH_SESSIONS))
+	@cat $(addprefix $(CLASS_PATHS)/,$(addsuffix .tsv,$(CLASS_PATH_SESSIONS))) | awk 'NR == 1 || $$1 != "level"' \
+	  > $(CLASS_PATHS)/classes.tsv
+	@echo "class-paths: $(CLASS_PATHS)/classes.tsv"
