@@ -80,6 +80,27 @@ ci-early: ci-flow
 ci-equiv: equiv-slice-placed
 
 ci-floorplan: slice-check
+# Lost-handle case of the slice's request release (outside CI and sign-off).
+# With free grants the case is reachable at the slice's pins and must be found;
+# with the miss interlock cut it must be found too; under the top's grant rule
+# the run is bounded to 20 core cycles and proves nothing beyond them.
+FORMAL_OUT ?= $(BUILD)/formal
+FORMAL_TIMEOUT ?= 1500
+.PHONY: formal-release
+formal-release:
+	@mkdir -p $(FORMAL_OUT)
+	@status=0; for task in free_bmc legal_bad legal_bmc; do \
+	  out=$$(realpath -m $(FORMAL_OUT))/$$task; \
+	  (cd formal && ulimit -v 8000000 && timeout $(FORMAL_TIMEOUT) sby -f -d $$out upr_release.sby $$task) \
+	    > $(FORMAL_OUT)/$$task.log 2>&1; \
+	  result=$$(grep -o "DONE ([A-Z]*" $(FORMAL_OUT)/$$task.log | tail -1 | cut -d'(' -f2); \
+	  case $$task:$$result in \
+	    free_bmc:FAIL|legal_bad:FAIL) echo "formal-release: $$task found the lost-handle case, as it must";; \
+	    legal_bmc:PASS) echo "formal-release: legal_bmc found no lost-handle case in 20 cycles (bounded, not a proof)";; \
+	    *) echo "FAIL: formal-release: $$task ended with '$${result:-no result}' (log $(FORMAL_OUT)/$$task.log)"; status=1;; \
+	  esac; \
+	done; exit $$status
+
 include scripts/checks.mk
 include scripts/fit.mk
 include scripts/views.mk

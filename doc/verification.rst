@@ -918,7 +918,7 @@ top 29 of 30 and 19 of 20. The sign-off draws its mutants from the RTL, so
 the draw changes with the RTL. In the release 1.3 build (run so06) the slice
 caught 26 of 30 of the ``all`` draw and 20 of 20 of the ``control`` draw, and
 mutants 5, 14, 15 and 28 survived. Mutant 5 was caught on the RTL of release
-1.2 and cannot be reached at the pins from release 1.3 (below). Mutant 15 is
+1.2, and by an argument and one simulation, not by proof, it cannot be reached at the pins from release 1.3 (below). Mutant 15 is
 new to this draw: the bench reached its case but reported no lost handle,
 because a core reset later in the same run marks every completion still in the
 block as lost. A phase added after the release build catches it (below). Those of the top, run on the RTL with the register stage of the slice
@@ -948,9 +948,10 @@ purpose.
        release comes with no discard beside it (``first_valid`` stuck at 0
        in the update of ``pending_valid``)
      - survives
-     - not reachable at the pins from release 1.3 (below). ``errors`` caught
-       it on the release 1.2 RTL, where a completion retired the tag of a
-       request that was never forwarded.
+     - not reachable at the pins from release 1.3, by an argument and one
+       simulation, not by proof (below). ``errors`` caught it on the
+       release 1.2 RTL, where a completion retired the tag of a request that
+       was never forwarded.
    * - slice
      - all, 6
      - ``request_source`` lets the wait register request in the cycle after
@@ -1046,6 +1047,21 @@ miss, and a simulation that printed the slice's release inputs showed the
 timeout taking the register two cycles after that miss. With the mutant
 applied to a copy of the release 1.3 RTL, all twelve runs pass, so it stays a
 survivor.
+
+That the mutant cannot be reached at the pins rests on this argument and that
+one simulation, and on nothing stronger. A property on the slice RTL was
+tried and not proven (``formal/``, ``make formal-release``). It asserts that
+``request_release`` never sees a decode-miss handle over a held handle with no
+discard beside it, out of reset, with the register files' read data left free.
+With the grant pins free the case is reachable at the slice's pins: a grant
+with no request ends a wait for an own completion whose register was never
+loaded since reset, and that completion retires a tag whose request still
+waits, so its discard later comes without a timeout. The top's arbiters never
+grant without a request. Under that rule a bounded run found no case in
+20 core cycles (23 in a longer run), and an unbounded proof (``abc pdr``,
+task ``legal_pdr``) was still undecided after 30 minutes, so it proves
+nothing. With the miss interlock of the own completion register cut, the
+bounded run finds the case, as it must.
 
 Bad source beside tag-check drops (slice, all 15 of the release 1.3 draw).
 The completion release channel of a slice sends one handle a cycle and holds
