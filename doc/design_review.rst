@@ -12,8 +12,14 @@ working hold, skew, wiring and current on the first layout built with the rule
 completion only once its request has been forwarded, was reviewed apart from
 its design against the requirements, the plan and the changed specification,
 with the cases worked cycle by cycle and simulated (F1 to F12); the protocol
-models, changed for the new rule, added two more (F13 and F14). Each row gives the failing case, its severity, the fix now in the
-specification and the test or run that covers it. Test names are runs of the
+models, changed for the new rule, added two more (F13 and F14). For release
+1.4 the budgets of the 1.10 GHz grade were recomputed apart from their
+derivation, against the requirements and the plan, and measured on a layout
+built at 909 ps (run g2 of run record r19, whose flow the release build
+repeats) with flat timing and slice sessions in which each slice port's own
+slack was spent on its port buffer (G1 to G10). Each row gives the failing
+case, its severity, the fix now in the specification or the plan and the test
+or run that covers it. Test names are runs of the
 testbench (``+test=NAME``), models are the protocol models of the Protocol
 models document, and layout runs are recorded under ``runs/``.
 
@@ -422,4 +428,95 @@ models document, and layout runs are recorded under ``runs/``.
      - The RTL stops offering the fence completion at that tick, and the
        model now does the same; exactly one completion reaches the fence.
      - ``timeouts``: fence-at-timeout phase; protocol model ``pipeline_full``
-
+   * - G1
+     - The crossbar windows do not add up as a contract at 909 ps. The flat
+       loop from ``u_slice0`` through ``xrq_req_valid``, the arbiter and
+       ``u_slice4`` ``xrq_gnt`` keeps 65.0 ps, and the slice alone keeps 55.0
+       and 58.1 ps on those ports. With both spent, so that the slice still
+       signs off at 0 ps, the loop reads -48.1 ps. The completion traversal
+       (``u_slice5`` to ``u_slice1``) falls from 60.6 to -58.8 ps the same
+       way. The top needs about 541 ps of the loop and 565 ps of a traversal,
+       against its shares of 493 and 506 ps, and the release 1.3 split
+       missed by 14 and 25 ps at 943 ps. The top's 62.9 ps at 943 ps was the
+       margin of the whole loop over the slices' real views, not of its
+       share.
+     - serious
+     - Windows narrower by 49 ps (loop) and 59 ps (traversal) would leave
+       the slice about 25 ps on these ports after its tree, against 40 ps.
+       The plan and the integration notes now state that the crossbar ports
+       close flat: the top times them over the routed slice's views at every
+       stage, and flat timing checks them at both grades. A slice change
+       counts only once the top and flat timing have run on it.
+     - flat timing at both grades in ``make signoff``; top sign-off at both
+       grades over the slice views
+   * - G2
+     - The top overruns the slice's fixed outside budgets of the link and
+       north-edge ports at both grades. Spending the slice's own slack, the
+       configuration bus to ``u_slice0`` (``cfg_wdata[7]``) misses by 153 ps,
+       ``fence_busy[5]`` by 142 ps and ``u_slice5`` ``lnk_cp_in_hdr[39]`` by
+       108 ps at SS, and hold at FF misses by 23 ps at ``u_slice1``
+       ``cfg_rdata[31]`` and 15 ps at ``u_slice0`` ``lnk_cp_out_credit``. The
+       top delivers the configuration bus about 655 ps after the slice's
+       mean arrival, against 500 ps.
+     - minor
+     - These ports also close flat, which the plan and the integration
+       notes state. Nothing fails, because the slice keeps 125 ps and more on
+       them.
+     - flat timing at both grades, func at SS and FF
+   * - G3
+     - Both tops took the slice's power and verdict from the newest slice
+       run with the same GDS, so the grade that ran last counted for both
+       (the 909 ps slice draws about 4.5% more current).
+     - minor
+     - Each top configuration names the slice run of its own grade.
+     - sign-off of ``upr_top`` and ``upr_top_1100``, power and ir
+   * - G4
+     - The Interface specification gives 943 and 1,886 ps only, and the
+       plan's Power section gave 2 mW per macro only.
+     - minor
+     - The plan gives each grade's periods and macro power. The
+       specification stays as it is, because the grade changes no cycle at
+       the pins, and the periods of both grades are in the plan and the
+       integration notes.
+     - plan, sections Clocks and resets and Power
+   * - G5
+     - Every window and its outside budget add up to 909 and 943 ps, and the
+       1.10 GHz configuration's budgets equal the constraints' delays.
+     - none
+     - none
+     - sign-off ``sdc`` of both grades; stage margins of run g2
+   * - G6
+     - On the 909 ps layout the earliest grant reaches a slice 69.2 ps after
+       its mean register arrival and the earliest header input 24.9 ps after
+       it, against hold pads of 20 and 15 ps. Hold does not depend on the
+       period.
+     - none
+     - The plan and the integration notes quote these figures in place of
+       the 32 and 22 ps of an earlier layout.
+     - flat timing at both grades, func at FF
+   * - G7
+     - ``axil_clk`` at 1,818 ps, the core to register clock paths (one core
+       period, +51.8 ps), the reset bounds (909 and 1,818 ps) and the
+       reference crossing (909 ps) all follow the grade.
+     - none
+     - none
+     - sign-off ``upr_top_1100`` slack and constrained; flat timing
+   * - G8
+     - The slice clock pins lie within 6.7 ps at SS and 5.9 ps at FF, and
+       the slice's port registers within 5.7 ps of its mean, against 15 ps
+       and the sign-off's 45.45 ps at 909 ps.
+     - none
+     - none
+     - ``check-clock-arrival`` at both grades; sign-off clocks
+   * - G9
+     - At the grade's power the slice drops 0.254% and 0.282% against 0.5%;
+       scaled from release 1.3 the top would drop about 1.32% and 1.13%
+       against 1.5%.
+     - none
+     - none
+     - sign-off ``upr_slice_1100`` and ``upr_top_1100`` ir
+   * - G10
+     - The top's own cells are 32.0% SLVT after the ECO, against 35%.
+     - none
+     - none
+     - ``check-targets``

@@ -19,11 +19,13 @@ check passes (``make checks``) except the correlation of global route with
 extraction, which misses at both levels, so the router is not yet signed off as
 a whole. Sign-off results and Known limits give the details.
 
-Release 1.3 changes the slice's tag check (Interface specification, Forwarded
-tag). The slice's LEF abstract is equal byte for byte to release 1.2's, so
-its outline, pins and obstructions are the same; its Liberty views, its GDS
-and the top's views and GDS change. The grant inputs of the slice now have
-745 ps of the request-grant loop instead of 760 ps (Slice ports).
+Release 1.4 adds a second speed grade. The same layout and views are signed
+off with a core clock of 943 ps (1.06 GHz) and of 909 ps (1.10 GHz). The
+layout was built and closed at 909 ps, so every path of the core clock has
+34 ps more at 1.06 GHz. Each grade has its own constraints for each mode (see
+Views). Latency, throughput and every outcome at the pins are the same at both
+grades. The outline, pins and macro placement of both levels are those of
+release 1.3.
 
 Clocks
 ------
@@ -33,19 +35,23 @@ Clocks
 
    * - Port
      - Clock (SDC)
-     - Period
+     - Period, 1.06 GHz
+     - Period, 1.10 GHz
      - At the pins
    * - ``clk_core``
      - ``core_clk``
      - 943 ps
+     - 909 ps
      - main clock of both levels
    * - ``clk_axil``
      - ``axil_clk``
      - 1,886 ps
+     - 1,818 ps
      - ``clk_core`` divided by two outside the block, rising edges aligned
        with those of ``clk_core``
    * - ``clk_ref``
      - ``ref_clk``
+     - 10 ns
      - 10 ns
      - asynchronous to both, any period of 10 ns or longer
 
@@ -193,8 +199,9 @@ request queue meanwhile, so ``clk_ref`` must run, ``rst_ref_n`` must be high and
 ``CTO_DIVIDER`` must not be 0 before the first request is forwarded.
 
 In functional mode each reset port is timed as a wire of at most one period of
-its own clock from the port to its synchronizer (943 ps, 1,886 ps and
-10,000 ps), with no removal check, because the synchronizer's second stage
+its own clock from the port to its synchronizer (at 1.10 GHz 909 ps,
+1,818 ps and 10,000 ps, at 1.06 GHz 943 ps, 1,886 ps and 10,000 ps), with no
+removal check, because the synchronizer's second stage
 absorbs a release near the clock edge. In shift mode ``test_mode`` bypasses
 the synchronizers, so the reset ports are timed like every other data port,
 except that hold is not checked into the synchronizers' own asynchronous pins.
@@ -296,59 +303,90 @@ You do not connect the slice's ports, but its views carry these budgets, and
 the top's views are built and checked over them. They count from the mean
 clock arrival at the slice's registers, and the crossbar ports split each
 one-cycle loop between the slice and the top (Implementation plan, section
-Budgets). The ``[[timing.port]]`` entries of ``signoff/upr_slice.toml`` hold
-the same windows.
+Budgets). A crossbar port keeps the same window inside the slice at both
+grades, so its outside budget differs by the 34 ps between the periods. The
+``[[timing.port]]`` entries of ``signoff/upr_slice.toml`` (1.06 GHz) and
+``signoff/upr_slice_1100.toml`` (1.10 GHz) hold the same windows.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Mode
-     - Input min, max (ps)
-     - Output min, max (ps)
+     - Input min, max (ps), 1.10 GHz
+     - Output min, max (ps), 1.10 GHz
+     - Input min, max (ps), 1.06 GHz
+     - Output min, max (ps), 1.06 GHz
    * - ``lnk_*``
      - func
+     - 0, 450
+     - 0, 450
      - 0, 450
      - 0, 450
    * - ``xrq_req_*``, ``xcp_req_*``
      - func
      -
-     - 0, 725
+     - 0, 685
+     -
+     - 0, 719
    * - ``xrq_gnt``, ``xcp_gnt``, ``xcp_gnt_local``
      - func
-     - 20, 745
+     - 20, 717
+     -
+     - 20, 751
      -
    * - ``xrq_out_*``, ``xcp_out_*``
      - func
      -
+     - 0, 711
+     -
      - 0, 745
    * - ``xrq_in_*``, ``xcp_in_*``
      - func
+     - 15, 704
+     -
      - 15, 738
      -
    * - every other data port
      - func
      - 0, 500
      - 0, 500
+     - 0, 500
+     - 0, 500
    * - ``xrq_gnt``, ``xcp_gnt``, ``xcp_gnt_local``
      - shift
+     - 20, 4,000
+     -
      - 20, 4,000
      -
    * - ``xrq_in_*``, ``xcp_in_*``
      - shift
      - 15, 4,000
      -
+     - 15, 4,000
+     -
    * - every other data port
      - shift
      - 0, 4,000
      - 0, 4,000
+     - 0, 4,000
+     - 0, 4,000
 
 The minimums of the crossbar inputs rest on their earliest change, measured in
-the top at FF as the Implementation plan gives it (section Budgets), 32 ps
-after the slice's mean register arrival for a grant and 22 ps for a header.
-The slice pads hold for 20 and 15 ps, and the top's own hold check at the
-slice pins covers the rest. Shift mode takes the same minimums, because the
+the top at FF as the Implementation plan gives it (section Budgets). On the
+release 1.4 layout a grant comes 69.2 ps after the slice's mean register
+arrival at the earliest and a header 24.9 ps. The slice pads hold for 20 and
+15 ps, and the top's own hold check at the slice pins covers the rest. Shift mode takes the same minimums, because the
 same trees clock the same registers in both modes.
+
+These budgets are the slice's own targets. They do not split the crossbar
+loops, the link-layer ports or the configuration bus into parts that each
+level meets alone: the top's part of the request-grant loop takes about
+541 ps at 909 ps against the 493 ps that the windows leave it, and it delivers
+the configuration bus about 655 ps after the slice's mean arrival. These paths
+close flat, because the top is timed over the routed slice's views and flat
+timing checks both levels together at both grades (Implementation plan,
+section Budgets). If you change the slice, run the top and flat timing again.
 
 Scan
 ----

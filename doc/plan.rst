@@ -2,7 +2,8 @@ Implementation plan
 ===================
 
 The router forwards unordered-I/O request and completion headers between the
-six x16 ports of a CXL 3 switch. It is built on ASAP7 at 1.06 GHz as two
+six x16 ports of a CXL 3 switch. It is built on ASAP7 as one layout that is
+signed off in two speed grades, 1.06 GHz and 1.10 GHz, and it has two
 levels: ``upr_slice``, one hardened partition placed six times (``u_slice0``
 to ``u_slice5``, one per port), and ``upr_top``, which holds the two 6x6 header
 crossbars with their arbiters, the fence-drain aggregation, the
@@ -115,25 +116,38 @@ Clocks and resets
 
    * - Clock
      - Port
-     - Period
+     - Period, 1.06 GHz grade
+     - Period, 1.10 GHz grade
      - Use
    * - ``core_clk``
      - ``clk_core``
      - 943 ps
+     - 909 ps
      - both levels
    * - ``axil_clk``
      - ``clk_axil``
      - 1886 ps
+     - 1818 ps
      - register interface; core clock divided by two outside the block,
        rising edges aligned, timed as synchronous
    * - ``ref_clk``
      - ``clk_ref``
      - 10 ns
+     - 10 ns
      - timeout reference, asynchronous
    * - ``scan_clk``
      - every clock port
      - 10 ns
+     - 10 ns
      - shift mode only
+
+Each grade has its own functional constraints at each level
+(``upr_slice_func.sdc`` and ``upr_top_func.sdc`` for 1.06 GHz,
+``upr_slice_1100_func.sdc`` and ``upr_top_1100_func.sdc`` for 1.10 GHz). They
+set the period and read one shared body per level, so both grades have the
+same exceptions, port windows and uncertainty (28 ps setup, 8 ps hold). Shift
+mode is the same at both grades. Synthesis and every stage of the layout read
+the 1.10 GHz constraints.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode``
 are 1 and ``scan_clk`` is applied to every clock port. In ``func`` both are 0 by
@@ -272,70 +286,124 @@ ECO brings it back within the step (run record r17).
 Budgets
 -------
 
-At SS, 0.63 V and 100 C, a cycle of 943 ps less 28 ps of setup uncertainty
-leaves 915 ps, of which the 5% OCV derate takes about 45 ps on a full path.
+The layout is built once, at the 1.10 GHz grade. At SS, 0.63 V and 100 C a
+cycle of 909 ps less 28 ps of setup uncertainty leaves 881 ps, of which the 5%
+OCV derate takes about 44 ps on a full path. The 1.06 GHz grade reads the same
+layout with 34 ps more on every core-clock path.
+
+A crossbar port of the slice has a window inside the slice that is the same at
+both grades. The top gets what the period leaves, so the 34 ps between the
+grades come out of the top's share of the crossbar loop and traversal. The
+link-layer and north-edge ports keep their outside budgets at both grades, so
+there the slice gives up the 34 ps, which those paths have to spare (the
+release 1.3 slice kept 143 ps on its link inputs and more than 130 ps on the
+other north-edge ports at 943 ps).
 
 .. list-table::
    :header-rows: 1
 
    * - Slice ports
      - Edge
-     - Outside the slice
-     - Inside the slice
+     - Window in the slice
+     - Outside, 1.10 GHz
+     - Outside, 1.06 GHz
    * - ``lnk_*``
      - south
+     - 459 ps (493 ps at 1.06 GHz)
      - 450 ps in and out
-     - 465 ps
+     - 450 ps in and out
    * - ``xrq_req_*``, ``xcp_req_*``
      - north
-     - 725 ps
-     - 190 ps, register to pin
-   * - ``xrq_gnt``, ``xcp_gnt``
+     - 224 ps, register to pin
+     - 685 ps
+     - 719 ps
+   * - ``xrq_gnt``, ``xcp_gnt``, ``xcp_gnt_local``
      - north
-     - 745 ps
-     - 170 ps, pin to register
+     - 192 ps, pin to register
+     - 717 ps
+     - 751 ps
    * - ``xrq_out_*``, ``xcp_out_*``
      - north
+     - 198 ps
+     - 711 ps
      - 745 ps
-     - 170 ps
    * - ``xrq_in_*``, ``xcp_in_*``
      - north
+     - 205 ps
+     - 704 ps
      - 738 ps
-     - 177 ps
    * - ``xrq_credit``, ``xcp_credit``, ``fence_*``, ``cto_tick``, ``cfg_*``,
        ``pb_*``, ``rst_n``
      - north
+     - 409 ps (443 ps at 1.06 GHz)
      - 500 ps, registered at both ends
-     -
+     - 500 ps, registered at both ends
+
+Each window includes the 28 ps of setup uncertainty. The top has 493 ps
+between a request and its grant at 1.10 GHz (527 ps at 1.06 GHz) and 506 ps
+for a header traversal (540 ps). The sign-off configuration of each grade
+(``upr_slice.toml``, ``upr_slice_1100.toml``) holds the slice's constraints
+to the outside budgets of its own column.
+
+The windows come from the release 1.3 paths, timed again at 909 ps. On that
+layout the top's loop paths kept 62.9 ps at 943 ps over the slice's views and
+its traversal paths 57.0 ps, so at 909 ps they would keep about 29 and 23 ps
+on the extracted layout, and less than 0 ps at global route, where they had
+25.9 and 30.2 ps. The slice's crossbar paths kept 32 to 37 ps against their
+windows at its final stage, and both figures belong to the same loops. The
+first 1.10 GHz build therefore kept the release 1.3 windows (218 ps for a
+request, 198 ps for a grant) and let the
+flow repair both levels at 909 ps. It met every stage margin of the top (74.3,
+45.3, 25.7 and 40.7 ps) and every one of the slice's but the tree's, where
+the request outputs kept 36.6 ps against 40 ps while the grants kept 49.3 ps.
+The register that selects the request pins (``pin_select``) both launches the
+request outputs and captures the grants, and the tree clocked it 35 ps after
+the mean arrival at the north edge. Six picoseconds moved from the grant
+window to the request window (224 and 192 ps), which leaves the top's share
+unchanged. The next build met every stage at both levels (run record r19).
+
+The windows are the slice's own targets, and they do not add up to a contract
+that each level could meet alone. On the 909 ps layout the flat loop keeps
+65.0 ps and the slice keeps 55.0 and 58.1 ps on the request and grant ports,
+so with the slice's port slack spent the loop would read -48.1 ps. The top's
+part of the loop takes about 541 ps and of a traversal about 565 ps, against
+the 493 and 506 ps that the windows leave it, and the release 1.3 split fell
+short in the same way at 943 ps (design review, G1). Windows narrow enough
+for the top would leave the slice about 25 ps on these ports after its tree,
+against 40 ps. The crossbar ports therefore close flat. The top's stages time
+them over the routed slice's views, flat timing checks them at both grades,
+and a change of the slice counts only once the top and flat timing have run
+on it. The link-layer and north-edge ports close the same way: the top
+delivers the configuration bus to ``u_slice0`` about 655 ps after the slice's
+mean arrival, where the slice's budget says 500 ps, and the slice keeps
+125 ps or more on those ports (G2).
 
 The budgets count from the mean clock arrival at the slice's registers. Every
 input may change at that arrival except the crossbar inputs, whose earliest
 change was measured in the top at FF (``scripts/slice_port_arrival.tcl`` on the
-final layout of the top). A grant came no earlier than 32 ps after the slice's
-mean register arrival and a header input no earlier than 22 ps after it, both
-from registers of the top's crossbar. The slice pads hold for 20 ps on the
-grants and 15 ps on the headers, and the top's own hold check at the slice
-pins covers the rest.
+final layout of the top). On the release 1.0 layout a grant came no earlier
+than 32 ps after the slice's mean register arrival and a header input no
+earlier than 22 ps after it, both from registers of the top's crossbar, and on
+the 909 ps layout of release 1.4 69.2 and 24.9 ps after it. The slice pads
+hold for 20 ps on the grants and 15 ps on the headers, and the top's own hold
+check at the slice pins covers the rest.
 
-The request and grant budgets inside the slice were first 135 and 85 ps, then
-150 and 135 ps, with 165 ps for each header. The slice's clock tree of about
-180 ps makes early and late arrivals differ by about 17% at SS, with no
+Before release 1.4 the windows were narrower. The request and grant budgets
+inside the slice were first 135 and 85 ps, because the slice's clock tree of
+about 180 ps makes early and late arrivals differ by about 17% at SS, with no
 pessimism removed against the reference register, and hold padding for FF
-costs two to three times its delay at SS, so the crossbar ports of the slice
-missed their stage margins (0.2 to 1.2 ps after the tree against 40 ps). The
-top's loop paths kept 126 ps after placement, 110 ps after the tree and 51 ps
-extracted, and its traversal paths 79, 99 and 41 ps, so both are split again:
-the slice now has 190 ps for a request, 155 ps for a grant, 170 ps for a header
-out and 177 ps for a header in. That leaves the top 542 ps for the request and
-grant (about 555 um of repeated wire at 0.42 to 0.62 ps/um and an arbiter of at
-most 7 gate levels) and about 538 ps for the traversal (up to 600 um of wire and
-the multiplexer), after the uncertainty and the OCV on the clock that the two
-slices do not share. The top's own ports are held to 380 ps for the link layers, 425 ps for
-the payload-buffer handles and 1,040 ps of the 1,886 ps AXI4-Lite period.
+costs two to three times its delay at SS. The crossbar ports of the slice then
+missed their stage margins, so the windows grew to 218 ps for a request, 198 ps
+for a grant and 198 and 205 ps for the headers by release 1.3. The top's
+share covers about 555 um of repeated wire at 0.42 to 0.62 ps/um and an
+arbiter of at most 7 gate levels for the loop, and up to 600 um of wire and the
+multiplexer for a traversal. The top's own ports are held to 380 ps for the
+link layers, 425 ps for the payload-buffer handles and 1,040 ps of the
+AXI4-Lite period, at both grades.
 
 Each stage of the flow must meet a setup margin before the next one starts:
 60 ps after placement, 40 ps after the clock tree, 20 ps after global route,
-and 0 ps on the extracted layout.
+and 0 ps on the extracted layout, all at 909 ps.
 
 Hold is repaired with a margin at every corner. The slice repairs to 10 ps
 after the tree and at global route, because flat timing read hold inside a
@@ -355,17 +423,12 @@ from one netlist to the next, so the margin after the tree swings with them.
 Two measures keep it. The stages after the tree and at global route speed up
 the hold buffers on every path short of the stage's setup margin after their
 repair, one cell at a time, while hold stays at the 10 ps margin (the ECO's
-``trim_hold``), because the repair picks its cells for hold alone. And
-release 1.3 moved 15 ps of the request-grant loop from the top to the slice:
-a grant may come 745 ps after the mean arrival instead of 760 ps, so the top
-has 527 ps between a request and its grant. The top's loop paths kept 91 ps
-of setup slack at its final stage with the first release 1.3 slice views (run
-record r18) and 62.9 ps on the release 1.3 build, and the top and flat timing
-time the loop as a whole. The slice
-then met 76.9, 49.0, 33.4 and 32.4 ps at its four stages. The same flow on
-the netlist without the forward-cycle retire term gave 28.6 ps after the tree,
-on a request output whose register came 32 ps late, so the margin after the
-tree still depends on where the tree puts these few registers.
+``trim_hold``), because the repair picks its cells for hold alone. And the
+split of the loop follows the tree. ``pin_select`` of each source launches
+the request outputs and captures the grants, so a late clock on it moves
+slack from one window to the other, and the 1.10 GHz windows were set with
+the tree's lateness at the north edge counted in. The margin after the tree
+still depends on where the tree puts these few registers.
 
 The stages before extraction time the functional constraints with scan enable
 free, so the scan paths inside each level are repaired under the functional
@@ -716,7 +779,9 @@ and repeat every 18 um, a sixth of the slices' 108 um step, so a VSS strap runs
 over the middle of every slice and a VDD strap 9 um east of it, which leaves
 1.6 um between a pad and the other rail's strap. The sign-off's IR analysis
 feeds each rail at three points on every finger (scripts/bump_sources.py
-writes them from the flow's bump list). Each macro counts 2 mW. The top's M7
+writes them from the flow's bump list). Each macro counts 2 mW at 1.06 GHz and
+2.1 mW at 1.10 GHz, and each grade's sign-off takes the power of its own
+workload at its own period. The top's M7
 straps join the slices' M6 pins to the M8 and M9 mesh. Because the analysis
 feeds each slice at its middle, a VDD and VSS pair of M7 straps straddles the
 middle of every slice, and the M8 straps lie 1.16 um from both rails' pin rows.
