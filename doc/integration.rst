@@ -10,14 +10,15 @@ slices. The slice views are delivered so that the top's own views can be
 checked. The Implementation plan derives both outlines (section Outline), and
 the Interface specification gives the function of every port.
 
-Every figure in these notes comes from the release 1.3 build, commit
-``7cb27c7`` (run so06), which ``make signoff SIGNOFF_FLAGS=--record`` built
+Every figure in these notes comes from the release 1.4 build, commit
+``0af724e`` (run so07), which ``make signoff SIGNOFF_FLAGS=--record`` built
 from a clean checkout, unless it names another run. In that build both levels
-pass the sign-off command, the slice on 28 checks and the top on 29, and the
-sign-off's release runs (``--release``) pass at both levels. Every project
-check passes (``make checks``) except the correlation of global route with
-extraction, which misses at both levels, so the router is not yet signed off as
-a whole. Sign-off results and Known limits give the details.
+pass the sign-off command at both grades, the slice on 28 checks and the top
+on 29, and the sign-off's release runs (``--release``) pass for all four
+configurations. Every project check passes at both grades except the
+correlation of global route with extraction, which misses at both levels, so
+the router is not yet signed off as a whole. Sign-off results and Known limits
+give the details.
 
 Release 1.4 adds a second speed grade. The same layout and views are signed
 off with a core clock of 943 ps (1.06 GHz) and of 909 ps (1.10 GHz). The
@@ -552,25 +553,33 @@ is outside this share.
    * - Level
      - Limit
      - Fed at
-     - VDD
-     - VSS
+     - VDD, 1.06 GHz
+     - VSS, 1.06 GHz
+     - VDD, 1.10 GHz
+     - VSS, 1.10 GHz
    * - ``upr_slice``
      - 0.5%
      - its M6 pins
-     - 0.31%
-     - 0.34%
+     - 0.24%
+     - 0.27%
+     - 0.25%
+     - 0.28%
    * - ``upr_top``
      - 1.5%
      - the bump feed points, with each slice drawing its current at the
        middle of its pins
-     - 1.26%
-     - 1.08%
+     - 1.27%
+     - 1.09%
+     - 1.32%
+     - 1.14%
 
-The top's drop is worst on VDD at ``u_slice1`` (8.8 mV) and on VSS at
-``u_slice0`` (7.6 mV), both within its share. Added to the slice's, the drop is
-1.57% on VDD and 1.42% on VSS, inside the 2% of the whole. The sign-off
-estimated 364.0 mW for the top under the testbench's workload at TT, of which
-349.8 mW is the six slices at 58.30 mW each.
+Each grade's sign-off takes the power of the testbench's workload at its own
+period, with each register file at 2.0 mW at 1.06 GHz and 2.1 mW at 1.10 GHz.
+At 1.10 GHz the top's drop is worst on VDD at ``u_slice1`` (9.3 mV) and on VSS
+at ``u_slice0`` (8.0 mV), both within its share. Added to the slice's, the drop
+is 1.57% on VDD and 1.42% on VSS, inside the 2% of the whole. The sign-off
+estimated 381.2 mW for the top at TT at 1.10 GHz, of which 366.8 mW is the six
+slices at 61.14 mW each, and 366.8 mW at 1.06 GHz with the slices at 58.82 mW.
 
 Views
 -----
@@ -604,10 +613,13 @@ timing sessions. ``<mode>`` is ``func`` or ``shift`` and ``<corner>`` is ``ss``,
    * - Parasitics
      - ``<level>_<corner>.spef``
      - copy of the final extraction
-   * - Constraints
+   * - Constraints, 1.06 GHz
      - ``<level>_<mode>_<corner>.sdc``
      - the mode's constraints as timed at that corner, with every port budget
        resolved to a plain delay
+   * - Constraints, 1.10 GHz
+     - ``<level>_1100_<mode>_<corner>.sdc``
+     - the same for the 1.10 GHz grade
    * - Manifest
      - ``MANIFEST.tsv``
      - size, SHA-256 and making step of every file, the commit, whether the
@@ -615,7 +627,8 @@ timing sessions. ``<mode>`` is ``func`` or ``shift`` and ``<corner>`` is ``ss``,
 
 The chip reads the router by ``upr_top.lef`` and the ``upr_top`` timing
 models, those of ``func`` for functional timing and those of ``shift`` for
-scan. Each model is written in a session with its own corner's libraries
+scan. The models are the same at both grades, because their arcs do not
+depend on the period; the constraints views differ by grade. Each model is written in a session with its own corner's libraries
 alone, so that it does not take another corner's clock-to-output. It leaves
 out the outside driving cell, which would otherwise count into every arc, and
 holds ``scan_en`` at its mode's value. The top's models are written over the
@@ -627,14 +640,14 @@ pin's clock arrival at that corner, late for ``-max`` and early for ``-min``,
 is added to an input budget and subtracted from an output budget.
 
 The views in ``build/views`` were written by ``make views`` on the release
-build after its sign-off. Their manifests name commit ``7cb27c7`` and final
+build after its sign-off. Their manifests name commit ``0af724e`` and final
 databases with the same SHA-256 as those of the release build, so every view
 was made from the release build's layout. The manifests also record one
 changed tracked file in the tree, ``runs/signoff.csv``, which the sign-off's
 ``--record`` option rewrites. The slice's shift-mode constraints among them
 give the crossbar inputs their current minimums of 20 and 15 ps.
 
-The read-back (``make check-views``) passed all 30 sessions on these views.
+The read-back (``make check-views``) passed all 42 sessions on these views.
 The table gives the top's worst hold slack in ps as each session read it,
 beside the figures of the release build's sign-off.
 
@@ -648,34 +661,37 @@ beside the figures of the release build's sign-off.
      - FF
    * - sign-off, full database
      - func
-     - +38.9
-     - +22.2
-     - +13.8
+     - +39.3
+     - +23.2
+     - +14.3
    * - written constraints, full database
      - func
-     - +39.1
-     - +22.7
-     - +14.3
+     - +39.8
+     - +23.5
+     - +14.6
    * - timing model
      - func
-     - +60.3
-     - +54.2
-     - +24.0
+     - +59.1
+     - +32.4
+     - +14.5
    * - sign-off, full database
      - shift
-     - +38.9
-     - +22.2
-     - +13.8
+     - +39.3
+     - +23.2
+     - +14.3
    * - written constraints, full database
      - shift
-     - +39.1
-     - +22.7
-     - +14.3
+     - +39.8
+     - +23.5
+     - +14.8
    * - timing model
      - shift
-     - -18.4
-     - -14.4
-     - -11.7
+     - -8.0
+     - -3.2
+     - +1.5
+
+Hold does not depend on the period, and the 1.10 GHz constraints views read
+the same hold as those of 1.06 GHz.
 
 The written constraints are timed on the flow's own extraction, which the
 views deliver, and sign-off extracts afresh. The two differ on the long wires
@@ -685,14 +701,14 @@ Budgets). The core clock then reaches the reference registers of the port
 budgets about 20 ps later in sign-off, and shift-mode hold at the inputs,
 which counts from those registers, reads that much better there. The flow
 repairs it on its own extraction to 10 ps, so the written constraints read
-shift hold at +14.3 ps at FF. Use the delivered parasitics with the written
+shift hold at +14.8 ps at FF. Use the delivered parasitics with the written
 constraints, and expect the inputs' shift hold about 20 ps lower than with
 parasitics extracted like the sign-off's.
 
 The layout tool's timing model leaves out path exceptions given with
 ``-through`` or ``-to``. The shift constraints exclude hold from the reset
 ports into the synchronizers' asynchronous pins with ``-to``, so the top's
-shift models read hold of -18.4, -14.4 and -11.7 ps at the reset
+shift models read hold of -8.0, -3.2 and +1.5 ps at the reset
 synchronizers, where the full database reads positive. Use the top's shift
 models only with that in mind. The functional models carry no such exception
 at the ports.
@@ -838,71 +854,94 @@ and those from 50 um on M4 and M5 (``long_net_layers`` in the top's settings).
 Sign-off results
 ----------------
 
-The table gives the figures that the sign-off command reported for each level
-in the release build. The top is timed with the slices' Liberty views, not
-flat. Slacks are worst slacks in ps, given for SS, TT and FF.
+The table gives the figures that the sign-off command reported for each
+configuration in the release build. The top is timed with the slices' Liberty
+views, not flat. Slacks are worst slacks in ps, given for SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``upr_slice``
+     - ``upr_slice_1100``
      - ``upr_top``
+     - ``upr_top_1100``
    * - Verdict
      - pass, 28 checks
+     - pass, 28 checks
+     - pass, 29 checks
      - pass, 29 checks
    * - Setup, func
-     - +34.1, +80.7, +102.1
-     - +34.4, +202.3, +234.6
+     - +40.6, +79.2, +100.1
+     - +40.6, +79.2, +100.1
+     - +89.2, +194.0, +224.3
+     - +55.2, +177.0, +207.3
    * - Hold, func
-     - +28.0, +16.3, +8.2
-     - +38.9, +22.2, +13.8
+     - +16.1, +11.6, +8.5
+     - +16.1, +11.6, +8.5
+     - +39.3, +23.2, +14.3
+     - +39.3, +23.2, +14.3
    * - Setup, shift
-     - +5,674.4, +5,763.4, +5,811.8
-     - +4,642.1, +4,730.8, +4,763.1
+     - +5,674.7, +5,772.1, +5,817.4
+     - the same
+     - +4,673.9, +4,722.5, +4,752.8
+     - the same
    * - Hold, shift
-     - +28.0, +16.3, +8.2
-     - +38.9, +22.2, +13.8
+     - +16.1, +11.6, +8.5
+     - the same
+     - +39.3, +23.2, +14.3
+     - the same
    * - IR drop, VDD and VSS
-     - 0.31%, 0.34%
-     - 1.26%, 1.08%
+     - 0.24%, 0.27%
+     - 0.25%, 0.28%
+     - 1.27%, 1.09%
+     - 1.32%, 1.14%
    * - Power at TT, testbench workload
-     - 58.3 mW
-     - 364.0 mW
+     - 58.8 mW
+     - 61.1 mW
+     - 366.8 mW
+     - 381.2 mW
    * - Placed standard cells
-     - 29,626
-     - 27,079
+     - 28,553
+     - 28,553
+     - 26,254
+     - 26,254
    * - Router and DRC violations
      - 0, 0
      - 0, 0
+     - 0, 0
+     - 0, 0
 
-The checks that do not apply are frozen inputs, antenna rules (the kit has
-none), rebuilt views, listed faults and the record, and in the slice also the
-levels below, since it holds no hardened block. The final stage drops the
-layout's placement regions, so the sign-off's placement legality check runs on
-the top and reads clean. The other placement items pass at both levels (every
-cell placed, inside the die, taps within 30 um).
+The slice's worst setup path is a grant input, whose window inside the slice
+is the same at both grades, so its setup slack is too. The checks that do not
+apply are frozen inputs, antenna rules (the kit has none), rebuilt views,
+listed faults and the record, and in the slice also the levels below, since it
+holds no hardened block. The final stage drops the layout's placement regions,
+so the sign-off's placement legality check runs on the top and reads clean.
+The other placement items pass at both levels (every cell placed, inside the
+die, taps within 30 um).
 
 Hold is repaired on the extracted layout to 5 ps in the slice and to 10 ps at
-the top (Implementation plan, section Budgets), which the FF hold of +7.3 and
-+11.8 ps reflects in both modes. Shift-mode hold at the inputs is repaired on
-the flow's own extraction in a stage of its own, so sign-off reads it well
-above the margin. Both levels met every setup margin of the flow's stages,
-after placement, after the tree, at global route and extracted: the slice with
-+76.9, +49.0, +33.4 and +32.4 ps and the top with +101.8, +47.2, +25.9 and
-+18.2 ps, against 60, 40, 20 and 0 ps (Stage margins of the release build).
+the top (Implementation plan, section Budgets), which the FF hold of +8.5 and
++14.3 ps reflects in both modes. Both levels met every setup margin of the
+flow's stages at 909 ps, after placement, after the tree, at global route and
+extracted: the slice with +71.9, +47.8, +35.9 and +40.4 ps and the top with
++84.9, +46.8, +27.0 and +39.0 ps, against 60, 40, 20 and 0 ps (Stage margins
+of the release build).
 
 The sign-off's DRC deck ran on a sample of windows, 36 of 110 in the slice
-and 234 of 1,170 at the top. The slice's mutation check caught 26 of 30
-mutants and 20 of 20 of the control draw. The top's passed with 29 of 30
-mutants caught and 19 of 20 of the control draw, and its search for
-differences that no output uses was killed (exit -9). The surviving mutants are
-listed in the Verification document (section Mutant survivors).
+and 234 of 1,170 at the top. At both grades the slice's mutation check caught
+27 of 30 mutants and 20 of 20 of the control draw, and the top's 29 of 30 and
+19 of 20. The surviving mutants are listed in the Verification document
+(section Mutant survivors).
 
-``make signoff`` runs the project's checks (``make -k checks``) once both
-levels have signed off. On the release build it passed every check except the
-correlation of global route with extraction, and so ended with an error, as it
-must while that target is missed. The table gives every check's result.
+``make signoff`` runs the project's checks once every level has signed off,
+all of them at 1.10 GHz (``make -k checks``) and those that read the
+functional constraints again at 1.06 GHz (``make -k checks-grade
+CHECK_GRADE=1060``). On the release build it passed every check except the
+correlation of global route with extraction at both grades, and so ended with
+an error, as it must while that target is missed. The table gives every
+check's result.
 
 .. list-table::
    :header-rows: 1
@@ -923,36 +962,39 @@ must while that target is missed. The table gives every check's result.
        400 cycles after reset, in the RTL and the final netlists
    * - ``check-targets``
      - pass
-     - SLVT share of 2.8% in the slice, 32.0% in the top's own cells and
-       6.7% with six slices, against 35%, a starting slice utilization of
-       51.4% against 52%, and channels of 8.64 um between the slices
+     - SLVT share of 5.4% in the slice, 32.0% in the top's own cells and
+       8.9% with six slices, against 35%, a starting slice utilization of
+       51.1% against 52%, and channels of 8.64 um between the slices
    * - ``check-bumps``
      - pass
      - 4,140 feed points match the bump list
-   * - ``check-clock-arrival``
+   * - ``check-clock-arrival``, both grades
      - pass
-     - slice clock pins 3.0 ps apart at SS, against 15 ps
-   * - ``check-clock-slew``
+     - slice clock pins 6.7 ps apart at SS, against 15 ps
+   * - ``check-clock-slew``, both grades
      - pass
      - every clock pin at SS, TT and FF in both modes within 120 ps, worst
-       55.1 ps in the slice (its first clock buffer) and 93.7 ps at the top
-       (a delay cell of slice tap 0), both at SS
+       55.5 ps in the slice (its first clock buffer) and 95.4 ps at the top
+       (the west trunk buffer), both at SS
    * - ``check-rule-spacing``
      - pass
      - 40 nets of the clock rule, every M6 and M7 wire at least 64 nm from
        the next
    * - ``check-eco-roots``
      - pass
-     - ``clk_axil``'s root made 45.8 ps late on the routed top, 0.3 ps late
+     - ``clk_axil``'s root made 49.8 ps late on the routed top, 5.3 ps early
        after the ECO's rebalancing, every group and root within 10 ps and the
        slice pins within 15 ps
-   * - ``check-flat-timing``
+   * - ``check-flat-timing``, both grades
      - pass
      - both modes at SS and FF, in the table below
-   * - ``check-correlation``
+   * - ``check-correlation``, 1.10 GHz
      - fail
-     - slice: 4 of the 500 worst paths more than 5% apart, WNS 0.2 ps apart;
-       top: 60 of 500, WNS 3.9 ps apart (limits 0 paths and 15 ps)
+     - slice: 9 of the 500 worst paths more than 5% apart, WNS 6.8 ps apart;
+       top: 52 of 500, WNS 0.9 ps apart (limits 0 paths and 15 ps)
+   * - ``check-correlation``, 1.06 GHz
+     - fail
+     - slice: 9 of 500, WNS 3.2 ps apart; top: 51 of 500, WNS 9.0 ps apart
 
 The flat timing check times the top's final netlist with six copies of the
 slice's, with the final extraction of both levels and propagated clocks, at SS
@@ -963,41 +1005,38 @@ and FF. Its worst slacks in ps are these.
 
    * - Mode
      - Corner
-     - Setup WNS
-     - Hold WNS
-     - Hold TNS
+     - Setup WNS, 1.06 GHz
+     - Setup WNS, 1.10 GHz
+     - Hold WNS, both grades
    * - func
      - SS
-     - +18.2
-     - +28.5
-     - 0.0
+     - +72.9
+     - +38.9
+     - +26.3
    * - func
      - FF
-     - +255.2
-     - +9.1
-     - 0.0
+     - +241.7
+     - +224.7
+     - +8.8
    * - shift
      - SS
-     - +4,617.4
-     - +28.5
-     - 0.0
+     - +4,668.5
+     - +4,668.5
+     - +26.3
    * - shift
      - FF
-     - +4,783.7
-     - +9.1
-     - 0.0
+     - +4,770.2
+     - +4,770.2
+     - +8.8
 
 Flat timing counts the port budgets from the same reference registers as
 sign-off and reads the top's worst paths on the flow's extraction. The worst
-hold in both modes at FF (+9.1 ps) lies inside a slice, at
-``u_slice3/tags.age[92][1]``. The worst setup (+18.2 ps at SS) is the top's own
-read-data path of the register block, from the spine register of slice 4's
-read data to ``u_reg_master.rdata_q[6]``, where the repair at global route
-left two pairs of small RVT inverters driving spine wires of up to 11 fF; sign-off reads
-the top's worst setup at +34.4 ps. On release
-1.0 flat timing missed shift-mode hold by up to 15.3 ps at the reset and
-register-address inputs, which the shift-mode stage of the flow now repairs
-(run record r15).
+hold in both modes at FF (+8.8 ps) lies inside a slice, in the decode copy of
+``u_slice3``. The worst setup at SS is a completion traversal, from the
+select register of destination 2's multiplexer to the header register of
+``u_slice2`` (+38.9 ps at 1.10 GHz, +72.9 ps at 1.06 GHz). The top's
+register-block read data, the worst path of release 1.3 (+18.2 ps at
+943 ps), keeps +51.8 ps at 909 ps on the extracted layout (run record r19).
 
 Known limits
 ------------
@@ -1008,13 +1047,18 @@ Known limits
    * - Limit
      - Effect on integration
    * - The correlation of global route and extraction (``check-correlation``)
-       misses at both levels: 4 and 57 of the 500 worst paths more than 5%
-       apart, and the top's WNS 19.8 ps apart.
+       misses at both levels and grades: 9 and 52 of the 500 worst paths
+       more than 5% apart at 1.10 GHz, with WNS within 15 ps.
      - The flow's estimates before extraction read the top's long data nets
        5% to 12% off in either direction (Implementation plan, section Layer
-       values). At global route the top's estimate is about 20 ps pessimistic,
-       so its repair there adds buffers that the extracted layout would not
-       need.
+       values). On the unrepaired layout the global-route estimate read the
+       traversal 171 ps worse than extraction did, and the extracted layout
+       still needs the repeaters of that stage's repair (run record r19).
+   * - The slice's port budgets are its own targets, not a split that each
+       level meets alone (design review, G1 and G2).
+     - The crossbar loops, the link-layer ports and the configuration bus
+       close flat. If you change the slice, time the top over its new views
+       and run flat timing at both grades.
    * - The sign-off's extraction joins long trunk wires into one resistor,
        and reads the core clock about 20 ps later at the reference registers
        of the port budgets than the flow's extraction.
@@ -1031,7 +1075,7 @@ Known limits
        an estimate.
    * - The kit has no layout of the register file.
      - The GDS holds the 36 register files as empty cells.
-   * - Each register file counts 2 mW in the power analysis.
+   * - Each register file counts 2 mW at 1.06 GHz and 2.1 mW at 1.10 GHz in the power analysis.
      - The power and IR drop figures are estimates.
    * - The constraints have a functional mode with ``test_mode`` low and a
        shift mode with ``scan_en`` high, and no capture mode.

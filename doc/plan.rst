@@ -842,10 +842,13 @@ the tag state takes 7 bits for each of 256 tags.
 
 The top's own logic was estimated at 14,000 cells placed, about 8,000 from
 synthesis and the rest repeaters and port buffers. The whole block was planned
-at about 158,000 placed cells. Placed and routed, it holds 204,871: six slices
-of 29,632 and the top's 27,079. ``scripts/cell_census.py`` counts a final DEF's
-cells by the step that added them (release 1.3 build; the top of release 1.2
-in brackets):
+at about 158,000 placed cells. Placed and routed, release 1.4 holds 197,572:
+six slices of 28,553 and the top's 26,254 (``check-targets``). Synthesis at
+909 ps gave the slice 23,814 cells and the top 9,231 (release 1.3 at 943 ps:
+24,431 and 9,186), with 5,157 and 1,260 flip-flops. ``scripts/cell_census.py``
+counts a final DEF's cells by the step that added them (release 1.4 build; the
+top of release 1.3 in brackets). It counts six cells more in the slice than the
+sign-off does.
 
 .. list-table::
    :header-rows: 1
@@ -854,39 +857,41 @@ in brackets):
      - Slice
      - Top
    * - Synthesized logic, after the layout's restructuring
-     - 24,433
-     - 9,225 (9,225)
+     - 23,648
+     - 9,238 (9,225)
    * - Port buffers, one for every signal port
-     - 1,197
-     - 3,434 (3,430)
+     - 1,195
+     - 3,443 (3,434)
    * - Hold cells
-     - 2,544
-     - 2,502 (2,229)
+     - 2,371
+     - 2,514 (2,502)
    * - Repeaters and slew repair
-     - 1,236
-     - 11,691 (10,844)
+     - 1,154
+     - 10,832 (11,691)
    * - Clock tree, taps and delay cells
-     - 222
-     - 220 (231)
+     - 191
+     - 220 (220)
    * - Scan lock-up latches
      - 0
      - 7 (7)
    * - Placed standard cells
-     - 29,632
-     - 27,079 (25,966)
+     - 28,559
+     - 26,254 (27,079)
 
 The top's overrun is wire and ports, not function. About 1,620 crossbar wires
 cross the spine's middle and run up to 600 um at a repeater spacing of about
 100 um, which accounts for most of the repeaters. Release 1.2 added about
-4,300 of them and release 1.3, with the new slice views, another 850. With the
-clock trunk estimated at its extraction, the global-route stage reads the
-crossbar paths about 20 ps worse than extraction and repairs them to its 25 ps
-target with buffers that the extracted layout would largely not need (section
-Layer values). Those repairs also take SLVT cells: on release 1.3 they left
-37.9% of the top's own cells SLVT, over the 35% limit, so the ECO swaps cells
-that keep at least 30 ps of setup slack back to LVT until the share is 32%
-(1,587 cells on the release 1.3 build). The twins differ only in the implant,
-so no wire moves. The 3,434 port buffers
+4,300 of them and release 1.3, with the new slice views, another 850, and
+release 1.4 at 909 ps has 860 fewer than release 1.3. Placement adds 7,409 and
+global route 3,423. The global-route estimate reads the unrepaired crossbar
+nets far worse than extraction (section Layer values), but a build without
+the setup repair of global route extracted at -13.6 ps, so the extracted
+layout needs those repeaters (run record r19). The repairs also take SLVT
+cells: on release 1.4 they left 36.6% of the top's own cells SLVT (37.9% on
+release 1.3), over the 35% limit, so the ECO swaps cells that keep at least
+30 ps of setup slack back to LVT until the share is 32% (1,200 cells on the
+release 1.4 build). The twins differ only in the implant,
+so no wire moves. The 3,443 port buffers
 are one for each of the top's signal ports, which sign-off requires. The hold
 cells pad the link-layer inputs, which feed the slices' registers directly, and
 hold repair on the extracted layout to its 10 ps margin, and 5 of them delay

@@ -239,3 +239,53 @@ detailed router's marker count, and area the standard-cell area in um2.
      - 0
      - 0
      - -
+   * - r19
+     - ``fc554b1`` with windows 218 / 198 ps
+     - slice
+     - GDS at 909 ps (run g1), tree stage 36.6 ps against 40
+     - +35.9
+     - 0.0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - -
+   * - r19
+     - ``fc554b1`` with windows 218 / 198 ps
+     - top
+     - GDS at 909 ps (run g1)
+     - +40.7
+     - 0.0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - -
+   * - r19
+     - ``fc554b1``
+     - slice
+     - GDS at 909 ps (run g2)
+     - +40.4
+     - 0.0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 4030
+   * - r19
+     - ``fc554b1``
+     - top
+     - GDS at 909 ps (run g2)
+     - +39.0
+     - 0.0
+     - +14.6 (FF)
+     - 0
+     - 0
+     - 2919
+   * - r19
+     - ``fc554b1``, no setup repair at global route
+     - top
+     - detailed route and extraction (run g3)
+     - -13.6
+     - -
+     - +12.8 (FF)
+     - -
+     - -
+     - -

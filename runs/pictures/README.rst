@@ -48,16 +48,16 @@ were grouped as follows:
      - Nearest
      - No group
    * - ``upr_slice``
-     - 28,950
-     - 7,204
-     - 20,364
-     - 1,381
+     - 28,553
+     - 7,164
+     - 20,009
+     - 1,379
      - 1
    * - ``upr_top``
-     - 25,966
-     - 4,867
-     - 12,605
-     - 8,425
+     - 26,254
+     - 4,866
+     - 12,697
+     - 8,622
      - 69
 
 In the slice picture the link-layer ports (``lnk_*``) are on the south edge
@@ -69,7 +69,7 @@ Sources
 -------
 
 All three pictures were drawn by the commands of ``layout-pictures`` in the
-release 1.3 build of commit ``7cb27c7`` (run so06), from
+release 1.4 build of commit ``0af724e`` (run so07), from
 ``build/upr_slice/final/upr_slice.def``, ``build/upr_top/final/upr_top.def``
 and, for the top, the slice's abstract ``build/upr_slice/views/upr_slice.lef``.
 ``upr_top_spine_channel.png`` is the window x 222 to 422 um, y 65 to 175 um,
