@@ -42,6 +42,14 @@ include path and a time scale of 1 ns / 1 ps. You select a run with plusargs:
    * - ``+verbose=N``
      - 1 prints every header event, 2 also the pins of port 0 each cycle
 
+The sign-off adds ``+period_ns`` from the design description of each grade,
+0.943 for 1.06 GHz and 0.909 for 1.10 GHz, so the twelve runs, the netlist
+runs and the mutants run at each grade's period. The bench counts cycles, and
+the timeout reference of 100 MHz is asynchronous to the core clock, so only
+the number of core cycles between ticks changes. In the release 1.4 build both
+grades passed every run with a latency of 9 cycles and 1000 requests and 1000
+completions per kcycle, and caught the same mutants.
+
 If you define ``UPR_TB_BACKDOOR`` when you build the bench, the ``registers``
 run also deposits a count into the ``UR_COUNT`` counter of slice 0 (see Mutant
 survivors). That phase names a register inside the RTL, so it runs on the RTL
@@ -925,7 +933,10 @@ block as lost. A phase added after the release build catches it (below). Those o
 configuration bus and the copied core reset (``7a7e8b2``), catch 29 of 30 and
 19 of 20. That draw holds the same mutants as so02. With the RTL of release
 1.3 and the bench of this revision the top again catches 29 of 30 and 19 of
-20, with the same survivors.
+20, with the same survivors. In the release 1.4 build (run so07), whose RTL
+and bench are those of release 1.3 with the phase added after its tag, the
+slice caught 27 of 30 and 20 of 20 at both grades, with survivors 5, 14 and 28,
+and the top 29 of 30 and 19 of 20.
 
 The table lists every survivor of these runs, by level, draw and number, with
 the check that now catches it or the reason why none does. It also lists slice
