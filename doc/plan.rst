@@ -440,7 +440,7 @@ and delays each input that lies within the ECO's hold margin right behind its
 port buffer, and each output that falls short right ahead of its port
 buffer. The delay lengthens that port's functional paths too, which the final
 stage times against its 0 ps margin. The padded outputs so far are the
-register interface's, which have 1,040 ps of their 1,886 ps period. Repair at the
+register interface's, which have 1,040 ps of their 1,818 ps period at 1.10 GHz. Repair at the
 endpoints padded the resets' bypass trees, which the functional paths from the
 synchronizers share, with 320 cells and cost those paths 27 ps of setup.
 
