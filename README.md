@@ -24,9 +24,9 @@ constraints per mode (plan, sections Clocks and resets and Budgets; run record
 r19). The RTL, the testbench, the outlines, the pins and the macro placement
 are those of release 1.3, and the slice's LEF abstract is equal byte for byte
 to release 1.3's. The slice's crossbar ports have windows that are the same at
-both grades; 6 ps moved from the grant window to the request window, where the
-tree's late clock on the register that launches requests and captures grants
-had left the slice's tree stage 3.4 ps short at 909 ps. A review of the grade's
+both grades. Six picoseconds moved from the grant window to the request
+window, where the tree's late clock on the register that launches requests and
+captures grants had left the slice's tree stage 3.4 ps short at 909 ps. A review of the grade's
 budgets found that the crossbar windows and the slice's fixed outside budgets
 do not split the loops into parts that each level meets alone, so those paths
 close flat, as flat timing checks at both grades (design review, G1 and G2).
@@ -41,9 +41,10 @@ runs are in `runs/`. Earlier releases: 1.3 (tag `v1.3`, commit `7cb27c7`),
 **After the build.** The commits after `0af724e` add documents, run records,
 pictures, the recorded sign-off figures and the bounded formal check of the
 slice's request release (`make formal-release`, a new target that the build
-does not use). The verification document now says plainly that slice mutant 5
-survives on an argument and one simulation, not on a proof: the unbounded
-proof was undecided after 30 minutes.
+does not use). The verification document now says plainly that the claim that
+slice mutant 5 cannot be reached at the pins rests on an argument and one
+simulation, not on a proof, since the unbounded proof was undecided after
+30 minutes.
 
 ## Targets and results
 
