@@ -79,7 +79,7 @@ where a figure is the same at both, it is given once.
 | Mutants caught (all / control draw) | every survivor explained | slice 90.0% / 100%, top 96.7% / 95% | the same | survivors listed in the verification document |
 | Scan shift, reset X check | every chain, no X | pass at both levels | the same | met |
 | Hand-off views read back | no error, no unmatched object | 42 sessions pass (one Liberty per level, mode and corner; an SDC per grade, mode and corner) | | met |
-| CI | near 20 minutes | CI_FIGURE | | met |
+| CI | near 20 minutes | 17.3 minutes on a clean clone of `93321d3` (empty home folder, no input), which differs from the head in documents alone | | met |
 
 The stage-margin tables of the release build are in `runs/stage_margins.rst`,
 and the census of placed cells by cause, which explains the top's overrun of
