@@ -1038,6 +1038,39 @@ select register of destination 2's multiplexer to the header register of
 register-block read data, the worst path of release 1.3 (+18.2 ps at
 943 ps), keeps +51.8 ps at 909 ps on the extracted layout (run record r19).
 
+Metal ECOs
+----------
+
+From release 1.5 on, both levels carry spare cells for fixes in metal and vias
+alone (Implementation plan, section Spare cells and metal ECOs). Each slice
+has 56 groups and the top 82, each of 12 gates (``NAND2x1``, ``NOR2x1``,
+``INVx1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``XOR2x2``, ``XNOR2x2``,
+``BUFx2``), 2 scan flip-flops and 2 tie cells, all LVT. Their instances are
+named ``g_spare[N].spare.<cell>`` (``g_spare_axil[N]`` for the two groups of the
+top on ``clk_axil``), and ``spare_groups.txt`` in each level's reports gives
+every group's place. The spares are in every view: they count in the timing
+models' clock pins, the power and the LEF's obstructions, and the scan chains
+pass through their flip-flops.
+
+``ID`` bits 3:0 read the top's metal revision, 0 on release 1.5. A metal ECO
+that changes the top raises it by moving the net of one bit from its
+``TIELOx1`` to the ``TIEHIx1`` beside it
+(``u_reg_master.u_metal_revision.g_bit[N].tie_low`` and ``tie_high``).
+
+A metal ECO:
+
+1. Rebuilds the release's routed databases from its commit and checks them
+   with ``make eco-base-check`` against the release record's hashes.
+2. Writes a patch file (``flow/patches/``) and runs ``make metal-eco``, which
+   connects the spares, routes the changed nets and writes the final views.
+3. Signs off the changed level with a configuration that adds the sign-off's
+   ``frozen`` check, with the base's routed DEF as its start and base layers,
+   pins and outline kept, and ``equiv`` against the RTL of the fix.
+
+Only V1 to V6 and M2 to M7 may change. The cells, fill, M1 rails and the
+power grid on M8 and M9 stay as released, so a slice ECO keeps the slice's LEF
+and the top's floorplan, and the masks below V1 are reused.
+
 Known limits
 ------------
 

@@ -770,7 +770,9 @@ Top registers
      - ``ID``
      - RO
      - ``0x5550_0100``
-     - block identifier
+     - block identifier; bits 3:0 are the metal revision, 0 on release 1.5,
+       which a change of metal and vias alone can raise (bits 31:4 read
+       ``0x5550_010``)
    * - ``0x004``
      - ``CTO_DIVIDER``
      - RW

@@ -804,6 +804,195 @@ change of domain. Register banks of 16 bits or more with a load enable get a
 clock gate (``ICGx1``, test enable on ``scan_en``) through ``upr_clock_gate``.
 Synchronizers are behind ``upr_sync``.
 
+Spare cells and metal ECOs
+--------------------------
+
+Both levels carry spare cells from release 1.5 on, so that a fix found after
+tape-out can be made in metal and vias alone, on the base layers of the
+release. The spares sit in groups, each an instance of ``upr_spare_group``
+written in the RTL, so that every netlist, view and sign-off check sees them
+as they stand. A group holds the kinds of cell that small fixes need, all LVT
+like the design's flip-flops, with the drives that the design itself uses
+most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Use in a fix
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating, enables, decode terms
+   * - ``INVx1``
+     - 2
+     - polarity, a second reset term
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - two-term decode and compare
+   * - ``AO22x1``
+     - 1
+     - a 2:1 multiplexer, for example one read-data bit
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     - compare, parity, toggles
+   * - ``BUFx2``
+     - 1
+     - a longer wire to the fix
+   * - ``DFFHQNx1``
+     - 2
+     - new state; the layout swaps it to ``SDFHx1`` like every flip-flop
+   * - ``TIELOx1``
+     - 2
+     - tie every input low, one cell for at most 15 inputs
+
+A group has 12 gates, 2 flip-flops and 2 tie cells, 7.67 um of row and
+2.07 um2 with the scan flip-flops. The design resets synchronously, so a
+spare flip-flop needs no reset pin: a fix that needs a reset builds it from a
+spare gate on the level's reset, as the RTL does. Every logic output is left
+open. The flip-flops take the core clock (two groups of the top take
+``clk_axil`` for the AXI4-Lite slave), so the clock tree carries their load
+from the base layout on, and the layout stitches them into the scan chains
+with their data input tied, so a fix that uses one keeps full scan and the
+tree's load as signed off.
+
+Sizing
+~~~~~~
+
+The first change planned for the spares is in the slice: about 4 flip-flops
+and 50 gates beside ``upr_slice_registers`` and ``upr_hdm_decoder``. Every
+unit that a fix of that size may touch must find it in spares within 20 um of
+the unit's centre, which leaves each new wire under about 30 um of M2 to M5:
+
+* In each slice, all units with registers of their own (registers, decoder,
+  fence, own completion, write counters, tags, both source slots, both egress
+  stages, both release stages).
+* At the top, the register block, the twelve arbiters, the fence aggregate and
+  the timeout tick. The AXI4-Lite slave, about 100 cells on its own clock,
+  has two groups, 24 gates and 4 flip-flops.
+
+That gives these counts. The shares are of the placed standard cells and
+their area on the development build; the release build's figures are in the
+README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Share of placed cells
+     - Area
+     - Share of cell area
+   * - ``upr_slice``
+     - 56
+     - 896 (672 gates, 112 flip-flops)
+     - 3.4%
+     - 115.9 um2
+     - 3.0%
+   * - ``upr_top``
+     - 80 on ``clk_core``, 2 on ``clk_axil``
+     - 1,312 (984 gates, 164 flip-flops)
+     - 6.8%
+     - 169.8 um2
+     - 8.1%
+
+The slice's starting utilization stays 52% of the function alone: the
+floorplan sizes the core for the function and puts the spares' 115.9 um2 on
+top, 1.7% of the free area, so the outline, pins and macro places stay those
+of release 1.4. The top's outline follows from the slices and the spine's
+wires, which the spares do not change.
+
+Placement
+~~~~~~~~~
+
+The layout places the groups after the first global placement, by query, from
+where the placer put the logic that they serve (``flow/spares.tcl``):
+
+1. For each unit above, in turn, groups go next to the unit's registers, at
+   points 4.32 um apart around their centre, until the unit has 50 gates and
+   4 flip-flops within 15.7 um (20 um less one step, for the legalizer).
+2. The remaining groups go farthest-first over a grid of free points 2.16 um
+   apart, which spreads them evenly over each core.
+3. No group stands on a register file or a slice, within 2.16 um of one, in a
+   placement region (the top's configuration bus band) or, in the slice, in
+   the 4.32 um band under the crossbar pins. No grid group stands in the top's
+   band of crossbar multiplexers and repeaters, the middle 80% of the cells on
+   the slices' crossbar outputs (x 172 to 437 um, y 111 to 155 um on the
+   development build). The register block and the fence aggregate are placed
+   inside that band, and the groups that serve them stand beside them there.
+
+The flow then stitches the chains, so that the spare flip-flops join them
+where they stand. ``spare_groups.txt`` lists each group's place and purpose and
+``spare_reach.txt`` the gates and flip-flops within 20 um of each unit; the
+placement stage fails if any unit has fewer than its change needs.
+
+Keeping the spares
+~~~~~~~~~~~~~~~~~~
+
+Synthesis keeps every cell and net of the groups and of the metal revision as
+written. In the layout every spare cell and tie net is marked do-not-touch
+before the first placement, so repair, resizing, buffering and the removal of
+unloaded cells pass them by, and only the stitching connects the flip-flops'
+scan pins. Filler insertion fills around them. The ECO's return of SLVT cells
+to LVT skips them (they are LVT anyway).
+
+Counting
+~~~~~~~~
+
+The spares count as cells in the cell census, in the placed utilization and
+in power, which the sign-off measures with them. The SLVT share of the top's
+own cells is judged without the spares, which are all LVT and would lower
+it, and is given with them beside it. The sign-off's cell ceiling counts
+them as synthesized cells.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+``ID`` bits 3:0 read the metal revision from ``upr_metal_revision`` in the
+register block: for each bit a ``TIEHIx1`` and a ``TIELOx1`` side by side, the
+bit's net on the low cell for revision 0. Raising a bit moves the net's M2
+wire and V1 via from one tie cell's pin to the other's, a change of metal and
+vias alone; both cells stay in the base layers whatever the value.
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A metal-only ECO changes only wires and vias. From the kit's layer map:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers (GDS number)
+     - In a metal-only ECO
+   * - Well (1), fin (2), gate (7), dummy (8), gate cut (10), active (11),
+       N and P select (12, 13), LIG (16), LISD (17), V0 (18), M1 (19),
+       SDT (88), SLVT (97), LVT (98), boundary (100): every layer of the
+       cells, the filler cells and the M1 rails
+     - never changed
+   * - V1 (21), M2 (20), V2 (25), M3 (30), V3 (35), M4 (40), V4 (45), M5 (50),
+       V5 (55), M6 (60), V6 (65), M7 (70): the signal routing
+     - changed, on the nets of the fix alone
+   * - V7 (75), M8 (80), V8 (85), M9 (90): the power grid and the top's bumps
+     - never changed
+
+The stage ``flow/metal_eco.tcl`` starts from a level's routed database and a
+patch file that names which spare takes which function, which of its pins join
+which nets and which tie connections move. It finds every object by query,
+changes connections only, routes the changed nets and writes the final views.
+It adds, removes, moves, resizes and swaps no cell, and leaves the fill as it
+was. The sign-off configuration of an ECO uses the sign-off's own ``frozen``
+check with the base's routed DEF as its start, keeping base layers, pins and
+outline.
+
+An ECO on release 1.5 starts from that release's routed databases, rebuilt
+from the release commit: the layout repeats exactly at its fixed thread count,
+and a rebuild costs about 15 minutes, where committed databases would add
+hundreds of megabytes to the repository for each release. ``make
+eco-base-check`` compares the rebuilt final DEF, GDS and netlist of both
+levels with the hashes in the release's record (``runs/eco_base.sha256``)
+and fails on any difference.
+
 Size
 ----
 
