@@ -4,6 +4,7 @@
     "rtl/upr_pkg.sv",
     "rtl/upr_clock_gate.sv",
     "rtl/upr_rf128x64.sv",
+    "rtl/upr_spare_group.sv",
     "rtl/upr_find_first.sv",
     "rtl/upr_mod3.sv",
     "rtl/upr_event_counter.sv",
@@ -67,6 +68,7 @@
       "rtl/upr_fence_aggregate.sv",
       "rtl/upr_cto_tick.sv",
       "rtl/upr_axil_slave.sv",
+      "rtl/upr_metal_revision.sv",
       "rtl/upr_reg_master.sv",
       "rtl/upr_top.sv",
       "tb/upr_tb_pkg.sv",

@@ -54,7 +54,16 @@ package upr_pkg;
   localparam logic [15:0] REG_CTO_DIVIDER = 16'h0004;
   localparam logic [15:0] REG_SCRATCH = 16'h0008;
   localparam logic [15:0] REG_HDM_RANGES = 16'h000C;
+  // Bits 3:0 of ID read the metal revision (upr_metal_revision), which a
+  // change of metal alone can raise; ID_VALUE gives the bits above them.
   localparam logic [31:0] ID_VALUE = 32'h5550_0100;
+  localparam logic [3:0] METAL_REVISION = 4'h0;
+
+  // Spare cell groups for metal-only changes (upr_spare_group), placed by the
+  // layout flow: in each slice, and in the top on the core and interface clocks
+  localparam int SLICE_SPARE_GROUPS = 56;
+  localparam int TOP_SPARE_GROUPS = 80;
+  localparam int TOP_AXIL_SPARE_GROUPS = 2;
   localparam logic [15:0] CTO_DIVIDER_RESET = 16'd1000;
 
   localparam logic [9:0] SREG_TAGS_IN_USE = 10'h000;

@@ -34,6 +34,7 @@ module upr_reg_master
   logic slice_done;
   logic [31:0] top_rdata;
   logic [31:0] slice_rdata;
+  logic [3:0] metal_revision;
 
   logic response_q;
   logic busy_q;
@@ -129,9 +130,16 @@ module upr_reg_master
     end
   end
 
+  // Metal revision, the low four bits of ID
+  upr_metal_revision #(
+    .REVISION (METAL_REVISION)
+  ) u_metal_revision (
+    .revision (metal_revision)
+  );
+
   always_comb begin
     case (top_word)
-      REG_ID[3:2]: top_rdata = ID_VALUE;
+      REG_ID[3:2]: top_rdata = {ID_VALUE[31:4], metal_revision};
       REG_CTO_DIVIDER[3:2]: top_rdata = {16'd0, divider_q};
       REG_SCRATCH[3:2]: top_rdata = scratch_q;
       default: top_rdata = 32'(HDM_RANGES);

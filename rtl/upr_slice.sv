@@ -508,4 +508,11 @@ module upr_slice
     .commit_pending    (commit_pending)
   );
 
+  // Spare cells for metal-only changes, placed by the layout flow
+  for (genvar group = 0; group < SLICE_SPARE_GROUPS; group++) begin : g_spare
+    upr_spare_group spare (
+      .clk (clk_core)
+    );
+  end
+
 endmodule

@@ -724,4 +724,17 @@ module upr_top
     .pb_cp_rel_handle   (pb5_cp_rel_handle)
   );
 
+  // Spare cells for metal-only changes, placed by the layout flow
+  for (genvar group = 0; group < TOP_SPARE_GROUPS; group++) begin : g_spare
+    upr_spare_group spare (
+      .clk (clk_core)
+    );
+  end
+
+  for (genvar group = 0; group < TOP_AXIL_SPARE_GROUPS; group++) begin : g_spare_axil
+    upr_spare_group spare (
+      .clk (clk_axil)
+    );
+  end
+
 endmodule
