@@ -51,6 +51,17 @@ if {$top eq "upr_top"} {
 # Read the functional constraints of the grade that the layout is built for
 read_sdc -read_dir /opt/signoff $sdc
 
+# Spare cell groups and the metal revision's tie cells keep every cell and net
+# as written: their outputs are unread or constant, and optimization would
+# remove them or fold the revision into the read-data multiplexer.
+set kept [get_cells -hierarchical -quiet {g_spare*.spare* u_reg_master.u_metal_revision}]
+if {[llength $kept] == 0} {
+  puts "synth: ERROR: no spare group or metal revision instance found"
+  exit 1
+}
+set_dont_touch $kept
+puts "synth: kept [llength $kept] spare and revision instances as written"
+
 # Build, keeping the inner stages and hints that guide the equivalence check
 synthesize -stages $out/stages
 
