@@ -25,7 +25,20 @@ build/upr_top/synth/upr_top.v: $(SYNTH_SOURCES) $(call src,$(TOP_SDC) constraint
 	@$(GATESYN) tools/synth.tcl upr_top $(@D) $(SYNTH_THREADS) $(TOP_SDC) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E "FLOW-040|^(cells|LVT|RVT|SLVT|macro|other|worst)" $(@D)/synth.log
 
+# The RTL of a metal-only ECO, synthesized apart from the base's netlist, is
+# what the ECO's sign-off proves its netlist equal to
+build/metal_eco/upr_slice/synth/upr_slice.v: $(SYNTH_SOURCES) $(call src,$(SLICE_SDC) constraints/upr_slice_func_body.sdc) $(TECH_OUTPUTS)
+	@mkdir -p $(@D)
+	@echo "synth: upr_slice for a metal ECO, log in $(@D)/synth.log"
+	@$(GATESYN) tools/synth.tcl upr_slice $(@D) $(SYNTH_THREADS) $(SLICE_SDC) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+
+build/metal_eco/upr_top/synth/upr_top.v: $(SYNTH_SOURCES) $(call src,$(TOP_SDC) constraints/upr_top_func_body.sdc) $(TECH_OUTPUTS)
+	@mkdir -p $(@D)
+	@echo "synth: upr_top for a metal ECO, log in $(@D)/synth.log"
+	@$(GATESYN) tools/synth.tcl upr_top $(@D) $(SYNTH_THREADS) $(TOP_SDC) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+
 .PHONY: synth synth-slice synth-top
+
 synth-slice: build/upr_slice/synth/upr_slice.v
 synth-top: build/upr_top/synth/upr_top.v
 synth: synth-slice synth-top
