@@ -911,7 +911,9 @@ where the placer put the logic that they serve (``flow/spares.tcl``):
 
 1. For each unit above, in turn, groups go next to the unit's registers, at
    points 4.32 um apart around their centre, until the unit has 50 gates and
-   4 flip-flops within 15.7 um (20 um less one step, for the legalizer).
+   4 flip-flops within 15.7 um (20 um less one step, for the legalizer). At
+   the top they start two steps (8.64 um) out, because groups at the centre
+   of an arbiter crowded its cells on the request-grant loop.
 2. The remaining groups go farthest-first over a grid of free points 2.16 um
    apart, which spreads them evenly over each core.
 3. No group stands on a register file or a slice, within 2.16 um of one, in a

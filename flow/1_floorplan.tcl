@@ -10,8 +10,10 @@ read_verilog $::env(FLOW_NETLIST)
 link_design $level
 read_timing
 
-set cell_area [scan_cell_area]
-puts [format "cell area with scan %.1f um2" $cell_area]
+# Size the core for the function alone, so that spare cells leave the outline as it was
+set spare_area [scan_cell_area $spare_pattern]
+set cell_area [expr {[scan_cell_area] - $spare_area}]
+puts [format "cell area with scan %.1f um2, spare cells %.1f um2 beside it" $cell_area $spare_area]
 
 # Size the core
 if {$level eq "upr_slice"} {
@@ -74,6 +76,7 @@ puts [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_ux $die_uy \
 # Record the sizes that the floorplan was built from
 set figures [open $reports/floorplan.txt w]
 puts $figures [format "cell_area_with_scan_um2 %.1f" $cell_area]
+puts $figures [format "spare_cell_area_um2 %.1f" $spare_area]
 puts $figures [format "core_box_um %.3f %.3f %.3f %.3f" $core_lx $core_ly $core_ux $core_uy]
 puts $figures [format "die_box_um 0 0 %.3f %.3f" $die_ux $die_uy]
 if {$level eq "upr_slice"} {
@@ -81,6 +84,7 @@ if {$level eq "upr_slice"} {
   puts $figures [format "macro_keepout_um2 %.1f" $keepout]
   puts $figures [format "macro_halo_um %.3f" $macro_halo]
   puts $figures [format "starting_utilization %.4f" [expr {$cell_area / $free_area}]]
+  puts $figures [format "spare_utilization %.4f" [expr {$spare_area / $free_area}]]
 } else {
   puts $figures "spine_wires $spine_wires"
   puts $figures [format "spine_height_um %.2f" $spine_height]

@@ -3,6 +3,7 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/macro_plan.tcl
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/spares.tcl
 
 load_stage 6_scan
 
@@ -29,7 +30,22 @@ foreach {name box patterns} $placement_regions {
   puts "placement region $name: $members instances in $box"
 }
 
+# Keep the spare cells, which timing-driven placement would otherwise remove
+set spare_cells [keep_spares]
+
 global_placement -timing_driven {*}$place_options -density $place_density
+
+# Place the spare groups where the data flow put their units, ahead of the
+# stitching, so that their flip-flops join the chains where they stand
+place_spares
+if {[llength [dict keys [spare_groups]]] * 16 != $spare_cells} {
+  fail "spare groups lost cells in placement"
+}
+set short [spare_reach]
+if {[llength $short] > 0} {
+  fail "spare cells out of reach of: [join $short {, }]"
+}
+keep_spares 0
 
 # Stitch the chains by where the flip-flops landed
 if {$level eq "upr_slice"} {
@@ -48,6 +64,7 @@ close $report
 
 # Tie the supply pins of the lock-up latches that stitching added
 global_connect
+keep_spares
 
 source $flow_dir/stage_checks.tcl
 

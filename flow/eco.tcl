@@ -163,7 +163,7 @@ proc recover_threshold {share_aim slack_floor} {
       continue
     }
     incr cells
-    if {$flavour ne "SL" || [string match ICG* $master]} {
+    if {$flavour ne "SL" || [string match ICG* $master] || [$inst isDoNotTouch]} {
       continue
     }
     set name [$inst getName]

@@ -48,7 +48,7 @@ $(BUILD)/$(1)/3_pins.odb: $(BUILD)/$(1)/2_macros.odb $(call src,flow/3_pins.tcl)
 $(BUILD)/$(1)/4_taps.odb: $(BUILD)/$(1)/3_pins.odb $(call src,flow/4_taps.tcl)
 $(BUILD)/$(1)/5_power.odb: $(BUILD)/$(1)/4_taps.odb $(call src,flow/5_power.tcl flow/bumps.tcl)
 $(BUILD)/$(1)/6_scan.odb: $(BUILD)/$(1)/5_power.odb $(call src,flow/6_scan.tcl)
-$(BUILD)/$(1)/7_global_place.odb: $(BUILD)/$(1)/6_scan.odb $(call src,flow/7_global_place.tcl) $(call src,flow/scan_stitch.tcl) $(call src,flow/stage_checks.tcl)
+$(BUILD)/$(1)/7_global_place.odb: $(BUILD)/$(1)/6_scan.odb $(call src,flow/7_global_place.tcl) $(call src,flow/scan_stitch.tcl flow/spares.tcl) $(call src,flow/stage_checks.tcl)
 $(BUILD)/$(1)/8_place.odb: $(BUILD)/$(1)/7_global_place.odb $(call src,flow/8_place.tcl)
 
 $(addprefix $(BUILD)/$(1)/,$(addsuffix .odb,$(filter-out 1_floorplan,$(LAYOUT_STAGES)))): $(BUILD)/$(1)/%.odb:

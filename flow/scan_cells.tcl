@@ -12,13 +12,17 @@ proc scan_twin {inst} {
   return [dict get $::scan_flop_map $master]
 }
 
-# Cell area of the design once every flip-flop has its scan twin
-proc scan_cell_area {} {
+# Cell area of the design once every flip-flop has its scan twin, of the
+# instances whose names match a pattern where one is given
+proc scan_cell_area {{pattern ""}} {
   set db [ord::get_db]
   set total 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![$master isCore]} {
+      continue
+    }
+    if {$pattern ne "" && ![regexp -- $pattern [string map {\\ {}} [$inst getName]]]} {
       continue
     }
     set twin [scan_twin $inst]

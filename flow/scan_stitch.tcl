@@ -52,7 +52,7 @@ proc remove_unloaded {net} {
   }
   set inputs {}
   foreach driver $drivers {
-    if {![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
+    if {![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
       continue
     }
     foreach iterm [$driver getITerms] {
@@ -201,7 +201,7 @@ proc stitch_top {chains} {
       }
       # Hold the data for half a cycle where the chain changes clock
       if {$last_flop ne ""} {
-        set net [insert_lockup $net $last_flop $chain $clock_name]
+        set net [insert_lockup $net $last_flop [lindex $flops 0] $chain $clock_name]
         incr latches
       }
       set net [link_flops $net $flops]
@@ -220,7 +220,7 @@ proc stitch_top {chains} {
   while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set output [[$inst findITerm Y] getNet]
@@ -243,17 +243,22 @@ proc stitch_top {chains} {
   return $lengths
 }
 
-proc insert_lockup {data_net launch_flop chain clock_name} {
+proc insert_lockup {data_net launch_flop capture_flop chain clock_name} {
   set block [ord::get_db_block]
   set name scan_lockup_${chain}_$clock_name
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::lockup_master] $name]
   [$latch findITerm D] connect $data_net
   [$latch findITerm CLK] connect [[$launch_flop findITerm CLK] getNet]
 
-  # Place the latch beside the flip-flop that launches into it. The latch's input
-  # is timed to its own clock in functional mode as well, while its output only
-  # feeds a scan input, which has the whole shift period.
-  lassign [inst_center $launch_flop] x y
+  # Place the latch halfway between the flip-flops on either side. Functional
+  # timing gives each side of the latch about half a core cycle, and once spare
+  # flip-flops spread the core clock's flip-flops along the spine, a latch beside
+  # either end left the other side's wire to cross the spine (13.6 and 38.7 ps
+  # at placement).
+  lassign [inst_center $launch_flop] launch_x launch_y
+  lassign [inst_center $capture_flop] capture_x capture_y
+  set x [expr {($launch_x + $capture_x) / 2}]
+  set y [expr {($launch_y + $capture_y) / 2}]
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
   set output_net [pin_net [$latch findITerm Q] ${name}_q]

@@ -13,6 +13,8 @@ CAUSES = [
     ("restructured logic", re.compile(r"^remap\d+$")),
     ("clock tree", re.compile(r"^(clkbuf|clkload|clock_|clk_axil_delay|clk_ref_delay)")),
     ("scan lock-up latches", re.compile(r"^scan_lockup_")),
+    ("spare cells", re.compile(r"^g_spare(_axil)?\\?\[\d+\\?\]\.spare\.")),
+    ("metal revision ties", re.compile(r"^u_reg_master\.u_metal_revision\.")),
 ]
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 

@@ -12,6 +12,7 @@ SLICE_UTILIZATION_MAX = 0.52
 CHANNEL_MAX_UM = 12.0
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"^g_spare(_axil)?\\?\[\d+\\?\]\.spare\.")
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 SWAPPED = {"E", "W", "FE", "FW", "R90", "R270", "MXR90", "MYR90"}
 
@@ -52,10 +53,10 @@ def read_components(path):
     return components
 
 
-def flavour_counts(components):
+def flavour_counts(components, spares=False):
     counts = Counter()
-    for _, master, _ in components:
-        if PHYSICAL.match(master):
+    for name, master, _ in components:
+        if PHYSICAL.match(master) or (not spares and SPARE.match(name)):
             continue
         match = FLAVOUR.search(master)
         counts[match.group(1) if match else "other"] += 1
@@ -79,6 +80,13 @@ def check_slvt(verdict, slice_def, top_def, copies):
     total.update(top_counts)
     print(f"cells by flavour (R, L, SL, other): slice {[slice_counts[key] for key in ('R', 'L', 'SL', 'other')]}, "
           f"top {[top_counts[key] for key in ('R', 'L', 'SL', 'other')]}")
+    # Spare cells are all LVT and would lower the share, so it is judged without them
+    slice_all = flavour_counts(read_components(slice_def), spares=True)
+    top_all = flavour_counts(read_components(top_def), spares=True)
+    for name, counts in (("slice", slice_all), ("top's own", top_all)):
+        cells = counts["R"] + counts["L"] + counts["SL"]
+        if cells:
+            print(f"SLVT share of the {name} with its spare cells: {100 * counts['SL'] / cells:.1f}% of {cells} cells")
     for name, counts in (("slice", slice_counts), ("top's own", top_counts), (f"top with {copies} slices", total)):
         cells = counts["R"] + counts["L"] + counts["SL"]
         if cells == 0:
@@ -86,7 +94,7 @@ def check_slvt(verdict, slice_def, top_def, copies):
             continue
         share = counts["SL"] / cells
         verdict.report(share <= SLVT_SHARE_MAX,
-                       f"SLVT share of the {name}: {100 * share:.1f}% of {cells} cells "
+                       f"SLVT share of the {name} without spare cells: {100 * share:.1f}% of {cells} cells "
                        f"(at most {100 * SLVT_SHARE_MAX:.0f}%)")
 
 

@@ -94,6 +94,35 @@ set placement_regions {
   completion_tag {60.48 75.6 64.8 86.4} {completion_egress.input_hdr*\\[3[2-9]* completion_egress.input_hdr*\\[4[34]*}
 }
 set congestion_check 0
+
+# Spare groups go next to each unit until 50 gates and 4 flip-flops lie within
+# 20 um of it, then farthest-first over free points of a 2.16 um grid. None
+# stands in the band under the crossbar pins, where the ports' buffers and wires crowd.
+set spare_pattern {^(g_spare(?:_axil)?\[[0-9]+\])\.spare\.}
+set spare_macro_margin 2.16
+set spare_pin_fields {top {xrq_* xcp_*} 4.32}
+set spare_band_pins {}
+set spare_candidate_step 2.16
+set spare_row_margin 1.08
+set spare_unit_offset 4.32
+set spare_unit_steps {{0 0} {1 0} {-1 0} {0 1} {0 -1} {1 1} {-1 1} {1 -1} {-1 -1} {2 0} {-2 0} {0 2} {0 -2}}
+set spare_group_gates 12
+set spare_group_flops 2
+set spare_reach_um 20.0
+set spare_reach_units {
+  registers.*               core 50 4
+  decoder.*                 core 50 4
+  fence.*                   core 50 4
+  own_completion.*          core 50 4
+  write_counters.*          core 50 4
+  tags.*                    core 50 4
+  request_source.*          core 50 4
+  completion_source_slots.* core 50 4
+  request_egress.*          core 50 4
+  completion_egress.*       core 50 4
+  request_release.*         core 50 4
+  completion_release.*      core 50 4
+}
 # Placement repairs to a little over its stage margin of 60 ps
 set setup_margin 65.0
 

@@ -103,6 +103,48 @@ set placement_regions {
   cfg_spine {280 112 320 170} {cfg_sel* cfg_write* cfg_addr* cfg_wdata*}
 }
 set congestion_check 1
+
+# Spare groups go next to the register block, the arbiters, the fence aggregate
+# and the tick until 50 gates and 4 flip-flops lie within 20 um of each, then
+# farthest-first over free points of a 2.16 um grid in the spine. No grid group
+# stands in the band of crossbar multiplexers and repeaters, taken as the middle
+# 80% of the cells on the slices' crossbar outputs after the first placement.
+# The register block and fence aggregate are placed inside that band, and their
+# groups stand beside them.
+set spare_pattern {^(g_spare(?:_axil)?\[[0-9]+\])\.spare\.}
+set spare_macro_margin 2.16
+set spare_pin_fields {}
+set spare_band_pins $spine_pattern
+set spare_candidate_step 2.16
+set spare_row_margin 1.08
+set spare_unit_offset 4.32
+# The groups stand two steps or more from a unit's centre, which its own paths
+# need: around the centre of each arbiter they crowded its cells, and the
+# request-grant loop kept 22.4 ps at global route against 27.4 ps with them
+# two steps out.
+set spare_unit_steps {{2 0} {-2 0} {0 2} {0 -2} {2 2} {-2 2} {2 -2} {-2 -2} {3 0} {-3 0} {0 3} {0 -3}}
+set spare_group_gates 12
+set spare_group_flops 2
+# The interface clock's two groups serve the small AXI4-Lite slave alone
+set spare_reach_um 20.0
+set spare_reach_units {
+  u_reg_master* core 50 4
+  u_fence*      core 50 4
+  u_cto_tick*   core 50 4
+  g_dest\\[0\\].u_rq_arbiter* core 50 4
+  g_dest\\[1\\].u_rq_arbiter* core 50 4
+  g_dest\\[2\\].u_rq_arbiter* core 50 4
+  g_dest\\[3\\].u_rq_arbiter* core 50 4
+  g_dest\\[4\\].u_rq_arbiter* core 50 4
+  g_dest\\[5\\].u_rq_arbiter* core 50 4
+  g_dest\\[0\\].u_cp_arbiter* core 50 4
+  g_dest\\[1\\].u_cp_arbiter* core 50 4
+  g_dest\\[2\\].u_cp_arbiter* core 50 4
+  g_dest\\[3\\].u_cp_arbiter* core 50 4
+  g_dest\\[4\\].u_cp_arbiter* core 50 4
+  g_dest\\[5\\].u_cp_arbiter* core 50 4
+  u_axil*       axil 24 4
+}
 # Placement repairs to a little over its stage margin of 60 ps
 set setup_margin 65.0
 
