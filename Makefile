@@ -20,6 +20,7 @@ help:
 	@echo "make signoff   every level from a clean checkout to sign-off"
 	@echo "make model     protocol model checks (outside CI)"
 	@echo "make views     hand-off views of both levels, read back by make check-views"
+	@echo "make rtl-equiv the working tree's RTL against RTL_EQUIV_BASE (release 1.4), both levels"
 
 # Content stamps, so that a stage is redone when the content of its sources
 # changes, not their dates (a fresh checkout gives every file a new date)
@@ -40,6 +41,7 @@ TOP_SHIFT_SDC ?= constraints/upr_top_1100_shift.sdc
 include tech/tech.mk
 include tools/tools.mk
 include flow/flow.mk
+include flow/metal_eco.mk
 -include model/model.mk
 
 # Checks that CI runs
@@ -104,6 +106,7 @@ formal-release:
 include scripts/checks.mk
 include scripts/fit.mk
 include scripts/views.mk
+include scripts/rtl_equiv.mk
 
 # Every level from the sources to sign-off, the slice first, at both grades
 # A missed stage margin stops it; give MARGINS=report to run on and record the miss.
