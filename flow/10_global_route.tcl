@@ -32,6 +32,12 @@ repair_hold -hold_margin $hold_margin
 if {$hold_trim} {
   trim_hold $hold_mend_cells $hold_margin $route_setup_margin
 }
+
+# Give back the SLVT that the repairs took beyond the level's aim, so that the
+# share is within its limit before the ECO as well as after it
+if {$threshold_share_aim > 0} {
+  recover_threshold $threshold_share_aim $threshold_slack_floor
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 check_placement

@@ -162,8 +162,13 @@ proc recover_threshold {share_aim slack_floor} {
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || ![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
       continue
     }
+
+    # Leave the spare cells out of the share and the swaps
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
     incr cells
-    if {$flavour ne "SL" || [string match ICG* $master] || [$inst isDoNotTouch]} {
+    if {$flavour ne "SL" || [string match ICG* $master]} {
       continue
     }
     set name [$inst getName]
@@ -181,7 +186,12 @@ proc recover_threshold {share_aim slack_floor} {
       lappend candidates [list $slack [$inst getName] $master]
     }
   }
-  set slvt_before [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {_ASAP7_75t_SL$}]]
+  set slvt_before 0
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch] && [string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      incr slvt_before
+    }
+  }
   set aim [expr {int(floor($share_aim * $cells))}]
   set needed [expr {$slvt_before - $aim}]
   puts "threshold recovery: $slvt_before SLVT of $cells cells, aim $aim ([format %.1f [expr {100.0 * $share_aim}]]%), [llength $candidates] candidates"
