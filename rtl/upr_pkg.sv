@@ -61,9 +61,9 @@ package upr_pkg;
 
   // Spare cell groups for metal-only changes (upr_spare_group), placed by the
   // layout flow: in each slice, and in the top on the core and interface clocks
-  localparam int SLICE_SPARE_GROUPS = 56;
-  localparam int TOP_SPARE_GROUPS = 80;
-  localparam int TOP_AXIL_SPARE_GROUPS = 2;
+  localparam int SLICE_SPARE_GROUPS = 72;
+  localparam int TOP_SPARE_GROUPS = 128;
+  localparam int TOP_AXIL_SPARE_GROUPS = 6;
   localparam logic [15:0] CTO_DIVIDER_RESET = 16'd1000;
 
   localparam logic [9:0] SREG_TAGS_IN_USE = 10'h000;

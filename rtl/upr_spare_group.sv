@@ -19,7 +19,7 @@ module upr_spare_group (
   TIELOx1_ASAP7_75t_L tie_low_logic (.L (tie_logic));
   TIELOx1_ASAP7_75t_L tie_low_misc  (.L (tie_misc));
 
-  // Fifteen inputs on the first tie cell
+  // Fourteen inputs on the first tie cell
   NAND2x1_ASAP7_75t_L nand2_0 (.A (tie_logic), .B (tie_logic), .Y ());
   NAND2x1_ASAP7_75t_L nand2_1 (.A (tie_logic), .B (tie_logic), .Y ());
   NOR2x1_ASAP7_75t_L  nor2_0  (.A (tie_logic), .B (tie_logic), .Y ());
@@ -28,7 +28,7 @@ module upr_spare_group (
   INVx1_ASAP7_75t_L   inv_1   (.A (tie_logic), .Y ());
   AOI22x1_ASAP7_75t_L aoi22_0 (.A1 (tie_logic), .A2 (tie_logic), .B1 (tie_logic), .B2 (tie_logic), .Y ());
 
-  // Fourteen inputs on the second
+  // Thirteen inputs on the second, with the flip-flops' data two more
   OAI22x1_ASAP7_75t_L oai22_0 (.A1 (tie_misc), .A2 (tie_misc), .B1 (tie_misc), .B2 (tie_misc), .Y ());
   AO22x1_ASAP7_75t_L  ao22_0  (.A1 (tie_misc), .A2 (tie_misc), .B1 (tie_misc), .B2 (tie_misc), .Y ());
   XOR2x2_ASAP7_75t_L  xor2_0  (.A (tie_misc), .B (tie_misc), .Y ());
