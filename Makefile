@@ -119,9 +119,15 @@ signoff: signoff-slice signoff-top
 	$(MAKE) -k checks-grade CHECK_GRADE=1060; slow=$$?; \
 	[ $$fast -eq 0 ] && [ $$slow -eq 0 ] || { echo "signoff: the project's checks failed at one grade or both"; exit 1; }
 
-signoff-slice: slice-final
-	$(SIGNOFF) run signoff/upr_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/upr_slice
-	$(SIGNOFF) run signoff/upr_slice_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/upr_slice_1100
+# The two slice runs (about 14 GB each) may go side by side under make -j 2;
+# the top's runs (up to 42 GB) go one after the other
+signoff-slice: signoff-upr_slice signoff-upr_slice_1100
+
+.PHONY: signoff-upr_slice signoff-upr_slice_1100
+signoff-upr_slice signoff-upr_slice_1100: signoff-%: slice-final
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* > $(BUILD)/signoff/$*.log 2>&1; \
+	status=$$?; tail -3 $(BUILD)/signoff/$*.log; exit $$status
 
 signoff-top: top-final signoff-slice
 	$(SIGNOFF) run signoff/upr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/upr_top

@@ -38,6 +38,7 @@ global_placement -timing_driven {*}$place_options -density $place_density
 # Place the spare groups where the data flow put their units, ahead of the
 # stitching, so that their flip-flops join the chains where they stand
 place_spares
+place_revision_ties
 if {[llength [dict keys [spare_groups]]] * 16 != $spare_cells} {
   fail "spare groups lost cells in placement"
 }

@@ -177,6 +177,7 @@ repair_hold -hold_margin $hold_margin
 # Speed up the hold buffers that repair sized past its margin, on paths short of
 # the stage's setup margin. At the slice they sit on the grant inputs.
 if {$hold_trim} {
+  split_hold $hold_margin $cts_setup_margin
   trim_hold $hold_mend_cells $hold_margin $cts_setup_margin
 }
 detailed_placement

@@ -110,6 +110,64 @@ proc mend_hold {cells setup_floor} {
 # Speed up the buffers on the worst path to each register input short of the setup target,
 # one at a time, while its hold stays met. Hold buffers and port buffers that repair
 # sized on estimates often leave more hold slack than the extracted layout needs.
+# Move a setup-short load off a hold pad that also serves other loads, onto the
+# pad's input, while the design's worst hold stays at the floor. Repair puts a
+# pad ahead of a fanout when one branch needs hold (the slice's register-file
+# addresses need about 50 ps), and the other branches pay its delay in setup.
+proc split_hold {hold_floor setup_target} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach pin [all_registers -data_pins] {
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup >= $setup_target} {
+      continue
+    }
+    while {1} {
+      set path_pins {}
+      foreach point [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] points] {
+        lappend path_pins [get_full_name [get_property $point pin]]
+      }
+
+      # Find the last pad on the path whose output has other loads too
+      set found ""
+      for {set index [expr {[llength $path_pins] - 2}]} {$index >= 0} {incr index -1} {
+        set pad_pin [lindex $path_pins $index]
+        if {![regexp {^(hold[0-9]+)/Y$} $pad_pin -> pad]} {
+          continue
+        }
+        set pad_output [$block findITerm $pad_pin]
+        set load [$block findITerm [lindex $path_pins [expr {$index + 1}]]]
+        if {$pad_output eq "NULL" || $load eq "NULL" || [llength [[$pad_output getNet] getITerms]] < 3} {
+          continue
+        }
+        set found [list $pad $load [$pad_output getNet]]
+        break
+      }
+      if {$found eq ""} {
+        break
+      }
+      lassign $found pad load pad_net
+      set input_net [[$block findITerm $pad/A] getNet]
+      set setup_before [get_property $pin slack_max]
+      set hold_before [worst_slack -min]
+      $load disconnect
+      $load connect $input_net
+      estimate_wires -placement
+      set setup_after [get_property $pin slack_max]
+      set hold_after [worst_slack -min]
+      if {$setup_after > $setup_before && $hold_after >= min($hold_floor, $hold_before)} {
+        incr moved
+        continue
+      }
+      $load disconnect
+      $load connect $pad_net
+      estimate_wires -placement
+      break
+    }
+  }
+  puts "hold split: $moved loads moved ahead of their hold pads"
+}
+
 proc trim_hold {cells hold_floor setup_target} {
   set swapped 0
   foreach pin [all_registers -data_pins] {

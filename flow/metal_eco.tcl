@@ -384,7 +384,7 @@ if {[dict size $changed] == 0} {
 foreach net [dict values $changed] {
   foreach iterm [$net getITerms] {
     set timed [get_nets -quiet -of_objects [get_pins -quiet [$iterm getName /]]]
-    if {$timed eq "" || [get_full_name $timed] ne [$net getName]} {
+    if {$timed eq "" || [string map {\\ {}} [get_full_name $timed]] ne [string map {\\ {}} [$net getName]]} {
       fail "the timer does not see [$iterm getName /] on net [$net getName]"
     }
   }

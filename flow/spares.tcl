@@ -124,11 +124,22 @@ proc spare_keepouts {} {
 proc spare_candidates {keepouts} {
   set block [ord::get_db_block]
   set step $::spare_candidate_step
+
+  # Keep the top's groups in the spine, off the port strip below the slices
+  set floor 0.0
+  if {$::spare_above_blocks} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set floor [expr {max($floor, [microns [[$inst getBBox] yMax]] + $::spare_macro_margin)}]
+      }
+    }
+  }
+
   set points {}
   foreach row [$block getRows] {
     set bbox [$row getBBox]
     set y [microns [$bbox yMin]]
-    if {abs($y / $step - round($y / $step)) > 0.07} {
+    if {abs($y / $step - round($y / $step)) > 0.07 || $y < $floor} {
       continue
     }
     set x0 [expr {[microns [$bbox xMin]] + $::spare_row_margin}]
@@ -182,6 +193,55 @@ proc unit_centroid {pattern} {
     fail "spare unit $pattern matches no cell"
   }
   return [list [expr {$sx / $count}] [expr {$sy / $count}] $count]
+}
+
+# Places of the placed cells whose names match a pattern, spares aside
+proc unit_points {pattern} {
+  set points {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [plain_name $inst]
+    if {![string match $pattern $name] || [regexp -- $::spare_pattern $name]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend points [list [microns $x] [microns $y]]
+  }
+  if {[llength $points] == 0} {
+    fail "spare unit $pattern matches no cell"
+  }
+  return $points
+}
+
+# Clusters of a unit's cells: the centres of the fullest square bins that
+# together hold the given share of its cells
+proc unit_clusters {points} {
+  set bin $::spare_cluster_um
+  set bins [dict create]
+  foreach point $points {
+    lassign $point x y
+    dict lappend bins [list [expr {int(floor($x / $bin))}] [expr {int(floor($y / $bin))}]] $point
+  }
+  set sized {}
+  dict for {key members} $bins {
+    lappend sized [list [llength $members] $key $members]
+  }
+  set clusters {}
+  set covered 0
+  foreach entry [lsort -integer -decreasing -index 0 [lsort -index 1 $sized]] {
+    if {$covered >= $::spare_reach_share * [llength $points]} {
+      break
+    }
+    lassign $entry count key members
+    set sx 0.0
+    set sy 0.0
+    foreach point $members {
+      set sx [expr {$sx + [lindex $point 0]}]
+      set sy [expr {$sy + [lindex $point 1]}]
+    }
+    lappend clusters [list [expr {$sx / $count}] [expr {$sy / $count}] $count]
+    incr covered $count
+  }
+  return $clusters
 }
 
 # Put a group's cells side by side on two rows from a point
@@ -267,47 +327,66 @@ proc place_spares {} {
     dict lappend free_groups [spare_clock $group] $group
   }
 
-  # Add groups around each unit, at the level's steps from its centre, until
-  # its reach holds the change it must take
+  # Add groups around each cluster of a unit's cells, at the level's steps from
+  # its centre, until the cluster's reach holds the change it must take. A group
+  # stands in the band only where no free point outside it is near enough.
   set targets {}
+  set missing 0
+  set missing_units {}
   set steps $::spare_unit_steps
+  set near [expr {$::spare_reach_um - $::spare_candidate_step}]
   foreach {pattern clock need_gates need_flops} $::spare_reach_units {
-    lassign [unit_centroid $pattern] cx cy cells
-    set step 0
-    while {1} {
-      set groups_near 0
-      foreach target $targets {
-        lassign $target group tx ty
-        if {[spare_clock $group] eq $clock && hypot($tx - $cx, $ty - $cy) <= $::spare_reach_um - $::spare_unit_offset} {
-          incr groups_near
+    foreach cluster [unit_clusters [unit_points $pattern]] {
+      lassign $cluster cx cy cells
+      set step 0
+      while {1} {
+        set groups_near 0
+        foreach target $targets {
+          lassign $target group tx ty
+          if {[spare_clock $group] eq $clock && hypot($tx - $cx, $ty - $cy) <= $near} {
+            incr groups_near
+          }
         }
-      }
-      if {$groups_near * $::spare_group_gates >= $need_gates && $groups_near * $::spare_group_flops >= $need_flops} {
-        break
-      }
-      if {$step >= [llength $steps]} {
-        fail "no room for spare groups next to unit $pattern"
-      }
-      lassign [lindex $steps $step] dx dy
-      incr step
-      set point [nearest_point $unit_candidates [expr {$cx + $dx * $::spare_unit_offset}] [expr {$cy + $dy * $::spare_unit_offset}]]
-      set taken 0
-      foreach target $targets {
-        lassign $target group tx ty
-        if {abs($tx - [lindex $point 0]) + abs($ty - [lindex $point 1]) < $::spare_unit_offset / 2.0} {
-          set taken 1
+        if {$groups_near * $::spare_group_gates >= $need_gates && $groups_near * $::spare_group_flops >= $need_flops} {
+          break
         }
+        if {$step >= [llength $steps]} {
+          fail "no room for spare groups next to unit $pattern at [format {%.1f %.1f} $cx $cy]"
+        }
+        lassign [lindex $steps $step] dx dy
+        incr step
+        set px [expr {$cx + $dx * $::spare_unit_offset}]
+        set py [expr {$cy + $dy * $::spare_unit_offset}]
+        set point [nearest_point $candidates $px $py]
+        if {$point eq "" || hypot([lindex $point 0] - $cx, [lindex $point 1] - $cy) > $near} {
+          set point [nearest_point $unit_candidates $px $py]
+        }
+        if {$point eq "" || hypot([lindex $point 0] - $cx, [lindex $point 1] - $cy) > $near} {
+          continue
+        }
+        set taken 0
+        foreach target $targets {
+          lassign $target group tx ty
+          if {abs($tx - [lindex $point 0]) + abs($ty - [lindex $point 1]) < $::spare_unit_offset / 2.0} {
+            set taken 1
+          }
+        }
+        if {$taken} {
+          continue
+        }
+        set pool [dict get $free_groups $clock]
+        if {[llength $pool] == 0} {
+          incr missing
+          lappend missing_units "$pattern ($clock)"
+          set pool [list [expr {$clock eq "axil" ? "g_spare_axil_missing" : "g_spare_missing"}]$missing]
+        }
+        dict set free_groups $clock [lrange $pool 1 end]
+        lappend targets [list [lindex $pool 0] {*}$point $pattern]
       }
-      if {$taken} {
-        continue
-      }
-      set pool [dict get $free_groups $clock]
-      if {[llength $pool] == 0} {
-        fail "no spare group left on the $clock clock for unit $pattern"
-      }
-      dict set free_groups $clock [lrange $pool 1 end]
-      lappend targets [list [lindex $pool 0] {*}$point $pattern]
     }
+  }
+  if {$missing > 0} {
+    fail "the units need $missing spare groups more than the netlist holds, for [join [lsort -unique $missing_units] {, }]"
   }
   puts "spares: [llength $targets] groups next to units"
 
@@ -357,6 +436,44 @@ proc place_spares {} {
   puts "spares: placed [llength $targets] groups"
 }
 
+# Set each metal revision bit's tie-high beside its tie-low, which the placer
+# put next to the bit's loads, so that raising the bit moves a short wire
+proc place_revision_ties {} {
+  if {![info exists ::revision_pattern]} {
+    return
+  }
+  set bits [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp -- $::revision_pattern [plain_name $inst] -> bit kind]} {
+      dict set bits $bit $kind $inst
+    }
+  }
+  if {[dict size $bits] == 0} {
+    fail "the netlist holds no metal revision tie cell"
+  }
+  dict for {bit cells} $bits {
+    if {![dict exists $cells high] || ![dict exists $cells low]} {
+      fail "metal revision $bit lacks a tie cell"
+    }
+    set low [dict get $cells low]
+    set high [dict get $cells high]
+    lassign [$low getLocation] x y
+    $high setOrient [$low getOrient]
+    $high setLocation [expr {$x + [[$low getMaster] getWidth]}] $y
+    $high setPlacementStatus PLACED
+    foreach inst [list $low $high] {
+      $inst setDoNotTouch 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$iterm isSpecial]} {
+          $net setDoNotTouch 1
+        }
+      }
+    }
+  }
+  puts "spares: [dict size $bits] metal revision bits with their tie cells side by side"
+}
+
 # Spare gates and flip-flops within reach of each named unit
 proc spare_reach {} {
   set groups [spare_groups]
@@ -382,25 +499,34 @@ proc spare_reach {} {
   }
 
   set report [open $::reports/spare_reach.txt w]
-  puts $report "unit cells x_um y_um gates flops (group centres within $::spare_reach_um um)"
+  puts $report "unit cells in_reach share gates_least flops_least (group centres within $::spare_reach_um um of each cell)"
   set short {}
   foreach {pattern clock need_gates need_flops} $::spare_reach_units {
-    lassign [unit_centroid $pattern] cx cy cells
-    set gates 0
-    set flops 0
-    foreach centre $centres {
-      lassign $centre gx gy group_gates group_flops group_clock
-      if {$group_clock ne $clock} {
-        continue
+    set points [unit_points $pattern]
+    set reached 0
+    set least_gates 1000000
+    set least_flops 1000000
+    foreach point $points {
+      lassign $point x y
+      set gates 0
+      set flops 0
+      foreach centre $centres {
+        lassign $centre gx gy group_gates group_flops group_clock
+        if {$group_clock eq $clock && hypot($gx - $x, $gy - $y) <= $::spare_reach_um} {
+          incr gates $group_gates
+          incr flops $group_flops
+        }
       }
-      if {hypot($gx - $cx, $gy - $cy) <= $::spare_reach_um} {
-        incr gates $group_gates
-        incr flops $group_flops
+      if {$gates >= $need_gates && $flops >= $need_flops} {
+        incr reached
       }
+      set least_gates [expr {min($least_gates, $gates)}]
+      set least_flops [expr {min($least_flops, $flops)}]
     }
-    puts $report [format "%s %d %.1f %.1f %d %d" $pattern $cells $cx $cy $gates $flops]
-    if {$gates < $need_gates || $flops < $need_flops} {
-      lappend short "$pattern ($gates gates, $flops flip-flops)"
+    set share [expr {double($reached) / [llength $points]}]
+    puts $report [format "%s %d %d %.3f %d %d" $pattern [llength $points] $reached $share $least_gates $least_flops]
+    if {$share < $::spare_reach_share} {
+      lappend short [format "%s (%.1f%% of %d cells)" $pattern [expr {100.0 * $share}] [llength $points]]
     }
   }
   close $report

@@ -5,8 +5,11 @@ import re
 import sys
 from pathlib import Path
 
-# Signal routing layers and their vias, which a metal-only ECO may change
-ECO_LAYERS = ["V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+# Signal routing layers and their vias of each level, which a metal-only ECO may change
+ECO_LAYERS = {
+    "upr_slice": ["V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6"],
+    "upr_top": ["V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"],
+}
 
 
 def main():
@@ -31,7 +34,7 @@ def main():
         "[frozen]",
         f'start = "build/{level}/final/{level}.def"',
         'keep = ["base_layers", "pins", "outline"]',
-        "layers = [" + ", ".join(f'"{layer}"' for layer in ECO_LAYERS) + "]",
+        "layers = [" + ", ".join(f'"{layer}"' for layer in ECO_LAYERS[level]) + "]",
         'reason = "a metal-only ECO: spare and tie cells of the released base layers take new connections on the signal routing layers"',
     ])
     header = (f"# Written by scripts/eco_config.py from {args.base}; run make eco-configs after a change there\n"

@@ -103,9 +103,12 @@ set spare_macro_margin 2.16
 set spare_pin_fields {top {xrq_* xcp_*} 4.32}
 set spare_band_pins {}
 set spare_candidate_step 2.16
+set spare_above_blocks 0
+set spare_cluster_um 20.0
+set spare_reach_share 0.9
 set spare_row_margin 1.08
 set spare_unit_offset 4.32
-set spare_unit_steps {{0 0} {1 0} {-1 0} {0 1} {0 -1} {1 1} {-1 1} {1 -1} {-1 -1} {2 0} {-2 0} {0 2} {0 -2}}
+set spare_unit_steps {{0 0} {1 0} {-1 0} {0 1} {0 -1} {1 1} {-1 1} {1 -1} {-1 -1} {2 0} {-2 0} {0 2} {0 -2} {2 1} {-2 1} {2 -1} {-2 -1} {1 2} {-1 2} {1 -2} {-1 -2} {3 0} {-3 0} {0 3} {0 -3}}
 set spare_group_gates 12
 set spare_group_flops 2
 set spare_reach_um 20.0

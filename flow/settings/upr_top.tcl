@@ -112,17 +112,25 @@ set congestion_check 1
 # The register block and fence aggregate are placed inside that band, and their
 # groups stand beside them.
 set spare_pattern {^(g_spare(?:_axil)?\[[0-9]+\])\.spare\.}
+set revision_pattern {^(u_reg_master\.u_metal_revision\.g_bit\[[0-9]+\])\.tie_(high|low)$}
 set spare_macro_margin 2.16
 set spare_pin_fields {}
 set spare_band_pins $spine_pattern
 set spare_candidate_step 2.16
+set spare_above_blocks 1
+set spare_cluster_um 20.0
+set spare_reach_share 0.9
 set spare_row_margin 1.08
 set spare_unit_offset 4.32
 # The groups stand two steps or more from a unit's centre, which its own paths
 # need: around the centre of each arbiter they crowded its cells, and the
 # request-grant loop kept 22.4 ps at global route against 27.4 ps with them
 # two steps out.
-set spare_unit_steps {{2 0} {-2 0} {0 2} {0 -2} {2 2} {-2 2} {2 -2} {-2 -2} {3 0} {-3 0} {0 3} {0 -3}}
+set spare_unit_steps {
+  {2 0} {-2 0} {0 2} {0 -2} {2 2} {-2 2} {2 -2} {-2 -2} {3 0} {-3 0} {0 3} {0 -3}
+  {3 1} {-3 1} {3 -1} {-3 -1} {1 3} {-1 3} {1 -3} {-1 -3}
+  {3 2} {-3 2} {3 -2} {-3 -2} {2 3} {-2 3} {2 -3} {-2 -3} {4 0} {-4 0} {0 4} {0 -4}
+}
 set spare_group_gates 12
 set spare_group_flops 2
 # The interface clock's two groups serve the small AXI4-Lite slave alone
