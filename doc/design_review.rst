@@ -17,7 +17,11 @@ models, changed for the new rule, added two more (F13 and F14). For release
 derivation, against the requirements and the plan, and measured on a layout
 built at 909 ps (run g2 of run record r19, whose flow the release build
 repeats) with flat timing and slice sessions in which each slice port's own
-slack was spent on its port buffer (G1 to G10). Each row gives the failing
+slack was spent on its port buffer (G1 to G10). For release 1.5 the plan of
+spare cells and metal-only ECOs was reviewed apart from its design, against the
+requirements and the plan, by working the first planned change, routing
+room, clock load, scan, tie fanout, hold through a spare and power through the
+first development layouts with spares (E1 to E18). Each row gives the failing
 case, its severity, the fix now in the specification or the plan and the test
 or run that covers it. Test names are runs of the
 testbench (``+test=NAME``), models are the protocol models of the Protocol
@@ -520,3 +524,154 @@ models document, and layout runs are recorded under ``runs/``.
      - none
      - none
      - ``check-targets``
+   * - E1
+     - The first planned change (about 4 flip-flops and 50 gates in the
+       slice's decoder control registers) maps onto the groups placed for
+       ``registers.*`` and ``decoder.*``. On the first development slice the
+       five nearest groups stood 1 to 9 um from the centres of both units
+       and 13 groups (156 gates, 26 flip-flops) lay within 20 um. The spare
+       flip-flops hang on leaves of ``clk_core`` and are stitched into the
+       chains; a reset pin of each polarity lies within 10 um.
+     - none
+     - none
+     - ``spare_reach.txt`` of the release build (every slice unit 100% of its
+       registers within reach)
+   * - E2
+     - Each programmed field of the decoder has a decode copy loaded on a
+       commit, so a 4-bit field that keeps the commit rule needs 8
+       flip-flops, and spare flip-flops have no enable, so each bit takes an
+       ``AO22x1`` as its hold path: 8 ``AO22x1`` against 5 in the register
+       block's nearest groups.
+     - serious
+     - Plan, section Spare cells and metal ECOs (Sizing): the change is sized
+       with its decode copy and hold paths, and reach is required of 90% of
+       every unit's registers, not of the unit's centre; the slice now has 72
+       groups, 10 of them beside the register block and 6 beside the decoder.
+     - ``spare_reach.txt``; not yet tried as a patch (planned for the next
+       job's metal ECO)
+   * - E3
+     - A new read-back bit widens the register block's read-data tree (a
+       ``NAND2`` of ``AND4``, ``OA332`` and ``OA331`` terms on inverted data)
+       by about 3 gates, and a new word address needs a compare of
+       ``address_q[7:0]``, whose flip-flops stood 26 to 31 um from the nearest
+       groups.
+     - minor
+     - Plan (Sizing): a new field best takes free bits of an existing word,
+       which reuses its selects.
+     - none yet (next job's patch)
+   * - E4
+     - The reach check measured from a unit's centre, while the units are
+       wider than 20 um: a tenth of the slice register block's flip-flops
+       lay 19.5 to 52.3 um from its groups.
+     - minor
+     - The placement now bins each unit's registers in 20 um squares and
+       places groups by cluster; the check counts, for every register of the
+       unit, the spare gates and flip-flops within 20 um, and fails below
+       90% of the unit's registers.
+     - ``spare_reach.txt`` of both levels in the release build
+   * - E5
+     - The metal revision's tie cells were not side by side: the tie-highs,
+       with no load, went to the top's port strip, 258 to 279 um from their
+       tie-lows.
+     - serious
+     - The flow sets each tie-high beside its tie-low after the first
+       placement and keeps both do-not-touch.
+     - the trial metal ECO (run record r20): the revision bit's new wire
+   * - E6
+     - Routing room near the register blocks is adequate: the slice's
+       register area uses 20% to 38% of M2 to M5 and the top's M4 55% to
+       58% around its register block, with no global-route overflow near
+       either.
+     - none
+     - none
+     - the trial metal ECO routes with no violation
+   * - E7
+     - The spare flip-flops add clock sinks (112 per slice and 164 at the top
+       on the first development build), and the top built a fourth register
+       group for spare flip-flops at the west end. The slice clock pins stayed
+       within 2.9 ps at SS and 6.3 ps at FF.
+     - minor
+     - none; the top's grid groups no longer stand in the port strip (E8)
+     - ``check-clock-arrival`` at both grades; sign-off clocks
+   * - E8
+     - Ten of the top's 25 grid groups stood in the 4.32 um port strip below
+       the slices, where no unit of the top has logic.
+     - minor
+     - The top's groups stand above the slices' top edge and its margin.
+     - ``spare_groups.txt`` of the release build
+   * - E9
+     - The scan chains grow by the spare flip-flops and stay balanced; the
+       longest top chain takes about 2.6% longer to load. The spare gates'
+       outputs are open and their flip-flops' data tied, so those faults are
+       undetectable.
+     - none
+     - Plan: those faults do not count in the test coverage.
+     - ``check-scan`` of both levels
+   * - E10
+     - ``TIELOx1`` has no fanout or capacitance limit in the kit; the tie
+       nets carry 14 and 15 loads on 4 um median of wire. Two comments in
+       ``upr_spare_group.sv`` gave the counts the wrong way round.
+     - none
+     - Comments corrected.
+     - sign-off electrical
+   * - E11
+     - Hold at FF from a register behind a cloned clock gate straight into a
+       spare flip-flop keeps about 5.4 ps (estimated), under the flow's 10 ps
+       margin; a spare ``BUFx2`` in the path gives about 18.5 ps.
+     - minor
+     - Integration notes, section Metal ECOs: such a path takes the group's
+       ``BUFx2``.
+     - the ECO's sign-off timing at FF on the next job's patch
+   * - E12
+     - The spares cost about 0.3% of the power, nearly all at the spare
+       flip-flops' clock pins (0.19 mW per slice of 56 groups at 1.10 GHz by
+       default activity); leakage is about 1 uW per level.
+     - none
+     - none
+     - sign-off power of both levels (run record so08)
+   * - E13
+     - At the top, groups placed from a unit's centre missed the register
+       block and the fence aggregate: their flip-flops stand in clusters,
+       the centres fell in the gaps, and every one of their flip-flops lay
+       more than 30 um from their groups, while the centre check passed.
+     - serious
+     - Placement by cluster and the per-register reach check (E4); the top now has 128 groups on the core clock and 6 on the interface clock.
+     - ``spare_reach.txt`` of the top in the release build
+   * - E14
+     - Groups of the register block, the fence and the arbiters stood inside
+       the crossbar band, and the request-grant class fell at global route
+       from 27.0 ps (release 1.4) to 22.3 ps on the first build. The
+       Floorplan section still put the register block at the west end.
+     - serious
+     - A unit's group stands in the band only where no free point outside it
+       lies within reach of the unit's cluster; the top's groups start two
+       steps from a cluster's centre; the Floorplan section is corrected.
+     - stage margins of the release build (run record r20)
+   * - E15
+     - The metal revision could not show a change of the slice alone, since
+       only a top ECO raised it.
+     - serious
+     - Plan and integration notes: every metal ECO raises the revision by
+       one, including a slice ECO, which comes with the top's revision patch.
+     - the trial metal ECO raises bit 0
+   * - E16
+     - The SLVT share was counted by do-not-touch in the flow and by name in
+       the plan.
+     - minor
+     - Plan (Counting): the flow's recovery leaves every do-not-touch cell
+       alone, and the limit is judged by ``check-targets`` on the top's own
+       cells without the spares, by name; both figures are recorded.
+     - ``check-targets``
+   * - E17
+     - The layer table of the metal-only ECO listed drawing layers only and
+       gave the slice M7, which it does not route on.
+     - minor
+     - Plan: the table counts every purpose of a layer and gives each level's
+       routing layers; the slice's ECO configurations allow V1 to M6.
+     - the ``frozen`` check of the ECO configurations
+   * - E18
+     - The spare RTL changed the RTL after its freeze without the RTL freeze
+       section saying so.
+     - minor
+     - Plan, section RTL freeze: the release 1.5 change and its check.
+     - ``make rtl-equiv``

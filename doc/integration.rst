@@ -1043,33 +1043,41 @@ Metal ECOs
 
 From release 1.5 on, both levels carry spare cells for fixes in metal and vias
 alone (Implementation plan, section Spare cells and metal ECOs). Each slice
-has 56 groups and the top 82, each of 12 gates (``NAND2x1``, ``NOR2x1``,
+has 72 groups and the top 134, each of 12 gates (``NAND2x1``, ``NOR2x1``,
 ``INVx1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``XOR2x2``, ``XNOR2x2``,
 ``BUFx2``), 2 scan flip-flops and 2 tie cells, all LVT. Their instances are
-named ``g_spare[N].spare.<cell>`` (``g_spare_axil[N]`` for the two groups of the
-top on ``clk_axil``), and ``spare_groups.txt`` in each level's reports gives
-every group's place. The spares are in every view: they count in the timing
-models' clock pins, the power and the LEF's obstructions, and the scan chains
-pass through their flip-flops.
+named ``g_spare[N].spare.<cell>`` (``g_spare_axil[N]`` for the six groups of
+the top on ``clk_axil``), and ``spare_groups.txt`` in each level's reports gives
+every group's place and purpose. The spares are in every view: they count in
+the timing models' clock pins, the power and the LEF's obstructions, and the
+scan chains pass through their flip-flops.
 
-``ID`` bits 3:0 read the top's metal revision, 0 on release 1.5. A metal ECO
-that changes the top raises it by moving the net of one bit from its
-``TIELOx1`` to the ``TIEHIx1`` beside it
-(``u_reg_master.u_metal_revision.g_bit[N].tie_low`` and ``tie_high``).
+``ID`` bits 3:0 read the top's metal revision, 0 on release 1.5. Every metal
+ECO raises it by one, including an ECO of the slice alone, by moving the net
+of a bit from its ``TIELOx1`` to the ``TIEHIx1`` beside it
+(``u_reg_master.u_metal_revision.g_bit[N].tie_low`` and ``tie_high``), so
+software can tell each metal version apart.
 
 A metal ECO:
 
 1. Rebuilds the release's routed databases from its commit and checks them
    with ``make eco-base-check`` against the release record's hashes.
-2. Writes a patch file (``flow/patches/``) and runs ``make metal-eco``, which
-   connects the spares, routes the changed nets and writes the final views.
-3. Signs off the changed level with a configuration that adds the sign-off's
-   ``frozen`` check, with the base's routed DEF as its start and base layers,
-   pins and outline kept, and ``equiv`` against the RTL of the fix.
+2. Writes a patch file (``flow/patches/``) for each level that changes and
+   the top's revision, and runs ``make metal-eco ECO_LEVEL=<level>
+   ECO_PATCH=<file>``, which connects the spares, routes the changed nets and
+   writes the final views in ``build/<level>/metal_eco/``.
+3. Synthesizes the fix's RTL apart from the base (``make metal-eco-synth``)
+   and signs off the changed level with its ``*_metal_eco`` configuration,
+   which adds the sign-off's ``frozen`` check with the base's routed DEF as its
+   start and base layers, pins and outline kept, and proves the changed
+   netlist equal to the fix's RTL.
 
-Only V1 to V6 and M2 to M7 may change. The cells, fill, M1 rails and the
-power grid on M8 and M9 stay as released, so a slice ECO keeps the slice's LEF
-and the top's floorplan, and the masks below V1 are reused.
+A metal ECO changes V1 to V5 and M2 to M6 in the slice and V1 to V6 and M2 to
+M7 at the top, on the nets of the fix alone. The cells, fill, M1 rails, the
+power grid and every layer below V1 stay as released, so a slice ECO keeps
+the slice's LEF and the top's floorplan, and the masks below V1 are reused.
+A spare flip-flop fed straight from a register behind a clock gate needs the
+group's ``BUFx2`` in its data path for hold at FF.
 
 Known limits
 ------------

@@ -743,8 +743,10 @@ set by wiring: at its middle about 1,620 crossbar wires (six buses of about
 135 bits each way, two crossbars) run east to west. M4 has 20.8 tracks/um and
 M6 15.6 tracks/um, so at 70% use they carry 25.5 wires/um and the spine needs
 about 64 um. With slices of about 99 um the strip is about 644 x 175 um
-(3.7:1), as derived under Outline. The register block, the clock and reset logic and the tick sit at the
-west end beside their pins. The placer puts the crossbar arbiters and
+(3.7:1), as derived under Outline. The clock and reset logic and the AXI4-Lite slave sit at the
+west end beside their pins. The placer spreads the register block over the
+west half of the spine, with its per-slice read registers reaching into the
+crossbar band, and puts the tick west of the middle. The placer puts the crossbar arbiters and
 multiplexers of every destination above the middle slices (2 to 4), where the
 request-grant loop from a slice at either end and back is shortest; a
 multiplexer above its own destination slice would double the loop's wire for
@@ -823,7 +825,7 @@ most:
      - Use in a fix
    * - ``NAND2x1``, ``NOR2x1``
      - 2 each
-     - gating, enables, decode terms
+     - gating, enables, decode terms, a widened read-data tree
    * - ``INVx1``
      - 2
      - polarity, a second reset term
@@ -832,48 +834,64 @@ most:
      - two-term decode and compare
    * - ``AO22x1``
      - 1
-     - a 2:1 multiplexer, for example one read-data bit
+     - a 2:1 multiplexer, such as the hold path of a register bit
    * - ``XOR2x2``, ``XNOR2x2``
      - 1 each
      - compare, parity, toggles
    * - ``BUFx2``
      - 1
-     - a longer wire to the fix
+     - a longer wire, or a hold pad of about 13 ps at FF
    * - ``DFFHQNx1``
      - 2
      - new state; the layout swaps it to ``SDFHx1`` like every flip-flop
    * - ``TIELOx1``
      - 2
-     - tie every input low, one cell for at most 15 inputs
+     - tie every input low, one cell for at most 15 inputs (14 and 15)
 
 A group has 12 gates, 2 flip-flops and 2 tie cells, 7.67 um of row and
 2.07 um2 with the scan flip-flops. The design resets synchronously, so a
 spare flip-flop needs no reset pin: a fix that needs a reset builds it from a
-spare gate on the level's reset, as the RTL does. Every logic output is left
-open. The flip-flops take the core clock (two groups of the top take
+spare gate on the level's reset, as the RTL does. The spare flip-flops have no
+enable and hang on ungated clock leaves, so each new register bit takes an
+``AO22x1`` (or ``NAND2x1`` gates) as its hold path. Every logic output is left
+open. The flip-flops take the core clock (six groups of the top take
 ``clk_axil`` for the AXI4-Lite slave), so the clock tree carries their load
 from the base layout on, and the layout stitches them into the scan chains
 with their data input tied, so a fix that uses one keeps full scan and the
-tree's load as signed off.
+tree's load as signed off. The faults of the spare gates and of the tied data
+inputs cannot be detected and do not count in the test coverage.
+
+The spare RTL is an exception to the rule that every cell serves the
+function: the groups drive nothing in the base layout and are proved inert
+by the equivalence of the release 1.5 RTL with release 1.4's
+(``make rtl-equiv``).
 
 Sizing
 ~~~~~~
 
-The first change planned for the spares is in the slice: about 4 flip-flops
-and 50 gates beside ``upr_slice_registers`` and ``upr_hdm_decoder``. Every
-unit that a fix of that size may touch must find it in spares within 20 um of
-the unit's centre, which leaves each new wire under about 30 um of M2 to M5:
+The first change planned for the spares is in the slice, a change of its
+decoder control registers beside ``upr_slice_registers`` and
+``upr_hdm_decoder``: about 4 register flip-flops and 50 gates. Each
+programmed field of the decoder has a decode copy loaded on a commit, so a
+4-bit field that keeps the commit rule needs 8 flip-flops and their 8 hold
+multiplexers, and a new read-back bit widens the read-data tree by about 3
+gates. A new field best takes free bits of an existing word, which reuses its
+write and read selects. For sizing, each unit must find 50 gates and 4
+flip-flops in spares within 20 um (group centres within a radius of 20 um, so
+a new wire is at most about 30 um of M2 to M5) of at least 90% of its
+registers:
 
 * In each slice, all units with registers of their own (registers, decoder,
   fence, own completion, write counters, tags, both source slots, both egress
   stages, both release stages).
 * At the top, the register block, the twelve arbiters, the fence aggregate and
   the timeout tick. The AXI4-Lite slave, about 100 cells on its own clock,
-  has two groups, 24 gates and 4 flip-flops.
+  needs 24 gates and 4 flip-flops, two groups, within reach.
 
-That gives these counts. The shares are of the placed standard cells and
-their area on the development build; the release build's figures are in the
-README.
+Units that spread wide need groups in several places: the top's register
+block holds the per-slice read registers along the spine, and the slice's
+tag state covers most of its core. That gives these counts. The shares are of
+the placed standard cells and their area on the release build.
 
 .. list-table::
    :header-rows: 1
@@ -885,23 +903,23 @@ README.
      - Area
      - Share of cell area
    * - ``upr_slice``
-     - 56
-     - 896 (672 gates, 112 flip-flops)
-     - 3.4%
-     - 115.9 um2
-     - 3.0%
+     - 72
+     - 1,152 (864 gates, 144 flip-flops)
+     - @SLICE_CELL_SHARE@
+     - 149.0 um2
+     - @SLICE_AREA_SHARE@
    * - ``upr_top``
-     - 80 on ``clk_core``, 2 on ``clk_axil``
-     - 1,312 (984 gates, 164 flip-flops)
-     - 6.8%
-     - 169.8 um2
-     - 8.1%
+     - 128 on ``clk_core``, 6 on ``clk_axil``
+     - 2,144 (1,608 gates, 268 flip-flops)
+     - @TOP_CELL_SHARE@
+     - 277.4 um2
+     - @TOP_AREA_SHARE@
 
 The slice's starting utilization stays 52% of the function alone: the
-floorplan sizes the core for the function and puts the spares' 115.9 um2 on
-top, 1.7% of the free area, so the outline, pins and macro places stay those
-of release 1.4. The top's outline follows from the slices and the spine's
-wires, which the spares do not change.
+floorplan sizes the core for the function and puts the spares' area on top
+(@SLICE_SPARE_UTIL@ of the free area), so the outline, pins and macro places
+stay those of release 1.4. The top's outline follows from the slices and the
+spine's wires, which the spares do not change.
 
 Placement
 ~~~~~~~~~
@@ -909,25 +927,30 @@ Placement
 The layout places the groups after the first global placement, by query, from
 where the placer put the logic that they serve (``flow/spares.tcl``):
 
-1. For each unit above, in turn, groups go next to the unit's registers, at
-   points 4.32 um apart around their centre, until the unit has 50 gates and
-   4 flip-flops within 15.7 um (20 um less one step, for the legalizer). At
-   the top they start two steps (8.64 um) out, because groups at the centre
-   of an arbiter crowded its cells on the request-grant loop.
+1. For each unit above, in turn, its registers are binned in squares of
+   20 um, and the fullest bins that together hold 90% of them are its
+   clusters. Groups go around each cluster's centre, at points 4.32 um apart
+   (at the top from two steps, 8.64 um, out, because groups at the centre of
+   an arbiter crowded its cells on the request-grant loop), until 50 gates
+   and 4 flip-flops lie within 17.8 um of the centre (20 um less one grid
+   step, for the legalizer).
 2. The remaining groups go farthest-first over a grid of free points 2.16 um
    apart, which spreads them evenly over each core.
-3. No group stands on a register file or a slice, within 2.16 um of one, in a
-   placement region (the top's configuration bus band) or, in the slice, in
-   the 4.32 um band under the crossbar pins. No grid group stands in the top's
-   band of crossbar multiplexers and repeaters, the middle 80% of the cells on
-   the slices' crossbar outputs (x 172 to 437 um, y 111 to 155 um on the
-   development build). The register block and the fence aggregate are placed
-   inside that band, and the groups that serve them stand beside them there.
+3. No group stands on a register file or a slice or within 2.16 um of one, in
+   a placement region (the top's configuration bus band), in the slice's
+   4.32 um band under its crossbar pins, or in the top's port strip below the
+   slices. No grid group stands in the top's band of crossbar multiplexers
+   and repeaters, the middle 80% of the cells on the slices' crossbar outputs.
+   A unit's group stands in that band only where no free point outside it is
+   near enough to a cluster of the unit, as for the register block and the
+   fence aggregate, which the placer puts inside the band.
 
-The flow then stitches the chains, so that the spare flip-flops join them
-where they stand. ``spare_groups.txt`` lists each group's place and purpose and
-``spare_reach.txt`` the gates and flip-flops within 20 um of each unit; the
-placement stage fails if any unit has fewer than its change needs.
+Each metal revision bit's tie-high is placed beside its tie-low, which the
+placer puts next to the bit's loads. The flow then stitches the chains, so
+that the spare flip-flops join them where they stand. ``spare_groups.txt``
+lists each group's place and purpose and ``spare_reach.txt`` the share of each
+unit's registers that has its change within reach; the placement stage fails
+below 90%.
 
 Keeping the spares
 ~~~~~~~~~~~~~~~~~~
@@ -936,31 +959,37 @@ Synthesis keeps every cell and net of the groups and of the metal revision as
 written. In the layout every spare cell and tie net is marked do-not-touch
 before the first placement, so repair, resizing, buffering and the removal of
 unloaded cells pass them by, and only the stitching connects the flip-flops'
-scan pins. Filler insertion fills around them. The ECO's return of SLVT cells
-to LVT skips them (they are LVT anyway).
+scan pins. Filler insertion fills around them. The threshold recovery at
+global route and in the ECO leaves every do-not-touch cell alone (the spares,
+the metal revision's tie cells and the lock-up latches).
 
 Counting
 ~~~~~~~~
 
 The spares count as cells in the cell census, in the placed utilization and
-in power, which the sign-off measures with them. The SLVT share of the top's
-own cells is judged without the spares, which are all LVT and would lower
-it, and is given with them beside it. The sign-off's cell ceiling counts
-them as synthesized cells.
+in power, which the sign-off measures with them. The SLVT limit of 35% is
+judged on the top's own cells without the spares (by their names), which are
+all LVT and would lower the share; the share with them is given beside it.
+The sign-off's cell ceiling counts them as synthesized cells.
 
 Metal revision
 ~~~~~~~~~~~~~~
 
 ``ID`` bits 3:0 read the metal revision from ``upr_metal_revision`` in the
-register block: for each bit a ``TIEHIx1`` and a ``TIELOx1`` side by side, the
-bit's net on the low cell for revision 0. Raising a bit moves the net's M2
-wire and V1 via from one tie cell's pin to the other's, a change of metal and
-vias alone; both cells stay in the base layers whatever the value.
+top's register block: for each bit a ``TIEHIx1`` and a ``TIELOx1`` side by
+side, the bit's net on the low cell for revision 0. Raising a bit moves the
+net's wire and via from one tie cell's pin to the other's, a change of metal
+and vias alone; both cells stay in the base layers whatever the value. Every
+metal ECO raises the revision, one step of the four-bit count, including an
+ECO of the slice alone, which therefore always comes with a revision patch of
+the top. Fifteen raises are possible.
 
 Metal-only ECOs
 ~~~~~~~~~~~~~~~
 
-A metal-only ECO changes only wires and vias. From the kit's layer map:
+A metal-only ECO changes only wires and vias of the signal routing. From the
+kit's layer map, every purpose of a layer (drawing, pin, label, net,
+blockage) counts with its layer:
 
 .. list-table::
    :header-rows: 1
@@ -969,23 +998,30 @@ A metal-only ECO changes only wires and vias. From the kit's layer map:
      - In a metal-only ECO
    * - Well (1), fin (2), gate (7), dummy (8), gate cut (10), active (11),
        N and P select (12, 13), LIG (16), LISD (17), V0 (18), M1 (19),
-       SDT (88), SLVT (97), LVT (98), boundary (100): every layer of the
-       cells, the filler cells and the M1 rails
+       SDT (88), SLVT (97), LVT (98), SRAMDRC (99), boundary (100), TEXT
+       (101), SRAMVT (110): every layer of the cells, the filler cells and the
+       M1 rails
      - never changed
    * - V1 (21), M2 (20), V2 (25), M3 (30), V3 (35), M4 (40), V4 (45), M5 (50),
-       V5 (55), M6 (60), V6 (65), M7 (70): the signal routing
+       V5 (55), M6 (60), and at the top V6 (65) and M7 (70): the signal
+       routing of each level
      - changed, on the nets of the fix alone
-   * - V7 (75), M8 (80), V8 (85), M9 (90): the power grid and the top's bumps
+   * - In the slice V6, M7 and above; at the top V7 (75), M8 (80), V8 (85),
+       M9 (90) and V9 (95): the power grid, the top's bumps and the layers
+       above each level's routing
      - never changed
+
+No routed signal uses M1 in either level. The groups hold no antenna diode,
+so an antenna on a long ECO wire is cured by a metal bridge on another layer.
 
 The stage ``flow/metal_eco.tcl`` starts from a level's routed database and a
 patch file that names which spare takes which function, which of its pins join
 which nets and which tie connections move. It finds every object by query,
-changes connections only, routes the changed nets and writes the final views.
-It adds, removes, moves, resizes and swaps no cell, and leaves the fill as it
-was. The sign-off configuration of an ECO uses the sign-off's own ``frozen``
-check with the base's routed DEF as its start, keeping base layers, pins and
-outline.
+changes connections only, routes the changed nets with every other wire held
+fixed and writes the final views. It adds, removes, moves, resizes and swaps
+no cell, and leaves the fill as it was. The sign-off configuration of an ECO
+uses the sign-off's own ``frozen`` check with the base's routed DEF as its
+start, keeping base layers, pins and outline.
 
 An ECO on release 1.5 starts from that release's routed databases, rebuilt
 from the release commit: the layout repeats exactly at its fixed thread count,
@@ -1157,3 +1193,10 @@ failing stale-grant phase of ``timeouts``). They add to the tag check one
 term for the forward and, for the retire, a compare of the checked index with
 the send register's, and no flip-flop and no port. The top's RTL is
 unchanged.
+
+Release 1.5 adds RTL that changes no behavior, for the metal-only ECOs that
+the release prepares (section Spare cells and metal ECOs): the spare groups
+in both levels and the metal revision, whose tie cells give ``ID`` bits 3:0
+the value 0 that they held before. The equivalence run against the release
+1.4 RTL (``make rtl-equiv``) is its check: both levels are equivalent, and the
+netlists hold exactly the spare flip-flops more.
