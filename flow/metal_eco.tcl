@@ -224,6 +224,23 @@ proc load_count {net} {
   return $loads
 }
 
+# Let the patch reconnect the spare and tie cells, which the base keeps
+# do-not-touch, and keep them so again before the views are written
+set kept_insts {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept_insts $inst
+    $inst setDoNotTouch 0
+  }
+}
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend kept_nets [$net getName]
+    $net setDoNotTouch 0
+  }
+}
+
 # Apply the patch inside an incremental route, so that the touched nets are routed again
 global_route -start_incremental
 set changed [dict create]
@@ -509,6 +526,17 @@ dict for {name net} $changed {
   if {[dict get $pin_counts $name] == 0} {
     odb::dbNet_destroy $net
     lappend removed $name
+  }
+}
+
+# Keep the spare and tie cells and their remaining nets do-not-touch again
+foreach inst $kept_insts {
+  $inst setDoNotTouch 1
+}
+foreach name $kept_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
   }
 }
 
