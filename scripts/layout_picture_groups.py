@@ -11,7 +11,9 @@ import klayout.db as db
 import klayout.lay as lay
 
 # Groups by instance name, first match wins
+SPARE_GROUP = ("spare cells", "#00e000", r"g_spare(_axil)?\[\d+\]\.spare\.")
 TOP_GROUPS = [
+    SPARE_GROUP,
     ("request multiplexers", "#0067a5", r"g_dest\[\d+\]\.u_rq_mux\."),
     ("request arbiters", "#5ab4f0", r"g_dest\[\d+\]\.u_rq_arbiter\."),
     ("completion multiplexers", "#be0032", r"g_dest\[\d+\]\.u_cp_mux\."),
@@ -41,7 +43,7 @@ SLICE_UNITS = [
     ("write_counters", "#654522"),
     ("fence", "#ff00ff"),
 ]
-SLICE_GROUPS = [(unit, colour, rf"(clone_\d+_)?{unit}[._]") for unit, colour in SLICE_UNITS] + [
+SLICE_GROUPS = [SPARE_GROUP] + [(unit, colour, rf"(clone_\d+_)?{unit}[._]") for unit, colour in SLICE_UNITS] + [
     ("slice registers", "#00d0d0", r"(tick|retire_in|reset_n|port_id|drained)[\[$]"),
     ("clock tree", "#000000", r"clkbuf_"),
     ("port buffers", "#848482", r"(input|output)\d+$"),
@@ -66,7 +68,7 @@ SLICE_PORTS = [
     ("cfg", r"cfg_"),
 ]
 
-SUPPORT = {"reset synchronizers", "slice registers", "clock tree, scan lock-ups", "clock tree", "port buffers"}
+SUPPORT = {"spare cells", "reset synchronizers", "slice registers", "clock tree, scan lock-ups", "clock tree", "port buffers"}
 SKIPPED_CELLS = re.compile(r"(FILLER|TAPCELL|DECAP)")
 ROUTE_COLOUR = "#d0d0d0"
 OTHER_COLOUR = "#e4e4e4"
