@@ -905,19 +905,19 @@ the placed standard cells and their area on the release build.
    * - ``upr_slice``
      - 72
      - 1,152 (864 gates, 144 flip-flops)
-     - @SLICE_CELL_SHARE@
+     - 3.7% of 31,195
      - 149.0 um2
-     - @SLICE_AREA_SHARE@
+     - 3.5% of 4,260.7 um2
    * - ``upr_top``
      - 128 on ``clk_core``, 6 on ``clk_axil``
      - 2,144 (1,608 gates, 268 flip-flops)
-     - @TOP_CELL_SHARE@
+     - 7.1% of 30,235
      - 277.4 um2
-     - @TOP_AREA_SHARE@
+     - 8.3% of 3,340.6 um2
 
 The slice's starting utilization stays 52% of the function alone: the
 floorplan sizes the core for the function and puts the spares' area on top
-(@SLICE_SPARE_UTIL@ of the free area), so the outline, pins and macro places
+(2.1% of the free area), so the outline, pins and macro places
 stay those of release 1.4. The top's outline follows from the slices and the
 spine's wires, which the spares do not change.
 
