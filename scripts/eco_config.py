@@ -5,10 +5,12 @@ import re
 import sys
 from pathlib import Path
 
-# Signal routing layers and their vias of each level, which a metal-only ECO may change
-ECO_LAYERS = {
-    "upr_slice": ["V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6"],
-    "upr_top": ["V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"],
+# Layers whose wires, vias and fill a metal-only ECO of each level must leave
+# as released: M1 and every layer above the level's signal routing (V1 to M6 in
+# the slice, V1 to M7 at the top)
+FROZEN_LAYERS = {
+    "upr_slice": ["M1", "V6", "M7", "V7", "M8", "V8", "M9"],
+    "upr_top": ["M1", "V7", "M8", "V8", "M9"],
 }
 
 
@@ -34,8 +36,8 @@ def main():
         "[frozen]",
         f'start = "build/{level}/final/{level}.def"',
         'keep = ["base_layers", "pins", "outline"]',
-        "layers = [" + ", ".join(f'"{layer}"' for layer in ECO_LAYERS[level]) + "]",
-        'reason = "a metal-only ECO: spare and tie cells of the released base layers take new connections on the signal routing layers"',
+        "layers = [" + ", ".join(f'"{layer}"' for layer in FROZEN_LAYERS[level]) + "]",
+        'reason = "a metal-only ECO: spare and tie cells of the released base layers take new connections on the signal routing layers alone"',
     ])
     header = (f"# Written by scripts/eco_config.py from {args.base}; run make eco-configs after a change there\n"
               f"# Sign-off of a metal-only ECO of {level} on the release's routed database\n")
