@@ -1073,8 +1073,9 @@ A metal ECO:
    netlist equal to the fix's RTL.
 
 A metal ECO changes V1 to V5 and M2 to M6 in the slice and V1 to V6 and M2 to
-M7 at the top, on the nets of the fix alone. The cells, fill, M1 rails, the
-power grid and every layer below V1 stay as released, so a slice ECO keeps
+M7 at the top, on the nets of the fix alone, and M1 only where a new V1 via
+lands on a cell's pin. The cells, fill, rails, the power grid and every layer
+below V1 stay as released, so a slice ECO keeps
 the slice's LEF and the top's floorplan, and the masks below V1 are reused.
 A spare flip-flop fed straight from a register behind a clock gate needs the
 group's ``BUFx2`` in its data path for hold at FF.

@@ -997,11 +997,12 @@ blockage) counts with its layer:
    * - Layers (GDS number)
      - In a metal-only ECO
    * - Well (1), fin (2), gate (7), dummy (8), gate cut (10), active (11),
-       N and P select (12, 13), LIG (16), LISD (17), V0 (18), M1 (19),
-       SDT (88), SLVT (97), LVT (98), SRAMDRC (99), boundary (100), TEXT
-       (101), SRAMVT (110): every layer of the cells, the filler cells and the
-       M1 rails
+       N and P select (12, 13), LIG (16), LISD (17), V0 (18), SDT (88), SLVT
+       (97), LVT (98), SRAMDRC (99), boundary (100), TEXT (101), SRAMVT (110):
+       every layer of the cells and the filler cells
      - never changed
+   * - M1 (19): the cells' pins and internal wires, the rails
+     - changed only by the landing of a new V1 via on a cell's M1 pin
    * - V1 (21), M2 (20), V2 (25), M3 (30), V3 (35), M4 (40), V4 (45), M5 (50),
        V5 (55), M6 (60), and at the top V6 (65) and M7 (70): the signal
        routing of each level
@@ -1011,7 +1012,10 @@ blockage) counts with its layer:
        above each level's routing
      - never changed
 
-No routed signal uses M1 in either level. The groups hold no antenna diode,
+No routed signal uses M1 in either level. The sign-off configuration of an
+ECO freezes the cells and fill (base layers) and every layer above the
+level's routing; M1 cannot be frozen as a layer, because every new connection
+to a cell lands a via on its M1 pin. The groups hold no antenna diode,
 so an antenna on a long ECO wire is cured by a metal bridge on another layer.
 
 The stage ``flow/metal_eco.tcl`` starts from a level's routed database and a

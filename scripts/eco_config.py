@@ -6,11 +6,12 @@ import sys
 from pathlib import Path
 
 # Layers whose wires, vias and fill a metal-only ECO of each level must leave
-# as released: M1 and every layer above the level's signal routing (V1 to M6 in
-# the slice, V1 to M7 at the top)
+# as released: every layer above the level's signal routing (V1 to M6 in the
+# slice, V1 to M7 at the top). M1 stays open, because a new V1 via onto a
+# cell's M1 pin lands on M1.
 FROZEN_LAYERS = {
-    "upr_slice": ["M1", "V6", "M7", "V7", "M8", "V8", "M9"],
-    "upr_top": ["M1", "V7", "M8", "V8", "M9"],
+    "upr_slice": ["V6", "M7", "V7", "M8", "V8", "M9"],
+    "upr_top": ["V7", "M8", "V8", "M9"],
 }
 
 

@@ -11,7 +11,7 @@ gds = "build/upr_slice/metal_eco/upr_slice.gds"
 [frozen]
 start = "build/upr_slice/final/upr_slice.def"
 keep = ["base_layers", "pins", "outline"]
-layers = ["M1", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only ECO: spare and tie cells of the released base layers take new connections on the signal routing layers alone"
 
 [[mode]]
