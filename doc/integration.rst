@@ -855,8 +855,9 @@ Sign-off results
 ----------------
 
 The table gives the figures that the sign-off command reported for each
-configuration in the release build. The top is timed with the slices' Liberty
-views, not flat. Slacks are worst slacks in ps, given for SS, TT and FF.
+configuration in the release build (run so08, release runs). The top is timed
+with the slices' Liberty views, not flat. Slacks are worst slacks in ps, given
+for SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -867,66 +868,64 @@ views, not flat. Slacks are worst slacks in ps, given for SS, TT and FF.
      - ``upr_top``
      - ``upr_top_1100``
    * - Verdict
-     - pass, 28 checks
-     - pass, 28 checks
      - pass, 29 checks
      - pass, 29 checks
+     - pass, 30 checks
+     - pass, 30 checks
    * - Setup, func
-     - +40.6, +79.2, +100.1
-     - +40.6, +79.2, +100.1
-     - +89.2, +194.0, +224.3
-     - +55.2, +177.0, +207.3
+     - +25.8, +73.1, +92.7
+     - +25.8, +73.1, +92.7
+     - +97.2, +205.8, +253.9
+     - +63.2, +188.8, +236.9
    * - Hold, func
-     - +16.1, +11.6, +8.5
-     - +16.1, +11.6, +8.5
-     - +39.3, +23.2, +14.3
-     - +39.3, +23.2, +14.3
+     - +16.6, +13.1, +8.2
+     - +16.6, +13.1, +8.2
+     - +34.4, +20.0, +12.4
+     - +34.4, +20.0, +12.4
    * - Setup, shift
-     - +5,674.7, +5,772.1, +5,817.4
+     - +5,650.9, +5,747.5, +5,801.3
      - the same
-     - +4,673.9, +4,722.5, +4,752.8
+     - +4,650.6, +4,734.3, +4,782.4
      - the same
    * - Hold, shift
-     - +16.1, +11.6, +8.5
+     - +16.6, +13.1, +8.2
      - the same
-     - +39.3, +23.2, +14.3
+     - +34.4, +20.1, +12.4
      - the same
    * - IR drop, VDD and VSS
-     - 0.24%, 0.27%
-     - 0.25%, 0.28%
-     - 1.27%, 1.09%
-     - 1.32%, 1.14%
+     - 0.30%, 0.37%
+     - 0.32%, 0.39%
+     - 1.28%, 1.10%
+     - 1.33%, 1.14%
    * - Power at TT, testbench workload
-     - 58.8 mW
-     - 61.1 mW
-     - 366.8 mW
-     - 381.2 mW
-   * - Placed standard cells
-     - 28,553
-     - 28,553
-     - 26,254
-     - 26,254
+     - 59.1 mW
+     - 61.4 mW
+     - 369.7 mW
+     - 384.2 mW
+   * - Placed standard cells, spares included
+     - 31,195
+     - 31,195
+     - 30,235
+     - 30,235
    * - Router and DRC violations
      - 0, 0
      - 0, 0
      - 0, 0
      - 0, 0
 
-The slice's worst setup path is a grant input, whose window inside the slice
-is the same at both grades, so its setup slack is too. The checks that do not
-apply are frozen inputs, antenna rules (the kit has none), rebuilt views,
-listed faults and the record, and in the slice also the levels below, since it
-holds no hardened block. The final stage drops the layout's placement regions,
-so the sign-off's placement legality check runs on the top and reads clean.
-The other placement items pass at both levels (every cell placed, inside the
-die, taps within 30 um).
+The checks that do not apply are frozen inputs, antenna rules (the kit has
+none), rebuilt views and listed faults, and in the slice also the levels
+below, since it holds no hardened block. The final stage drops the layout's
+placement regions, so the sign-off's placement legality check runs on the top
+and reads clean. The other placement items pass at both levels (every cell
+placed, inside the die, taps within 30 um).
 
 Hold is repaired on the extracted layout to 5 ps in the slice and to 10 ps at
-the top (Implementation plan, section Budgets), which the FF hold of +8.5 and
-+14.3 ps reflects in both modes. Both levels met every setup margin of the
+the top (Implementation plan, section Budgets), which the FF hold of +8.2 and
++12.4 ps reflects in both modes. Both levels met every setup margin of the
 flow's stages at 909 ps, after placement, after the tree, at global route and
-extracted: the slice with +71.9, +47.8, +35.9 and +40.4 ps and the top with
-+84.9, +46.8, +27.0 and +39.0 ps, against 60, 40, 20 and 0 ps (Stage margins
+extracted: the slice with +68.0, +44.3, +26.3 and +24.6 ps and the top with
++99.2, +50.2, +21.0 and +36.5 ps, against 60, 40, 20 and 0 ps (Stage margins
 of the release build).
 
 The sign-off's DRC deck ran on a sample of windows, 36 of 110 in the slice
@@ -954,35 +953,36 @@ check's result.
      - each check failed on its own bad input, as it must
    * - ``check-scan``
      - pass
-     - slice chains of 1,289, 1,289, 1,289 and 1,290 flip-flops, top chains
-       of 8,045, 8,048, 8,047 and 8,054 shifts
+     - slice chains of 1,325, 1,325, 1,325 and 1,326 flip-flops, top chains
+       of 8,328, 8,331, 8,330 and 8,337 shifts, spare flip-flops included
    * - ``check-xprop``
      - pass
      - 16 control outputs of the slice and 55 of the top known in each of
        400 cycles after reset, in the RTL and the final netlists
    * - ``check-targets``
      - pass
-     - SLVT share of 5.4% in the slice, 32.0% in the top's own cells and
-       8.9% with six slices, against 35%, a starting slice utilization of
-       51.1% against 52%, and channels of 8.64 um between the slices
+     - SLVT share without the spare cells of 4.3% in the slice, 30.2% in the
+       top's own cells and 7.8% with six slices, against 35% (4.1% and 28.1%
+       with them), a starting slice utilization of 51.6% against 52%, and
+       channels of 8.64 um between the slices
    * - ``check-bumps``
      - pass
      - 4,140 feed points match the bump list
    * - ``check-clock-arrival``, both grades
      - pass
-     - slice clock pins 6.7 ps apart at SS, against 15 ps
+     - slice clock pins 8.5 ps apart at SS, against 15 ps
    * - ``check-clock-slew``, both grades
      - pass
      - every clock pin at SS, TT and FF in both modes within 120 ps, worst
-       55.5 ps in the slice (its first clock buffer) and 95.4 ps at the top
-       (the west trunk buffer), both at SS
+       63.7 ps in the slice (a cloned clock gate of the register block) and
+       99.5 ps at the top (a slice tap's delay cell), both at SS
    * - ``check-rule-spacing``
      - pass
-     - 40 nets of the clock rule, every M6 and M7 wire at least 64 nm from
+     - 65 nets of the clock rule, every M6 and M7 wire at least 64 nm from
        the next
    * - ``check-eco-roots``
      - pass
-     - ``clk_axil``'s root made 49.8 ps late on the routed top, 5.3 ps early
+     - ``clk_axil``'s root made 21.8 ps late on the routed top, 3.7 ps early
        after the ECO's rebalancing, every group and root within 10 ps and the
        slice pins within 15 ps
    * - ``check-flat-timing``, both grades
@@ -990,11 +990,11 @@ check's result.
      - both modes at SS and FF, in the table below
    * - ``check-correlation``, 1.10 GHz
      - fail
-     - slice: 9 of the 500 worst paths more than 5% apart, WNS 6.8 ps apart;
-       top: 52 of 500, WNS 0.9 ps apart (limits 0 paths and 15 ps)
+     - slice: 15 of the 500 worst paths more than 5% apart, WNS 0.6 ps apart;
+       top: 104 of 500, WNS 17.0 ps apart (limits 0 paths and 15 ps)
    * - ``check-correlation``, 1.06 GHz
      - fail
-     - slice: 9 of 500, WNS 3.2 ps apart; top: 51 of 500, WNS 9.0 ps apart
+     - slice: 16 of 500, WNS 1.7 ps apart; top: 104 of 500, WNS 13.4 ps apart
 
 The flat timing check times the top's final netlist with six copies of the
 slice's, with the final extraction of both levels and propagated clocks, at SS
@@ -1010,23 +1010,23 @@ and FF. Its worst slacks in ps are these.
      - Hold WNS, both grades
    * - func
      - SS
-     - +72.9
-     - +38.9
-     - +26.3
+     - +70.5
+     - +36.5
+     - +28.4
    * - func
      - FF
-     - +241.7
-     - +224.7
+     - +270.7
+     - +253.7
      - +8.8
    * - shift
      - SS
-     - +4,668.5
-     - +4,668.5
-     - +26.3
+     - +4,657.0
+     - +4,657.0
+     - +28.4
    * - shift
      - FF
-     - +4,770.2
-     - +4,770.2
+     - +4,799.2
+     - +4,799.2
      - +8.8
 
 Flat timing counts the port budgets from the same reference registers as

@@ -1073,13 +1073,13 @@ the tag state takes 7 bits for each of 256 tags.
 
 The top's own logic was estimated at 14,000 cells placed, about 8,000 from
 synthesis and the rest repeaters and port buffers. The whole block was planned
-at about 158,000 placed cells. Placed and routed, release 1.4 holds 197,572:
-six slices of 28,553 and the top's 26,254 (``check-targets``). Synthesis at
-909 ps gave the slice 23,814 cells and the top 9,231 (release 1.3 at 943 ps:
-24,431 and 9,186), with 5,157 and 1,260 flip-flops. ``scripts/cell_census.py``
-counts a final DEF's cells by the step that added them (release 1.4 build; the
-top of release 1.3 in brackets). It counts six cells more in the slice than the
-sign-off does.
+at about 158,000 placed cells. Placed and routed, release 1.5 holds 217,405:
+six slices of 31,195 and the top's 30,235, spare cells included (1,152 in
+each slice and 2,144 at the top; ``check-targets``). Synthesis at 909 ps gave
+the slice 25,727 cells and the top 11,421 with their spares (release 1.4:
+23,814 and 9,231), with 5,301 and 1,542 flip-flops (144 and 268 of them
+spares). ``scripts/cell_census.py`` counts a final DEF's cells by the step
+that added them (release 1.5 build; release 1.4 in brackets).
 
 .. list-table::
    :header-rows: 1
@@ -1088,26 +1088,29 @@ sign-off does.
      - Slice
      - Top
    * - Synthesized logic, after the layout's restructuring
-     - 23,648
-     - 9,238 (9,225)
+     - 24,318 (23,648)
+     - 9,286 (9,238)
    * - Port buffers, one for every signal port
-     - 1,195
-     - 3,443 (3,434)
+     - 1,194 (1,195)
+     - 3,438 (3,443)
    * - Hold cells
-     - 2,371
-     - 2,514 (2,502)
+     - 3,152 (2,371)
+     - 3,756 (2,514)
    * - Repeaters and slew repair
-     - 1,154
-     - 10,832 (11,691)
+     - 1,208 (1,154)
+     - 11,321 (10,832)
    * - Clock tree, taps and delay cells
-     - 191
-     - 220 (220)
+     - 171 (191)
+     - 275 (220)
    * - Scan lock-up latches
      - 0
      - 7 (7)
+   * - Spare cells and metal revision ties
+     - 1,152
+     - 2,152
    * - Placed standard cells
-     - 28,559
-     - 26,254 (27,079)
+     - 31,195 (28,559)
+     - 30,235 (26,254)
 
 The top's overrun is wire and ports, not function. About 1,620 crossbar wires
 cross the spine's middle and run up to 600 um at a repeater spacing of about
@@ -1117,12 +1120,14 @@ release 1.4 at 909 ps has 860 fewer than release 1.3. Placement adds 7,409 and
 global route 3,423. The global-route estimate reads the unrepaired crossbar
 nets far worse than extraction (section Layer values), but a build without
 the setup repair of global route extracted at -13.6 ps, so the extracted
-layout needs those repeaters (run record r19). The repairs also take SLVT
-cells: on release 1.4 they left 36.6% of the top's own cells SLVT (37.9% on
-release 1.3), over the 35% limit, so the ECO swaps cells that keep at least
-30 ps of setup slack back to LVT until the share is 32% (1,200 cells on the
-release 1.4 build). The twins differ only in the implant,
-so no wire moves. The 3,443 port buffers
+layout needs those repeaters (run record r19). Release 1.5 has 489 more,
+from the slices' new views and the spares in the spine. The repairs also take
+SLVT cells: on the first build of release 1.5 they left 37.3% of the top's own
+cells SLVT before the ECO (36.6% on release 1.4), over the 35% limit, so
+global route and the ECO both swap cells that keep at least 30 ps of setup
+slack back to LVT until the share is 32% (1,604 cells at global route on the
+release 1.5 build, none left for the ECO; 31.6% after both, without the
+spares). The twins differ only in the implant, so no wire moves. The 3,443 port buffers
 are one for each of the top's signal ports, which sign-off requires. The hold
 cells pad the link-layer inputs, which feed the slices' registers directly, and
 hold repair on the extracted layout to its 10 ps margin, and 5 of them delay
@@ -1132,6 +1137,10 @@ slice's hold cells sit mostly on the register files' inputs, which need about
 needed has gone: delay cells no longer serve as repeaters (slew and setup
 repair may not take them), and balancing the top's registers to the slices' at
 FF took the top from 8,756 delay cells to about 2,600 before its hold ECO.
+Release 1.5 has 781 more hold cells in the slice and 1,242 more at the top on
+the same margins; the top's spare flip-flops at the west end of the spine
+form a register group of their own, which the tree balances to the slices
+(run record r20).
 
 The locked limits give 48,000 cells for the slice and 28,000 for the top. That
 ``cells`` entry is the sign-off's planned size, a ceiling on the synthesized

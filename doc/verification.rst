@@ -936,7 +936,10 @@ configuration bus and the copied core reset (``7a7e8b2``), catch 29 of 30 and
 20, with the same survivors. In the release 1.4 build (run so07), whose RTL
 and bench are those of release 1.3 with the phase added after its tag, the
 slice caught 27 of 30 and 20 of 20 at both grades, with survivors 5, 14 and 28,
-and the top 29 of 30 and 19 of 20.
+and the top 29 of 30 and 19 of 20. The release 1.5 build (run so08) adds
+spare cells and the metal revision to the RTL, where no mutant of the draws
+lies, and keeps the bench: the same draws gave the same counts and survivors
+at both levels and grades.
 
 The table lists every survivor of these runs, by level, draw and number, with
 the check that now catches it or the reason why none does. It also lists slice

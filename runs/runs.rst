@@ -289,3 +289,33 @@ detailed router's marker count, and area the standard-cell area in um2.
      - -
      - -
      - -
+   * - r20
+     - ``ba40f7a``
+     - slice
+     - GDS at 909 ps with 72 spare groups (run d5, release content)
+     - +24.6
+     - 0.0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 4261
+   * - r20
+     - ``ba40f7a``
+     - top
+     - GDS at 909 ps with 134 spare groups (run d5, release content)
+     - +36.5
+     - 0.0
+     - +12.8 (FF)
+     - 0
+     - 0
+     - 3341
+   * - r21
+     - ``eco-trial-rev1``
+     - top
+     - metal-only ECO of the release top, metal revision 1
+     - +36.5
+     - 0.0
+     - +12.8 (FF)
+     - 0
+     - 0
+     - 3341

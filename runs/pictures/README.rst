@@ -25,8 +25,8 @@ A cell's group is the prefix of its instance name: the slice's unit
 destination's multiplexer or arbiter of either crossbar (``g_dest[*].u_rq_mux``,
 ``g_dest[*].u_cp_arbiter`` ...), the register block (``u_reg_master`` and
 ``u_axil``), ``u_fence``, ``u_cto_tick`` and the reset synchronizers. The
-clock tree and the port buffers (``input*``, ``output*``) are groups of their
-own. Synthesis flattens the design, so most combinational cells, and the
+clock tree, the port buffers (``input*``, ``output*``) and the spare cells
+(``g_spare*``, bright green) are groups of their own. Synthesis flattens the design, so most combinational cells, and the
 buffers that the layout adds, carry no such prefix. Such a cell takes the
 group of the nearest named cell upstream of it, and a cell that none reaches
 then takes the group of the nearest named cell through any net. Clock nets and
@@ -69,7 +69,7 @@ Sources
 -------
 
 All three pictures were drawn by the commands of ``layout-pictures`` in the
-release 1.4 build of commit ``0af724e`` (run so07), from
+release 1.5 build of commit ``ba40f7a`` (run so08), from
 ``build/upr_slice/final/upr_slice.def``, ``build/upr_top/final/upr_top.def``
 and, for the top, the slice's abstract ``build/upr_slice/views/upr_slice.lef``.
 ``upr_top_spine_channel.png`` is the window x 222 to 422 um, y 65 to 175 um,
