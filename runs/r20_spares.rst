@@ -59,12 +59,14 @@ SLVT before the ECO
 On d1 the top's repairs left 10,173 of 28,572 cells SLVT before the ECO's
 recovery, 35.6% with the spares and 37.3% without them, against 35%. The
 global-route stage now returns SLVT cells with 30 ps of slack or more to LVT
-down to 32% of the cells that are not do-not-touch, as the ECO does::
+down to 32% of the cells that are not do-not-touch, as the ECO does. On d3::
 
    threshold recovery: 10166 SLVT of 26759 cells, aim 8562 (32.0%), 9866 candidates
    threshold recovery: 1604 cells swapped to LVT, 0 kept SLVT, 8562 SLVT left
 
-The ECO then started at 31.6% and swapped none. The stage's worst path keeps
+The ECO then started at 31.6% and swapped none. On d5, the release content,
+global route swapped 1,563 cells (10,043 of 26,502 SLVT before, 37.9%), and
+the ECO started at 30.2% of 28,068 cells and swapped none. The stage's worst path keeps
 less than 30 ps, so its margin did not move (22.3 ps both ways).
 
 Arbiters and the request-grant loop
