@@ -57,6 +57,14 @@ the domain's clock before they reach its logic: the logic enters reset on the
 second clock edge after the port falls, and leaves it as the Resets section
 states. The clock of the domain must run during the minimum low time.
 
+The slices enter the core reset on the third ``clk_core`` edge after
+``rst_core_n`` falls, and the link-layer ``ready`` and credit outputs are low
+from that edge. A header on ``lnk<k>_*_out`` or a handle release on
+``pb<k>_*_rel`` that a slice registered on that edge still leaves in the next
+cycle. ``axil_awready`` and ``axil_arready`` are low from the first
+``clk_axil`` edge after the first ``clk_core`` edge after ``rst_core_n``
+falls.
+
 Top-level ports
 ---------------
 
@@ -611,7 +619,8 @@ with the fields of an own completion (see Own completions). With no write of
 ``s`` outstanding and the completion egress free, a fence completes within 64
 cycles. A
 fence that is still waiting when its tag times out gets the timeout completion
-instead, and the hold is released.
+instead, and the hold is released. A handle that the fence carried is released
+on ``pb<s>_rq_rel`` when the fence takes its tag.
 
 Each slice ``t`` counts, for every source port ``s``, the writes of ``s`` that it
 has sent on its ``lnk<t>_rq_out`` and that ``s`` has not retired. The owner

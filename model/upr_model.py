@@ -353,6 +353,9 @@ class Router:
         entry.forwarded = False
         entry.handle_valid = False
         s.fence_index = index
+        # A fence is never forwarded, so the block releases the handle it carried
+        if header.handle_valid:
+            self.request_releases[s.port].append(header.handle)
         return True
 
     # Completion channel

@@ -61,6 +61,7 @@ module upr_crossbar_source
   logic [2:0]       wait_port_next;
   logic [1:0]       send_age_next;
   logic [1:0]       wait_age_next;
+  logic [1:0]       wait_age_aged;
   logic             send_expired_next;
   logic             wait_expired_next;
   logic             request_granted;
@@ -118,14 +119,15 @@ module upr_crossbar_source
   end
 
   // Age a waiting request with its tag
+  // A request that moves up keeps its own age, advanced by a tick in that
+  // cycle, also when a new request loads the wait register behind it.
   if (EXPIRY) begin : g_age
-    assign send_age_next = send_from_wait ? wait_age_next
+    assign wait_age_aged = (tick && (wait_age != 2'd3)) ? wait_age + 2'd1 : wait_age;
+    assign send_age_next = send_from_wait ? wait_age_aged
                          : send_load ? 2'd0
                          : (tick && (send_age != 2'd3)) ? send_age + 2'd1
                          : send_age;
-    assign wait_age_next = wait_load ? 2'd0
-                         : (tick && (wait_age != 2'd3)) ? wait_age + 2'd1
-                         : wait_age;
+    assign wait_age_next = wait_load ? 2'd0 : wait_age_aged;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -139,6 +141,7 @@ module upr_crossbar_source
   end else begin : g_no_age
     assign send_age_next = 2'd0;
     assign wait_age_next = 2'd0;
+    assign wait_age_aged = 2'd0;
     assign send_age = 2'd0;
     assign wait_age = 2'd0;
   end

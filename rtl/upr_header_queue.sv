@@ -5,6 +5,7 @@ module upr_header_queue
 (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             reset_next_n,
   input  logic             scan_en,
 
   input  logic             in_valid,
@@ -95,6 +96,8 @@ module upr_header_queue
   );
 
   // Return credits, the initial ones first
+  // The credit register reads the reset before the slice's reset register
+  // does, so no credit leaves once ready has fallen.
   assign credits_due = {1'b0, credits_owed} + {8'd0, head_take};
 
   always_ff @(posedge clk) begin
@@ -102,8 +105,8 @@ module upr_header_queue
       credits_owed <= 8'(INGRESS_CREDITS);
       credit <= 1'b0;
     end else begin
-      credit <= (credits_due != 9'd0);
-      if (credits_due != 9'd0) begin
+      credit <= reset_next_n && (credits_due != 9'd0);
+      if (reset_next_n && (credits_due != 9'd0)) begin
         credits_owed <= 8'(credits_due - 9'd1);
       end
     end

@@ -29,8 +29,8 @@ module upr_request_dispatch
 
   input  logic                miss_ready,
   output logic                miss_valid,
-  output logic                miss_release_valid,
-  output logic [HANDLE_W-1:0] miss_release_handle,
+  output logic                own_release_valid,
+  output logic [HANDLE_W-1:0] own_release_handle,
   output logic                ur_event
 );
 
@@ -61,8 +61,11 @@ module upr_request_dispatch
   // Keep the miss path apart from the slot's ready, which waits on a release
   assign miss_valid = decoded_valid && decoded_miss && !fence_hold;
   assign miss_take = miss_valid && miss_ready;
-  assign miss_release_valid = miss_take && decoded_hdr[HANDLE_VALID_BIT];
-  assign miss_release_handle = decoded_hdr[HANDLE_LSB +: HANDLE_W];
+
+  // Release the handle of a request that the slice answers itself and never
+  // forwards, a decode miss or a fence, when it is taken
+  assign own_release_valid = (miss_take || fence_load) && decoded_hdr[HANDLE_VALID_BIT];
+  assign own_release_handle = decoded_hdr[HANDLE_LSB +: HANDLE_W];
   assign ur_event = miss_take;
 
   // Insert the forwarded tag

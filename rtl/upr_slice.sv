@@ -137,8 +137,8 @@ module upr_slice
   logic                  fence_done_take;
   logic                  miss_ready;
   logic                  miss_valid;
-  logic                  miss_release_valid;
-  logic [HANDLE_W-1:0]   miss_release_handle;
+  logic                  own_release_valid;
+  logic [HANDLE_W-1:0]   own_release_handle;
   logic                  ur_event;
   logic                  local_valid;
   logic [HDR_W-1:0]      local_hdr;
@@ -190,16 +190,17 @@ module upr_slice
 
   // Request queue
   upr_header_queue request_queue (
-    .clk        (clk_core),
-    .reset_n    (reset_n),
-    .scan_en    (scan_en),
-    .in_valid   (lnk_rq_in_valid),
-    .in_ready   (lnk_rq_in_ready),
-    .in_hdr     (lnk_rq_in_hdr),
-    .credit     (lnk_rq_in_credit),
-    .head_valid (request_head_valid),
-    .head_hdr   (request_head_hdr),
-    .head_take  (request_head_take)
+    .clk          (clk_core),
+    .reset_n      (reset_n),
+    .reset_next_n (rst_n),
+    .scan_en      (scan_en),
+    .in_valid     (lnk_rq_in_valid),
+    .in_ready     (lnk_rq_in_ready),
+    .in_hdr       (lnk_rq_in_hdr),
+    .credit       (lnk_rq_in_credit),
+    .head_valid   (request_head_valid),
+    .head_hdr     (request_head_hdr),
+    .head_take    (request_head_take)
   );
 
   // Address decode
@@ -249,8 +250,8 @@ module upr_slice
     .fence_load          (fence_load),
     .miss_ready          (miss_ready),
     .miss_valid          (miss_valid),
-    .miss_release_valid  (miss_release_valid),
-    .miss_release_handle (miss_release_handle),
+    .own_release_valid  (own_release_valid),
+    .own_release_handle (own_release_handle),
     .ur_event            (ur_event)
   );
 
@@ -358,16 +359,17 @@ module upr_slice
 
   // Completion queue
   upr_header_queue completion_queue (
-    .clk        (clk_core),
-    .reset_n    (reset_n),
-    .scan_en    (scan_en),
-    .in_valid   (lnk_cp_in_valid),
-    .in_ready   (lnk_cp_in_ready),
-    .in_hdr     (lnk_cp_in_hdr),
-    .credit     (lnk_cp_in_credit),
-    .head_valid (completion_head_valid),
-    .head_hdr   (completion_head_hdr),
-    .head_take  (completion_head_take)
+    .clk          (clk_core),
+    .reset_n      (reset_n),
+    .reset_next_n (rst_n),
+    .scan_en      (scan_en),
+    .in_valid     (lnk_cp_in_valid),
+    .in_ready     (lnk_cp_in_ready),
+    .in_hdr       (lnk_cp_in_hdr),
+    .credit       (lnk_cp_in_credit),
+    .head_valid   (completion_head_valid),
+    .head_hdr     (completion_head_hdr),
+    .head_take    (completion_head_take)
   );
 
   // Route a completion by its source field, dropping sources 6 and 7
@@ -460,8 +462,8 @@ module upr_slice
   upr_handle_release request_release (
     .clk            (clk_core),
     .reset_n        (reset_n),
-    .first_valid    (miss_release_valid),
-    .first_handle   (miss_release_handle),
+    .first_valid    (own_release_valid),
+    .first_handle   (own_release_handle),
     .second_valid   (discard_release_valid),
     .second_handle  (discard_release_handle),
     .second_ready   (discard_release_ready),

@@ -504,6 +504,18 @@ def test_completion_for_a_fence_tag_is_dropped(bank):
     assert router.read_register(0, m.TIMEOUT_COUNT) == 0
 
 
+def test_fence_releases_its_handle():
+    print("fence with a payload handle: the handle is released once")
+    router = ready_router()
+    give_credits(router)
+    router.request(0, request_word(m.FENCE, 0, tag=0x21, handle=0xE15F))
+    [fence] = delivered(router, 0)
+    assert (fence.tag, fence.status) == (0x21, m.STATUS_SUCCESS)
+    assert router.request_releases[0] == [0xE15F]
+    assert all(router.request_releases[p] == [] for p in range(1, m.PORTS))
+    assert all(router.completion_releases[p] == [] for p in range(m.PORTS))
+
+
 def test_fence_waits_for_earlier_writes():
     print("fence behind two writes to two targets")
     router = ready_router()
