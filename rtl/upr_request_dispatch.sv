@@ -39,6 +39,7 @@ module upr_request_dispatch
   logic       can_fence;
   logic       can_miss;
   logic       miss_take;
+  logic       fence_take;
   logic [3:0] opcode;
   logic       write;
 
@@ -55,7 +56,7 @@ module upr_request_dispatch
   assign alloc_take = decoded_take && !decoded_miss;
   assign table_write = alloc_take;
   assign slot_load = decoded_take && forward;
-  assign fence_load = decoded_take && decoded_fence;
+  assign fence_load = fence_take;
 
   // Answer a decode miss from the own completion register
   // Keep the miss path apart from the slot's ready, which waits on a release
@@ -63,8 +64,10 @@ module upr_request_dispatch
   assign miss_take = miss_valid && miss_ready;
 
   // Release the handle of a request that the slice answers itself and never
-  // forwards, a decode miss or a fence, when it is taken
-  assign own_release_valid = (miss_take || fence_load) && decoded_hdr[HANDLE_VALID_BIT];
+  // forwards, a decode miss or a fence, when it is taken. The fence's take is
+  // formed apart from decoded_take, whose forward term waits on a release.
+  assign fence_take = decoded_valid && decoded_fence && can_fence;
+  assign own_release_valid = (miss_take || fence_take) && decoded_hdr[HANDLE_VALID_BIT];
   assign own_release_handle = decoded_hdr[HANDLE_LSB +: HANDLE_W];
   assign ur_event = miss_take;
 
