@@ -195,9 +195,11 @@ link-layer ``ready`` and credit outputs and the AXI4-Lite ready outputs rise
 between the 5th and the 16th clock edge after their reset port rises.
 
 After a core reset no tag is allocated until six timeout ticks have passed
-(Interface specification, section Completion timeout). Requests wait in the
-request queue meanwhile, so ``clk_ref`` must run, ``rst_ref_n`` must be high and
-``CTO_DIVIDER`` must not be 0 before the first request is forwarded.
+(Interface specification, section Completion timeout). The requests that need
+a tag (reads, writes and fences) wait in the request queue meanwhile, in
+order, so ``clk_ref`` must run, ``rst_ref_n`` must be high and ``CTO_DIVIDER``
+must not be 0 before the first request is forwarded. A decode miss that
+reaches decode ahead of them is answered during the quarantine.
 
 In functional mode each reset port is timed as a wire of at most one period of
 its own clock from the port to its synchronizer (at 1.10 GHz 909 ps,

@@ -583,7 +583,9 @@ has timed out: the slice makes one completion for it with status completion
 timeout (requester ID and tag restored, completer ID ``{13'b0, port}``, no
 handle), counts it in ``TIMEOUT_COUNT`` and retires the tag. A request that
 times out therefore gets its completion between two and three tick periods
-after its tag was allocated.
+after its tag was allocated. The timeout completion is counted when it is
+made, also when the real completion passes the tag check first. It is then
+dropped and counted in ``CPL_DROP_COUNT`` as well.
 
 After a timeout the index stays out of use for three more ticks
 (quarantine), so a completion that comes up to two tick periods late finds
@@ -603,9 +605,11 @@ was retired by the real completion and allocated again is dropped.
 
 After a core reset, every index is in quarantine: no tag is allocated until
 six ticks have passed, which covers a request sent just before the reset,
-answered at its timeout and up to two tick periods late. Requests wait in the request queue meanwhile. This
-keeps a completion for a request from before the reset from matching a new
-tag.
+answered at its timeout and up to two tick periods late. This keeps a
+completion for a request from before the reset from matching a new tag.
+Meanwhile the requests that need a tag (reads, writes and fences) wait in the
+request queue, in order. A decode miss that reaches decode ahead of them is
+answered during the quarantine.
 
 Fences
 ------
@@ -619,8 +623,10 @@ with the fields of an own completion (see Own completions). With no write of
 ``s`` outstanding and the completion egress free, a fence completes within 64
 cycles. A
 fence that is still waiting when its tag times out gets the timeout completion
-instead, and the hold is released. A handle that the fence carried is released
-on ``pb<s>_rq_rel`` when the fence takes its tag.
+instead. The hold ends when the fence's completion is made, or at its timeout,
+so a later request of the port can be granted before that completion is
+delivered. A handle that the fence carried is released on ``pb<s>_rq_rel``
+when the fence takes its tag.
 
 Each slice ``t`` counts, for every source port ``s``, the writes of ``s`` that it
 has sent on its ``lnk<t>_rq_out`` and that ``s`` has not retired. The owner
@@ -633,13 +639,20 @@ a write of ``s`` outstanding.
 Nothing else is ordered. Requests from one port to several targets, and
 completions from several completers, leave in any order.
 
+Each slice offers its requests to the crossbar in arrival order. A request
+that waits for an egress credit holds every later request of its port, to
+every target, until it is granted or discarded at its timeout, and the
+requests behind it can time out too. A completion that waits for its owner's
+completion egress holds the later completions of its port in the same way.
+
 Own completions
 ---------------
 
 Completions that a slice makes itself (decode miss, fence, timeout) have
 opcode ``4'h8``, no handle, length and byte count 0, completer ID
 ``{13'b0, port}``, and the requester ID, tag and traffic class of the request
-that they answer. They wait in one register of their own and request the slice's completion egress as a
+that they answer. Every bit not listed is 0, the handle field, bit 47 and
+bits 127:96 included. They wait in one register of their own and request the slice's completion egress as a
 seventh requester, beside the six crossbar sources. They never occupy the
 completion queue. A fence or timeout completion is checked against the tag
 table like a completion from a completer, except that its request need not
@@ -669,7 +682,10 @@ available.
 
 Each slice accepts one request and one completion in every cycle, and each
 link layer egress sends one request and one completion in every cycle,
-while the traffic has no contention for a target.
+while the traffic has no contention for a target. Decode misses are the
+exception: each one holds the own completion register for two cycles, so
+misses are answered at one every two cycles, and a port that sends only
+decode misses is accepted at that rate.
 
 Arbitration
 -----------
@@ -830,7 +846,8 @@ A write to a counter clears it. Counters saturate at ``0xFFFF_FFFF``.
    * - ``0x010``
      - ``TIMEOUT_COUNT``
      - RO, a write clears
-     - completion timeouts, fences included
+     - completion timeouts, fences included, counted when the timeout
+       completion is made (see Completion timeout)
    * - ``0x100 + 0x20 * r``
      - ``RANGE_BASE_LO``
      - RW
@@ -853,7 +870,10 @@ A write to a counter clears it. Counters saturate at ``0xFFFF_FFFF``.
      - bits 2:0 ways (0: 1, 1: 2, 2: 4, 3: 8, 4: 3, 5: 6; 6 and 7 are taken
        as 1), bits 6:4 granularity ``g`` (7 is taken as 6), bit 16 commit
        (write 1), bit 17 uncommit (write 1), bit 24 committed (RO), bit 25
-       commit pending (RO)
+       commit pending (RO). Bits 16 and 17 read 0. While commit pending is
+       set, committed reads the state in effect. A write with both bits set
+       leaves the range uncommitted, and an uncommit also cancels a pending
+       commit.
    * - ``0x114 + 0x20 * r``
      - ``RANGE_TARGETS``
      - RW
