@@ -33,3 +33,9 @@ module fakeregfile_128x64 (
   output logic [63:0] rdata_out
 );
 endmodule
+
+// Spare cell group, which drives nothing
+module upr_spare_group (
+  input logic clk
+);
+endmodule
