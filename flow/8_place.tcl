@@ -18,5 +18,11 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+# Repair again what legalization took back, and legalize the few changes
+repair_setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
 save_stage 8_place
 source $flow_dir/report_place.tcl

@@ -174,6 +174,60 @@ proc nearest_point {points x y} {
   return $best
 }
 
+# Free point, outside the band where one reaches as many, that reaches the
+# most cells and that no group stands on yet
+proc widest_spare_point {candidates unit_candidates targets cells reach} {
+  set best ""
+  set best_count 0
+  foreach pool [list $candidates $unit_candidates] {
+    foreach point $pool {
+      lassign $point px py
+      set count 0
+      foreach cell $cells {
+        lassign $cell x y
+        if {hypot($px - $x, $py - $y) <= $reach} {
+          incr count
+        }
+      }
+      if {$count <= $best_count} {
+        continue
+      }
+      set taken 0
+      foreach target $targets {
+        lassign $target group tx ty
+        if {abs($tx - $px) + abs($ty - $py) < $::spare_unit_offset / 2.0} {
+          set taken 1
+          break
+        }
+      }
+      if {!$taken} {
+        set best $point
+        set best_count $count
+      }
+    }
+  }
+  return $best
+}
+
+# Cells of a unit without the gates and flip-flops they need within reach
+proc cells_short_of_spares {points targets clock need_gates need_flops reach} {
+  set outside {}
+  foreach point $points {
+    lassign $point x y
+    set groups_near 0
+    foreach target $targets {
+      lassign $target group tx ty
+      if {[spare_clock $group] eq $clock && hypot($tx - $x, $ty - $y) <= $reach} {
+        incr groups_near
+      }
+    }
+    if {$groups_near * $::spare_group_gates < $need_gates || $groups_near * $::spare_group_flops < $need_flops} {
+      lappend outside $point
+    }
+  }
+  return $outside
+}
+
 # Centroid of the placed cells whose names match a pattern, spares aside
 proc unit_centroid {pattern} {
   set sx 0.0
@@ -383,6 +437,39 @@ proc place_spares {} {
         dict set free_groups $clock [lrange $pool 1 end]
         lappend targets [list [lindex $pool 0] {*}$point $pattern]
       }
+    }
+
+    # Add groups where they reach the most of the unit's cells still short,
+    # since steps around a cluster's centre can leave its far side short. The
+    # reach is half a grid step short of the check's, which reads the placed
+    # group's centre, up to a row and a cell from its point.
+    set points [unit_points $pattern]
+    set added 0
+    set reach [expr {$::spare_reach_um - $::spare_candidate_step / 2.0}]
+    while {1} {
+      set outside [cells_short_of_spares $points $targets $clock $need_gates $need_flops $reach]
+      if {[llength $outside] <= (1.0 - $::spare_reach_share) * [llength $points]} {
+        break
+      }
+      if {$added >= $::spare_repair_groups} {
+        fail "spare groups next to unit $pattern leave [llength $outside] of [llength $points] cells out of reach after $added more"
+      }
+      set point [widest_spare_point $candidates $unit_candidates $targets $outside $reach]
+      if {$point eq ""} {
+        fail "no free point for a spare group within reach of the cells of unit $pattern out of reach"
+      }
+      set pool [dict get $free_groups $clock]
+      if {[llength $pool] == 0} {
+        incr missing
+        lappend missing_units "$pattern ($clock)"
+        break
+      }
+      dict set free_groups $clock [lrange $pool 1 end]
+      lappend targets [list [lindex $pool 0] {*}$point $pattern]
+      incr added
+    }
+    if {$added > 0} {
+      puts "spares: $added groups more at the cells of $pattern out of reach"
     }
   }
   if {$missing > 0} {

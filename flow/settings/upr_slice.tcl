@@ -90,8 +90,12 @@ set place_options {}
 # read address of both tag banks and into the tag check. Its registers stay east of
 # bank 1, between its pins and the bank's address pins, since the placer otherwise
 # pulls them under the banks, 50 um from their pins.
+# The request grant arrives 717 ps into the cycle at the north-west pin. Its
+# send register stays near the pin, since the placer otherwise pulls it 60 um
+# to the source's logic, whose paths from it have some 180 ps to spare.
 set placement_regions {
   completion_tag {60.48 75.6 64.8 86.4} {completion_egress.input_hdr*\\[3[2-9]* completion_egress.input_hdr*\\[4[34]*}
+  request_grant {4.32 90.72 17.28 99.36} {request_source.sending*}
 }
 set congestion_check 0
 
@@ -106,6 +110,8 @@ set spare_candidate_step 2.16
 set spare_above_blocks 0
 set spare_cluster_um 20.0
 set spare_reach_share 0.9
+# Groups that may be added at a unit's cells still out of reach after its clusters
+set spare_repair_groups 8
 set spare_row_margin 1.08
 set spare_unit_offset 4.32
 set spare_unit_steps {{0 0} {1 0} {-1 0} {0 1} {0 -1} {1 1} {-1 1} {1 -1} {-1 -1} {2 0} {-2 0} {0 2} {0 -2} {2 1} {-2 1} {2 -1} {-2 -1} {1 2} {-1 2} {1 -2} {-1 -2} {3 0} {-3 0} {0 3} {0 -3}}

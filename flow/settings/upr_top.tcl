@@ -120,6 +120,8 @@ set spare_candidate_step 2.16
 set spare_above_blocks 1
 set spare_cluster_um 20.0
 set spare_reach_share 0.9
+# Groups that may be added at a unit's cells still out of reach after its clusters
+set spare_repair_groups 8
 set spare_row_margin 1.08
 set spare_unit_offset 4.32
 # The groups stand two steps or more from a unit's centre, which its own paths
