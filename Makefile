@@ -81,7 +81,7 @@ ci-early: ci-flow
 
 ci-equiv: equiv-slice-placed
 
-ci-floorplan: slice-check
+ci-floorplan: slice-check top-check top-check-bad
 # Lost-handle case of the slice's request release (outside CI and sign-off).
 # With free grants the case is reachable at the slice's pins and must be found;
 # with the miss interlock cut it must be found too; under the top's grant rule

@@ -24,7 +24,7 @@ SLICE_ENV = $(call layout_env,upr_slice) FLOW_NETLIST=$(SLICE_NETLIST) FLOW_SDC=
 TOP_ENV = $(call layout_env,upr_top) FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) \
   FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC) FLOW_BLOCKS=upr_slice
 
-.PHONY: slice-place top-place layout-place slice-views slice-check top-check layout-pictures
+.PHONY: slice-place top-place layout-place slice-views slice-check top-check top-check-bad layout-pictures
 .PHONY: slice-route top-route slice-final top-final layout-final
 slice-place: $(BUILD)/upr_slice/8_place.odb
 top-place: $(BUILD)/upr_top/8_place.odb
@@ -135,6 +135,17 @@ slice-check: $(BUILD)/upr_slice/8_place.odb
 
 top-check: $(BUILD)/upr_top/8_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level upr_top --results $(BUILD)/upr_top
+
+# The top's check must fail on a copy with a wide channel, a cell on a slice and two ports swapped
+top-check-bad: $(BUILD)/upr_top/8_place.odb
+	$(PYTHON) scripts/floorplan_bad.py $(BUILD)/upr_top/8_place.def $(BUILD)/upr_top/reports/floorplan_bad.def
+	@$(PYTHON) scripts/check_floorplan.py --level upr_top --results $(BUILD)/upr_top \
+	  --def $(BUILD)/upr_top/reports/floorplan_bad.def > $(BUILD)/upr_top/reports/floorplan_bad.log; \
+	status=$$?; cat $(BUILD)/upr_top/reports/floorplan_bad.log | grep FAIL; \
+	misses=0; for line in "FAIL  channels between" "FAIL  no cell within" "FAIL  link-layer and payload-buffer ports"; do \
+	  grep -q "$$line" $(BUILD)/upr_top/reports/floorplan_bad.log || { echo "top-check-bad: no '$$line'"; misses=1; }; done; \
+	[ $$status -eq 1 ] && [ $$misses -eq 0 ] && echo "top-check-bad: the check failed on the bad copy, as it must" || \
+	{ echo "FAIL: top-check-bad: the check did not fail as it must (exit $$status)"; exit 1; }
 
 # Pictures of the placed and routed levels
 layout-pictures: $(BUILD)/upr_slice/8_place.odb $(BUILD)/upr_top/8_place.odb \

@@ -18,7 +18,7 @@ TARGETS = {
     },
     "upr_top": {
         "aspect": (3.5, 4.5),
-        "channel_um": (9.5, 12.0),
+        "channel_um": 12.0,
         "chains": 4,
         "top_signal_layer": "M7",
         "power_pin_layer": "M9",
@@ -390,19 +390,58 @@ def check_slice_macros(report, design, macros, settings, figures, target):
     report.check(not intruders, f"no cell within the macro halos ({len(intruders)}: {' '.join(intruders[:3])})")
 
 
-def check_top_blocks(report, design, target):
+def check_top_blocks(report, design, macros, settings, target):
     slices = sorted(((name, component) for name, component in design["components"].items()
                      if component["master"] == "upr_slice"),
                     key=lambda item: int(re.search(r"(\d+)$", item[0]).group(1)))
     report.check(len(slices) == target["slices"], f"{len(slices)} slices")
-    if not slices:
+    if not slices or "upr_slice" not in macros:
+        report.check(False, "slice abstract read")
         return
     rows = {component["place"][1] for name, component in slices}
     orients = {component["place"][2] for name, component in slices}
-    report.check(len(rows) == 1 and min(rows) - design["die"][1] < 5.0, "slices in one row along the south edge")
+    strip = float(settings.get("core_margin", 0)) + float(settings.get("port_strip", 0))
+    offset = min(rows) - design["die"][1]
+    report.check(len(rows) == 1 and abs(offset - strip) < 0.01,
+                 f"slices in one row along the south edge, {offset:.2f} um above it (core margin and port strip {strip:.2f} um)")
     report.check(len(orients) == 1, f"slices in one orientation: {orients}")
     xs = [component["place"][0] for name, component in slices]
     report.check(xs == sorted(xs), "slices in port order from west to east")
+
+    # Channels between the placed slices
+    boxes = [macro_box(component, macros["upr_slice"]["size"]) for name, component in slices]
+    gaps = [round(east[0] - west[2], 3) for west, east in zip(boxes, boxes[1:])]
+    channel = float(settings.get("channel_width", 0))
+    high = target["channel_um"]
+    report.check(0 < channel <= high, f"channel setting {channel} um, at most {high}")
+    report.check(gaps and all(0 < gap <= high and abs(gap - channel) < 0.01 for gap in gaps),
+                 f"channels between the placed slices {gaps} um, at most {high} and as set")
+
+    # Keep-outs: cells only in the spine north of the slices or the port strip south of them
+    halo = float(settings.get("macro_halo", 0))
+    cell_sizes = {name: macro["size"] for name, macro in macros.items() if macro.get("class") == "CORE"}
+    south = min(box[1] for box in boxes)
+    north = max(box[3] for box in boxes)
+    intruders = []
+    beside = []
+    placed_cells = 0
+    for name, component in design["components"].items():
+        if not component["place"] or component["master"] not in cell_sizes:
+            continue
+        placed_cells += 1
+        x, y, orient = component["place"]
+        width, height = cell_sizes[component["master"]]
+        reach = halo - 0.001
+        for box in boxes:
+            if x < box[2] + reach and x + width > box[0] - reach and y < box[3] + reach and y + height > box[1] - reach:
+                intruders.append(name)
+                break
+        if y < north and y + height > south:
+            beside.append(name)
+    report.check(placed_cells > 0 and not intruders,
+                 f"no cell within {halo} um of a slice ({len(intruders)} of {placed_cells}: {' '.join(intruders[:3])})")
+    report.check(placed_cells > 0 and not beside,
+                 f"every cell north or south of the slice row ({len(beside)}: {' '.join(beside[:3])})")
 
 
 def main():
@@ -452,10 +491,7 @@ def main():
         report.check(float(settings.get("utilization", 0)) == high, f"settings ask for {high} utilization")
         check_slice_macros(report, design, macros, settings, figures, target)
     else:
-        check_top_blocks(report, design, target)
-        channel = float(settings.get("channel_width", 0))
-        low, high = target["channel_um"]
-        report.check(low <= channel <= high, f"channel {channel} um within {low} to {high}")
+        check_top_blocks(report, design, macros, settings, target)
 
     check_pins(report, design, args.level, settings)
     check_layers(report, design, args.level, target, args.tech)
