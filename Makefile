@@ -82,10 +82,11 @@ ci-early: ci-flow
 ci-equiv: equiv-slice-placed
 
 ci-floorplan: slice-check top-check top-check-bad
+
 # Lost-handle case of the slice's request release (outside CI and sign-off).
-# With free grants the case is reachable at the slice's pins and must be found;
-# with the miss interlock cut it must be found too; under the top's grant rule
-# the run is bounded to 20 core cycles and proves nothing beyond them.
+# Each task must find the case: with free grants, with the miss interlock cut,
+# and under the top's grant rule, where a fence's handle release follows a
+# decode miss released beside a discard.
 FORMAL_OUT ?= $(BUILD)/formal
 FORMAL_TIMEOUT ?= 1500
 .PHONY: formal-release
@@ -97,8 +98,7 @@ formal-release:
 	    > $(FORMAL_OUT)/$$task.log 2>&1; \
 	  result=$$(grep -o "DONE ([A-Z]*" $(FORMAL_OUT)/$$task.log | tail -1 | cut -d'(' -f2); \
 	  case $$task:$$result in \
-	    free_bmc:FAIL|legal_bad:FAIL) echo "formal-release: $$task found the lost-handle case, as it must";; \
-	    legal_bmc:PASS) echo "formal-release: legal_bmc found no lost-handle case in 20 cycles (bounded, not a proof)";; \
+	    free_bmc:FAIL|legal_bad:FAIL|legal_bmc:FAIL) echo "formal-release: $$task found the lost-handle case, as it must";; \
 	    *) echo "FAIL: formal-release: $$task ended with '$${result:-no result}' (log $(FORMAL_OUT)/$$task.log)"; status=1;; \
 	  esac; \
 	done; exit $$status
