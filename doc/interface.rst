@@ -62,8 +62,9 @@ The slices enter the core reset on the third ``clk_core`` edge after
 from that edge. A header on ``lnk<k>_*_out`` or a handle release on
 ``pb<k>_*_rel`` that a slice registered on that edge still leaves in the next
 cycle. ``axil_awready`` and ``axil_arready`` are low from the first
-``clk_axil`` edge after the first ``clk_core`` edge after ``rst_core_n``
-falls.
+``clk_axil`` edge that comes later than the first ``clk_core`` edge after
+``rst_core_n`` falls, which is the second or the third ``clk_core`` edge
+after the fall.
 
 Top-level ports
 ---------------
