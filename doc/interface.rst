@@ -640,11 +640,15 @@ a write of ``s`` outstanding.
 Nothing else is ordered. Requests from one port to several targets, and
 completions from several completers, leave in any order.
 
-Each slice offers its requests to the crossbar in arrival order. A request
-that waits for an egress credit holds every later request of its port, to
-every target, until it is granted or discarded at its timeout, and the
-requests behind it can time out too. A completion that waits for its owner's
-completion egress holds the later completions of its port in the same way.
+Each slice offers its requests to the crossbar in arrival order, from two
+registers. A request that waits for an egress credit holds every later request
+of its port to the crossbar, to every target, until it is granted or discarded
+at its timeout, and the requests behind it can time out too. Decode misses
+and fences behind it are still taken until a request for the crossbar finds
+both registers full and waits in decode, where it holds every later request
+of the port. A completion
+that waits for its owner's completion egress holds the later completions of
+its port in the same way.
 
 Own completions
 ---------------
