@@ -191,8 +191,11 @@ The link layers must follow this order around a core reset:
 Credits returned while the core domain is in reset are lost, and the block
 then holds fewer credits than the link layer believes. After the release each
 slice returns its 128 ingress credits per channel, one a cycle. The
-link-layer ``ready`` and credit outputs and the AXI4-Lite ready outputs rise
-between the 5th and the 16th clock edge after their reset port rises.
+link-layer ``ready`` and credit outputs rise between the 5th and the 16th
+``clk_core`` edge after ``rst_core_n`` rises. ``axil_awready`` and
+``axil_arready`` rise only for an access that waits, between the 5th edge
+after each of ``rst_axil_n`` and ``rst_core_n`` rises and the 16th edge after
+both have risen (Interface specification, section Resets).
 
 After a core reset no tag is allocated until six timeout ticks have passed
 (Interface specification, section Completion timeout). The requests that need

@@ -922,10 +922,13 @@ Resets
 Each reset must be held low for the minimum time given in Clocks and resets,
 with its clock running. The internal reset of a domain rises four cycles of
 that domain's clock after the port rises (five for the slices). The
-link-layer ``ready`` and credit outputs and the AXI4-Lite ready outputs rise no
-earlier than the fifth and no later than the sixteenth clock edge after their
-reset port rises, so you can make the first access in the cycle in which
-``ready`` is seen high.
+link-layer ``ready`` and credit outputs rise no earlier than the fifth and no
+later than the sixteenth ``clk_core`` edge after ``rst_core_n`` rises. The
+AXI4-Lite interface raises ``axil_awready`` or ``axil_arready`` only for an
+access that waits, no earlier than the fifth edge after ``rst_axil_n`` rises
+(of ``clk_axil``) and after ``rst_core_n`` rises (of ``clk_core``), and no
+later than the sixteenth edge after both have risen. A link layer can send
+its first header in the cycle in which ``ready`` is seen high.
 
 Test ports
 ----------
