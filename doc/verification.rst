@@ -25,8 +25,10 @@ include path and a time scale of 1 ns / 1 ps. You select a run with plusargs:
        ``timeout_races`` (see Timeout races), ``forwarding``, the phases
        of Forwarded tag from ``errors`` alone (see Forwarded tag),
        ``forwarding_late``, the index reuse, target fence and core reset
-       phases of Forwarded tag alone, or ``reset_allocation``, the last
-       phase of ``reset_core`` alone (see Mutant survivors)
+       phases of Forwarded tag alone, ``reset_allocation``, the last
+       phase of ``reset_core`` alone (see Mutant survivors), or
+       ``moved_up``, the writes that move up in the request source from the
+       end of ``timeouts`` alone
    * - ``+phase=NAME``
      - in the ``forwarding_late`` run, only ``wrap``, ``target_fence`` or
        ``reset``; in the ``timeout_races`` run, the grant race and then
@@ -160,7 +162,18 @@ These rules are applied to every header in every run:
 * No header leaves a port without an egress credit, and no link layer is
   returned more than 128 ingress credits per channel.
 * A handle is released exactly once, on the channel and at the port of the
-  slice that dropped it, and only for a header that was dropped.
+  slice that dropped it, and only for a header that was dropped. A fence
+  that carries a handle releases it before its completion.
+* After ``rst_core_n`` falls, link-layer ``ready`` is high on the first two
+  ``clk_core`` edges, and ``ready`` and the credit outputs are low from the
+  third. Headers and releases may still leave in the cycle after the third
+  edge, and the bench scores them like any other; from the fourth edge every
+  link-layer and release output is low. ``axil_awready`` and ``axil_arready``
+  are low from the first ``clk_axil`` edge after the first ``clk_core`` edge of
+  the reset. Before the first release of the core reset, the outputs are only
+  judged from the fifth edge, since the slices start from an unknown state.
+  After a reset rises, no ready or credit output is high before the fifth
+  edge.
 * A completion timeout comes no earlier than two tick periods after the
   request entered the block. A timed-out index is not reused within five tick
   periods of its request, and no request is forwarded within five tick periods
@@ -199,10 +212,11 @@ Runs
    * - ``random``
      - 12,000 cycles of random requests from every port, with contention,
        decode misses, fences, random egress credit rates and completer delays
-       of up to 300 cycles. Then all six ports send to port 4 for 600 cycles,
-       which must forward one request a cycle and grant every port at least
-       80 times.
-     - exactly-once delivery, arbitration
+       of up to 300 cycles. About half of the fences carry a handle, and the
+       run fails if none did. Then all six ports send to port 4 for 600
+       cycles, which must forward one request a cycle and grant every port at
+       least 80 times.
+     - exactly-once delivery, arbitration, fence handles
    * - ``fences``
      - A fence from port 0 while the completion queue of slice 0 is full and
        completions stream to port 0; a write to a credit-starved port followed
@@ -211,8 +225,11 @@ Runs
        for their writes. Then every slice sends writes alone in flight, each
        followed by held reads so that the next write takes a new tag index,
        until nearly every index has carried a lone write, and a fence from
-       every port must then complete successfully within 64 cycles.
-     - R3, R4, R5
+       every port must then complete successfully within 64 cycles. Last, one
+       fence from port 0 with handle ``0xE15F`` and nothing else outstanding
+       must release the handle once on ``pb0_rq_rel`` and complete with status
+       successful within 64 cycles.
+     - R3, R4, R5, fence handle
    * - ``timeouts``
      - From every port, a read answered 3.5 tick periods late under light
        load while the port keeps allocating; reads with a second completion;
@@ -235,8 +252,20 @@ Runs
        must all be answered within 500 cycles of the credits returning, and a
        fence behind an unanswered write among them must release the port's
        later read at its own timeout, before the credits return;
-       reads answered near the timeout; the four timeout races below.
-     - R6, R12, P3, P4, timeout while waiting for credit
+       reads answered near the timeout; the four timeout races below. Last,
+       with a divider of 12 and port 1 starved of request credits, three
+       writes with handles from port 0 in consecutive cycles, the first two
+       in the request source's two registers: once with one credit 10 cycles
+       after the second write's timeout completion, and once with one credit
+       at 1.5 tick periods, which moves the second write up while the third
+       takes its place, and four credits after its timeout completion. The
+       second write must be discarded at its timeout with its handle released
+       once and never be forwarded, its timeout completion must come 5 cycles
+       after its release, the third write must be forwarded and answered, and
+       a later fence of port 0 must complete with status successful within
+       64 cycles.
+     - R6, R12, P3, P4, timeout while waiting for credit, a request that
+       moves up keeps its age
    * - ``errors``
      - 48 decode misses of every kind without contention (latency at most 11);
        160 stray completions to one idle owner, more than its egress credits,
@@ -258,7 +287,19 @@ Runs
        source reaches the head of the completion queue from 8 cycles before
        to 4 cycles after the first drop is released. Every handle must be
        released once on ``pb2_cp_rel``, and ``CPL_DROP_COUNT`` and
-       ``SRC_DROP_COUNT`` of slice 2 must each rise by 390.
+       ``SRC_DROP_COUNT`` of slice 2 must each rise by 390. The final phase
+       sets ``CTO_DIVIDER`` to 8 and starves port 5 of request credits. In
+       each attempt every port sends a write with a handle to port 5, so that
+       it is discarded at its timeout, and ports 0 to 4 each send a decode
+       miss and a fence, both with handles, right behind it, each port at its
+       own offset from the expected discard. Attempts repeat, at most eight,
+       until every offset from 3 cycles before to 3 after the discard has
+       been reached. Each handle must be released exactly once on
+       ``pb<k>_rq_rel``, each write must be discarded with status completion
+       timeout and never forwarded, the miss must end with status
+       unsupported request and the fence with status successful. The phase
+       prints how often the miss and the discard were released in one cycle
+       and the fence in the next.
      - R2, R7, R18, completion for a request not yet forwarded, every case
        of the Forwarded tag section, two dropped completions in one slice in
        one cycle
@@ -288,10 +329,15 @@ Runs
        a read presented from the first cycle after it, requests queued for the
        first credit, and completions held from before the reset sent during
        the quarantine; then a 16-cycle reset at rest with the initial credits
-       counted. Then 128 core resets, each placed in the cycle in which
+       counted. Then core resets 20, 50 and 80 cycles after the previous one
+       ended, while the initial credits are still returned and slice 3 drops
+       a stream of completions from port 2, each falling one core cycle after
+       a ``clk_axil`` edge with a read address on the first ``clk_axil`` edge
+       of the reset. Then 128 core resets, each placed in the cycle in which
        slice 0 allocates the next index of tag bank 0, and every index
        allocated again with generation 1 after its reset.
-     - R17, old completion after a core reset, reset assertion
+     - R17, old completion after a core reset, reset assertion, no credit
+       after ``ready`` fell
    * - ``reset_other``
      - ``rst_axil_n`` for 16 cycles during an access and traffic, then the
        first access from the first cycle; ``rst_ref_n`` for 16 cycles during
@@ -333,7 +379,8 @@ The further cases are covered as follows:
        lost, and exactly 128 ingress credits return per channel
    * - Reset assertion is synchronous inside each domain
      - all reset runs: the reset ports fall at an arbitrary phase, and the
-       ports of the domain must be quiet from the fifth edge of its clock on
+       ports of the domain must be quiet from the edges that the
+       specification names (see the checks above)
    * - A completion for a request that still waits in its slice is dropped,
        and the request is forwarded or times out as if it had never come
      - ``errors``: every case of the Forwarded tag section, on both tag banks
