@@ -724,7 +724,14 @@ and, after the release 1.3 change to the tag check, under the banks, about
 50 um away, where the crossbar input paths fell from 81.5 to 52.8 ps of slack
 at placement, below the stage's 60 ps. They are held to a placement region
 of 4.32 x 10.8 um east of bank 1 (x 60.48 to 64.8 um, y 75.6 to 86.4 um),
-between the pins and the bank's address pins. The tag check's own logic,
+between the pins and the bank's address pins. The request grant ``xrq_gnt``
+arrives 717 ps into the 909 ps cycle at the north-west pin (10.9, 101.5) um
+and goes straight into two registers of the request source, the pin select
+copy and the send register. The send register is held to a region of
+12.96 x 8.64 um at the pin (x 4.32 to 17.28 um, y 90.72 to 99.36 um), since
+the placer otherwise puts it beside the source's logic, about 60 um away,
+where the grant path falls below the placement stage's 60 ps. The paths that
+it starts have some 180 ps to spare. The tag check's own logic,
 with the lookup of the forward bit and the compare for the forward cycle,
 lies just south of the banks around (50 to 54, 53) um on the release 1.3
 layout, where the placer puts it between the tag state below and the banks,
@@ -934,9 +941,15 @@ where the placer put the logic that they serve (``flow/spares.tcl``):
    an arbiter crowded its cells on the request-grant loop), until 50 gates
    and 4 flip-flops lie within 17.8 um of the centre (20 um less one grid
    step, for the legalizer).
-2. The remaining groups go farthest-first over a grid of free points 2.16 um
+2. Steps around a cluster's centre can leave its far side short. While more
+   than 10% of a unit's cells lack 50 gates and 4 flip-flops within 18.9 um
+   (the check's 20 um less half a grid step, since the check reads each
+   placed group's centre), one more group goes to the free point, outside
+   the crossbar band where one reaches as many, that reaches the most of
+   those cells, up to 8 more per unit.
+3. The remaining groups go farthest-first over a grid of free points 2.16 um
    apart, which spreads them evenly over each core.
-3. No group stands on a register file or a slice or within 2.16 um of one, in
+4. No group stands on a register file or a slice or within 2.16 um of one, in
    a placement region (the top's configuration bus band), in the slice's
    4.32 um band under its crossbar pins, or in the top's port strip below the
    slices. No grid group stands in the top's band of crossbar multiplexers
@@ -947,7 +960,9 @@ where the placer put the logic that they serve (``flow/spares.tcl``):
 
 Each metal revision bit's tie-high is placed beside its tie-low, which the
 placer puts next to the bit's loads. The flow then stitches the chains, so
-that the spare flip-flops join them where they stand. ``spare_groups.txt``
+that the spare flip-flops join them where they stand. No chain part ends on a
+spare flip-flop, since it is kept from repair and cannot drive the long wire
+to a port or a lock-up latch. ``spare_groups.txt``
 lists each group's place and purpose and ``spare_reach.txt`` the share of each
 unit's registers that has its change within reach; the placement stage fails
 below 90%.

@@ -84,7 +84,20 @@ proc order_strip {flops} {
   foreach entry [concat $down $up] {
     lappend ordered [lindex $entry 0]
   }
-  return $ordered
+  return [spares_before_end $ordered]
+}
+
+# End a chain part on a function flip-flop, since a spare one is kept from
+# repair and cannot drive a long wire to a port or a lock-up latch
+proc spares_before_end {flops} {
+  set last [expr {[llength $flops] - 1}]
+  while {$last >= 0 && [regexp -- $::spare_pattern [plain_name [lindex $flops $last]]]} {
+    incr last -1
+  }
+  if {$last < 0 || $last == [llength $flops] - 1} {
+    return $flops
+  }
+  return [concat [lrange $flops 0 [expr {$last - 1}]] [lrange $flops [expr {$last + 1}] end] [list [lindex $flops $last]]]
 }
 
 # Cut a list into so many parts of near equal length
