@@ -1088,13 +1088,13 @@ the tag state takes 7 bits for each of 256 tags.
 
 The top's own logic was estimated at 14,000 cells placed, about 8,000 from
 synthesis and the rest repeaters and port buffers. The whole block was planned
-at about 158,000 placed cells. Placed and routed, release 1.5 holds 217,405:
-six slices of 31,195 and the top's 30,235, spare cells included (1,152 in
+at about 158,000 placed cells. Placed and routed, release 1.6 holds 210,574:
+six slices of 30,256 and the top's 29,038, spare cells included (1,152 in
 each slice and 2,144 at the top; ``check-targets``). Synthesis at 909 ps gave
-the slice 25,727 cells and the top 11,421 with their spares (release 1.4:
-23,814 and 9,231), with 5,301 and 1,542 flip-flops (144 and 268 of them
-spares). ``scripts/cell_census.py`` counts a final DEF's cells by the step
-that added them (release 1.5 build; release 1.4 in brackets).
+the slice 25,442 cells and the top 11,427 with their spares (sign-off's count
+and the synthesis report's), with 5,301 and 1,528 flip-flops (144 and 268 of
+them spares). ``scripts/cell_census.py`` counts a final DEF's cells by the
+step that added them (release 1.6 build; release 1.5 in brackets).
 
 .. list-table::
    :header-rows: 1
@@ -1103,20 +1103,20 @@ that added them (release 1.5 build; release 1.4 in brackets).
      - Slice
      - Top
    * - Synthesized logic, after the layout's restructuring
-     - 24,318 (23,648)
-     - 9,286 (9,238)
+     - 23,891 (24,318)
+     - 9,294 (9,286)
    * - Port buffers, one for every signal port
-     - 1,194 (1,195)
-     - 3,438 (3,443)
+     - 1,196 (1,194)
+     - 3,440 (3,438)
    * - Hold cells
-     - 3,152 (2,371)
-     - 3,756 (2,514)
+     - 2,531 (3,152)
+     - 2,448 (3,756)
    * - Repeaters and slew repair
-     - 1,208 (1,154)
-     - 11,321 (10,832)
+     - 1,259 (1,208)
+     - 11,433 (11,321)
    * - Clock tree, taps and delay cells
-     - 171 (191)
-     - 275 (220)
+     - 227 (171)
+     - 264 (275)
    * - Scan lock-up latches
      - 0
      - 7 (7)
@@ -1124,8 +1124,8 @@ that added them (release 1.5 build; release 1.4 in brackets).
      - 1,152
      - 2,152
    * - Placed standard cells
-     - 31,195 (28,559)
-     - 30,235 (26,254)
+     - 30,256 (31,195)
+     - 29,038 (30,235)
 
 The top's overrun is wire and ports, not function. About 1,620 crossbar wires
 cross the spine's middle and run up to 600 um at a repeater spacing of about
@@ -1152,10 +1152,11 @@ slice's hold cells sit mostly on the register files' inputs, which need about
 needed has gone: delay cells no longer serve as repeaters (slew and setup
 repair may not take them), and balancing the top's registers to the slices' at
 FF took the top from 8,756 delay cells to about 2,600 before its hold ECO.
-Release 1.5 has 781 more hold cells in the slice and 1,242 more at the top on
-the same margins; the top's spare flip-flops at the west end of the spine
-form a register group of their own, which the tree balances to the slices
-(run record r20).
+Release 1.5 had 781 more hold cells than release 1.4 in the slice and 1,242
+more at the top on the same margins; the top's spare flip-flops at the west
+end of the spine form a register group of their own, which the tree balances
+to the slices (run record r20). Release 1.6 has 2,531 and 2,448, near release
+1.4's counts.
 
 The locked limits give 48,000 cells for the slice and 28,000 for the top. That
 ``cells`` entry is the sign-off's planned size, a ceiling on the synthesized

@@ -319,3 +319,53 @@ detailed router's marker count, and area the standard-cell area in um2.
      - 0
      - 0
      - 3341
+   * - r22
+     - ``bdf371c``
+     - slice
+     - mended RTL, placement stopped on spare reach at the top (run b)
+     - +25.2
+     - 0.0
+     - -
+     - 0
+     - 0
+     - -
+   * - r22
+     - ``507a6a1`` without its grant region and second repair
+     - slice
+     - placement at 909 ps, spare groups at the cells out of reach (run e)
+     - +57.6 (placed, missed)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r22
+     - ``507a6a1``
+     - top
+     - tree stage at 909 ps, a spare flip-flop ends chain 0 (run g)
+     - +30.2 (tree, missed)
+     - 0.0
+     - -
+     - -
+     - -
+     - -
+   * - r22
+     - ``b75fec7``
+     - slice
+     - GDS at 909 ps, the mended slice (run h, release content)
+     - +33.6
+     - 0.0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 4201
+   * - r22
+     - ``b75fec7``
+     - top
+     - GDS at 909 ps over the mended slice (run h, release content)
+     - +16.9
+     - 0.0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 3286
