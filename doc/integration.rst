@@ -10,15 +10,18 @@ slices. The slice views are delivered so that the top's own views can be
 checked. The Implementation plan derives both outlines (section Outline), and
 the Interface specification gives the function of every port.
 
-Every figure in these notes comes from the release 1.4 build, commit
-``0af724e`` (run so07), which ``make signoff SIGNOFF_FLAGS=--record`` built
-from a clean checkout, unless it names another run. In that build both levels
-pass the sign-off command at both grades, the slice on 28 checks and the top
-on 29, and the sign-off's release runs (``--release``) pass for all four
-configurations. Every project check passes at both grades except the
-correlation of global route with extraction, which misses at both levels, so
-the router is not yet signed off as a whole. Sign-off results and Known limits
-give the details.
+Every figure in these notes comes from the release 1.6 build, commit
+``b75fec7`` (run so09), unless it names another run: a clean checkout built
+by ``make slice-final top-final``, whose final layouts equal the development
+build's byte for byte, with the sign-off's record runs (``--record``) on the
+development build and the project's checks and views on the clean build. In
+that build both levels pass the sign-off command at both grades, the slice on
+28 checks and the top on 29, the record check aside, which a record run does
+not judge. The sign-off's release runs (``--release``) were not run on release
+1.6. Every project check passes at both grades except the correlation of
+global route with extraction, which misses at both levels, so the router is
+not yet signed off as a whole. Sign-off results and Known limits give the
+details.
 
 Release 1.4 adds a second speed grade. The same layout and views are signed
 off with a core clock of 943 ps (1.06 GHz) and of 909 ps (1.10 GHz). The
@@ -90,7 +93,7 @@ next track on each side stays free. The delivered DEF holds the rule in its
 the slew on every clock path to 120 ps once the tree is built
 (``set_max_transition 120 -clock_path``), and the written constraints carry
 that limit. The trees' leaves are built to 37.4 ps, and the top's trunk reaches
-about 93 ps at SS at its branch drivers. Keep the slew at the clock ports within
+about 97 ps at SS at its west branch driver. Keep the slew at the clock ports within
 the limit too. ``make check-clock-slew`` reads the slew at every clock pin of
 the final layouts at SS, TT and FF in both modes, and ``make signoff`` fails
 where one is over.
@@ -110,40 +113,38 @@ the top's tree stage and ECO balance the top's registers to it at FF.
      - TT (ps)
      - FF (ps)
    * - ``core_clk`` (func)
-     - 474.9
-     - 367.2
-     - 306.7
+     - 460.7
+     - 357.3
+     - 299.3
    * - ``axil_clk`` (func)
-     - 486.3
-     - 363.5
-     - 295.0
+     - 467.8
+     - 350.1
+     - 284.6
    * - ``ref_clk`` (func)
-     - 485.2
-     - 362.4
-     - 293.3
+     - 466.8
+     - 350.4
+     - 285.2
    * - ``scan_clk`` (shift)
-     - 475.9
-     - 366.9
-     - 305.7
+     - 461.2
+     - 356.7
+     - 298.1
    * - ``core_clk`` in the slice, from its clock pin
-     - 143.5
-     - 112.1
-     - 95.4
+     - 139.9
+     - 109.3
+     - 93.2
 
 Note that the register and reference trees do not meet the core registers
-exactly. Their mean arrivals lie 11.4 and 10.3 ps after that of ``core_clk``
-at SS and 11.7 and 13.4 ps before it at FF. The lock-up latches of the scan
+exactly. Their mean arrivals lie 7.1 and 6.1 ps after that of ``core_clk``
+at SS and 14.7 and 14.1 ps before it at FF. The lock-up latches of the scan
 chains absorb this in shift mode (see Scan), and sign-off times the paths
 between ``core_clk`` and ``axil_clk`` with these arrivals.
 
 On the extracted trunk the ECO stage read the six slice clock pins at SS
-within 10.6 ps of each other and the reference clock's root 17.5 ps after the
-slices' registers at FF, more than its 10 ps step. It took one delay cell out
-of that root's chain (312.4 ps against a target of 310.9 ps), delayed two
-register groups by one cell, and matched the slice taps again on the extracted
-trunk. The project's clock-arrival check, which times the final extraction,
-read their late arrivals at SS between 320.8 and 323.8 ps, 3.0 ps apart,
-within the 15 ps that the crossbar paths allow between slices.
+within 4.5 ps of each other and every register group between 7.9 ps before
+and 4.3 ps after the slices' registers at FF, inside its 10 ps step, so it
+changed no tap. The project's clock-arrival check, which times the final
+extraction, read their late arrivals at SS between 309.4 and 314.0 ps, 4.5 ps
+apart, within the 15 ps that the crossbar paths allow between slices.
 
 Resets
 ------
@@ -380,8 +381,9 @@ grades, so its outside budget differs by the 34 ps between the periods. The
 
 The minimums of the crossbar inputs rest on their earliest change, measured in
 the top at FF as the Implementation plan gives it (section Budgets). On the
-release 1.4 layout a grant comes 69.2 ps after the slice's mean register
-arrival at the earliest and a header 24.9 ps. The slice pads hold for 20 and
+release 1.6 layout a grant comes 55.7 ps after the slice's mean register
+arrival at the earliest (``xcp_gnt`` of ``u_slice3``) and a header 16.3 ps
+(``xcp_in_valid`` of ``u_slice1``). The slice pads hold for 20 and
 15 ps, and the top's own hold check at the slice pins covers the rest. Shift mode takes the same minimums, because the
 same trees clock the same registers in both modes.
 
@@ -441,29 +443,29 @@ flow stitches the chains by location after the first global placement
      - Lock-up latches
      - Data at ``scan_out``
    * - 0
-     - 1,289
-     - 311
-     - 8,045
+     - 1,325
+     - 378
+     - 8,328
      - ``scan_lockup_0_axil_clk``
-     - inverted
+     - true
    * - 1
-     - 1,289
-     - 314
-     - 8,048
+     - 1,325
+     - 381
+     - 8,331
      - ``scan_lockup_1_axil_clk``, ``scan_lockup_1_ref_clk``
-     - true
-   * - 2
-     - 1,289
-     - 313
-     - 8,047
-     - ``scan_lockup_2_axil_clk``, ``scan_lockup_2_ref_clk``
      - inverted
-   * - 3
-     - 1,290
-     - 314
-     - 8,054
-     - ``scan_lockup_3_axil_clk``, ``scan_lockup_3_ref_clk``
+   * - 2
+     - 1,325
+     - 380
+     - 8,330
+     - ``scan_lockup_2_axil_clk``, ``scan_lockup_2_ref_clk``
      - true
+   * - 3
+     - 1,326
+     - 381
+     - 8,337
+     - ``scan_lockup_3_axil_clk``, ``scan_lockup_3_ref_clk``
+     - inverted
 
 Each scan flip-flop passes its inverted output (``QN``) to the next scan input,
 so a chain with an odd number of flip-flops delivers its data inverted. The
@@ -471,13 +473,13 @@ polarities in the table follow from that rule and the lengths. ``check-scan``,
 which shifts every chain through both levels in simulation, passed on the final
 netlists of the release build. Every chain came out after exactly the shifts
 and with the polarity in the table, and each top chain passed every slice's
-``scan_out`` on the expected shift. Every flip-flop of the slice is scanned.
-At the top, 1,252 flip-flops are scanned, and eight synchronizer stages stay
-plain: the two ``DFFASRHQNx1`` stages of each reset synchronizer
+``scan_out`` on the expected shift. Every flip-flop of the slice is scanned,
+the 144 spare flip-flops included. At the top, 1,520 flip-flops are scanned,
+268 of them spares, and eight synchronizer stages stay plain: the two ``DFFASRHQNx1`` stages of each reset synchronizer
 and both stages of the reference toggle's synchronizer.
 
 A lock-up latch (``DLLx1_ASAP7_75t_L``) stands wherever a top chain changes
-clock domain, beside the flip-flop that launches into it. It is named after
+clock domain, halfway between the flip-flops on either side. It is named after
 the chain and the domain that the chain enters, and is clocked by the domain
 that it leaves. It holds the data for half a shift period, so the three clock
 pins may be skewed by up to half a shift period in shift mode. The reference
@@ -565,10 +567,10 @@ is outside this share.
    * - ``upr_slice``
      - 0.5%
      - its M6 pins
-     - 0.24%
-     - 0.27%
-     - 0.25%
-     - 0.28%
+     - 0.35%
+     - 0.37%
+     - 0.36%
+     - 0.38%
    * - ``upr_top``
      - 1.5%
      - the bump feed points, with each slice drawing its current at the
@@ -582,9 +584,9 @@ Each grade's sign-off takes the power of the testbench's workload at its own
 period, with each register file at 2.0 mW at 1.06 GHz and 2.1 mW at 1.10 GHz.
 At 1.10 GHz the top's drop is worst on VDD at ``u_slice1`` (9.3 mV) and on VSS
 at ``u_slice0`` (8.0 mV), both within its share. Added to the slice's, the drop
-is 1.57% on VDD and 1.42% on VSS, inside the 2% of the whole. The sign-off
-estimated 381.2 mW for the top at TT at 1.10 GHz, of which 366.8 mW is the six
-slices at 61.14 mW each, and 366.8 mW at 1.06 GHz with the slices at 58.82 mW.
+is 1.68% on VDD and 1.52% on VSS, inside the 2% of the whole. The sign-off
+estimated 382.8 mW for the top at TT at 1.10 GHz, of which 367.0 mW is the six
+slices at 61.17 mW each, and 368.3 mW at 1.06 GHz with the slices at 58.85 mW.
 
 Views
 -----
@@ -644,12 +646,12 @@ budget becomes a delay from the ideal clock edge at the port. The reference
 pin's clock arrival at that corner, late for ``-max`` and early for ``-min``,
 is added to an input budget and subtracted from an output budget.
 
-The views in ``build/views`` were written by ``make views`` on the release
-build after its sign-off. Their manifests name commit ``0af724e`` and final
-databases with the same SHA-256 as those of the release build, so every view
-was made from the release build's layout. The manifests also record one
-changed tracked file in the tree, ``runs/signoff.csv``, which the sign-off's
-``--record`` option rewrites. The slice's shift-mode constraints among them
+The views in ``build/views`` were written by ``make views`` on the clean
+build of release 1.6. Their manifests name commit ``b75fec7`` and that
+build's final databases, whose layouts equal the development build's. The
+manifests also record one changed tracked file in the tree,
+``runs/eco_base.sha256``, which ``make eco-base-record`` rewrote from the same
+build. The slice's shift-mode constraints among them
 give the crossbar inputs their current minimums of 20 and 15 ps.
 
 The read-back (``make check-views``) passed all 42 sessions on these views.
@@ -666,34 +668,34 @@ beside the figures of the release build's sign-off.
      - FF
    * - sign-off, full database
      - func
-     - +39.3
-     - +23.2
-     - +14.3
+     - +31.2
+     - +18.8
+     - +11.2
    * - written constraints, full database
      - func
-     - +39.8
-     - +23.5
-     - +14.6
+     - +31.3
+     - +20.1
+     - +11.9
    * - timing model
      - func
-     - +59.1
-     - +32.4
-     - +14.5
+     - +41.6
+     - +26.0
+     - +12.3
    * - sign-off, full database
      - shift
-     - +39.3
-     - +23.2
-     - +14.3
+     - +31.2
+     - +18.8
+     - +11.2
    * - written constraints, full database
      - shift
-     - +39.8
-     - +23.5
-     - +14.8
+     - +23.3
+     - +17.4
+     - +10.3
    * - timing model
      - shift
-     - -8.0
-     - -3.2
-     - +1.5
+     - -8.3
+     - -5.3
+     - -2.8
 
 Hold does not depend on the period, and the 1.10 GHz constraints views read
 the same hold as those of 1.06 GHz.
@@ -706,14 +708,14 @@ Budgets). The core clock then reaches the reference registers of the port
 budgets about 20 ps later in sign-off, and shift-mode hold at the inputs,
 which counts from those registers, reads that much better there. The flow
 repairs it on its own extraction to 10 ps, so the written constraints read
-shift hold at +14.8 ps at FF. Use the delivered parasitics with the written
+shift hold at +10.3 ps at FF. Use the delivered parasitics with the written
 constraints, and expect the inputs' shift hold about 20 ps lower than with
 parasitics extracted like the sign-off's.
 
 The layout tool's timing model leaves out path exceptions given with
 ``-through`` or ``-to``. The shift constraints exclude hold from the reset
 ports into the synchronizers' asynchronous pins with ``-to``, so the top's
-shift models read hold of -8.0, -3.2 and +1.5 ps at the reset
+shift models read hold of -8.3, -5.3 and -2.8 ps at the reset
 synchronizers, where the full database reads positive. Use the top's shift
 models only with that in mind. The functional models carry no such exception
 at the ports.
@@ -860,9 +862,9 @@ Sign-off results
 ----------------
 
 The table gives the figures that the sign-off command reported for each
-configuration in the release build (run so08, release runs). The top is timed
-with the slices' Liberty views, not flat. Slacks are worst slacks in ps, given
-for SS, TT and FF.
+configuration in the release 1.6 build (run so09, record runs). The top is
+timed with the slices' Liberty views, not flat. Slacks are worst slacks in ps,
+given for SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -873,45 +875,45 @@ for SS, TT and FF.
      - ``upr_top``
      - ``upr_top_1100``
    * - Verdict
+     - pass, 28 checks
+     - pass, 28 checks
      - pass, 29 checks
      - pass, 29 checks
-     - pass, 30 checks
-     - pass, 30 checks
    * - Setup, func
-     - +25.8, +73.1, +92.7
-     - +25.8, +73.1, +92.7
-     - +97.2, +205.8, +253.9
-     - +63.2, +188.8, +236.9
+     - +33.7, +80.9, +101.9
+     - +33.7, +80.9, +101.9
+     - +67.0, +197.6, +255.8
+     - +33.0, +180.6, +238.8
    * - Hold, func
-     - +16.6, +13.1, +8.2
-     - +16.6, +13.1, +8.2
-     - +34.4, +20.0, +12.4
-     - +34.4, +20.0, +12.4
+     - +17.2, +12.9, +8.9
+     - +17.2, +12.9, +8.9
+     - +31.2, +18.8, +11.2
+     - +31.2, +18.8, +11.2
    * - Setup, shift
-     - +5,650.9, +5,747.5, +5,801.3
+     - +5,679.6, +5,769.3, +5,816.2
      - the same
-     - +4,650.6, +4,734.3, +4,782.4
+     - +4,621.6, +4,726.1, +4,784.3
      - the same
    * - Hold, shift
-     - +16.6, +13.1, +8.2
+     - +17.2, +12.9, +8.9
      - the same
-     - +34.4, +20.1, +12.4
+     - +31.2, +18.8, +11.2
      - the same
    * - IR drop, VDD and VSS
-     - 0.30%, 0.37%
-     - 0.32%, 0.39%
-     - 1.28%, 1.10%
-     - 1.33%, 1.14%
+     - 0.35%, 0.37%
+     - 0.36%, 0.38%
+     - 1.27%, 1.09%
+     - 1.32%, 1.14%
    * - Power at TT, testbench workload
-     - 59.1 mW
-     - 61.4 mW
-     - 369.7 mW
-     - 384.2 mW
+     - 58.9 mW
+     - 61.2 mW
+     - 368.3 mW
+     - 382.8 mW
    * - Placed standard cells, spares included
-     - 31,195
-     - 31,195
-     - 30,235
-     - 30,235
+     - 30,256
+     - 30,256
+     - 29,038
+     - 29,038
    * - Router and DRC violations
      - 0, 0
      - 0, 0
@@ -926,23 +928,25 @@ and reads clean. The other placement items pass at both levels (every cell
 placed, inside the die, taps within 30 um).
 
 Hold is repaired on the extracted layout to 5 ps in the slice and to 10 ps at
-the top (Implementation plan, section Budgets), which the FF hold of +8.2 and
-+12.4 ps reflects in both modes. Both levels met every setup margin of the
+the top (Implementation plan, section Budgets), which the FF hold of +8.9 and
++11.2 ps reflects in both modes. Both levels met every setup margin of the
 flow's stages at 909 ps, after placement, after the tree, at global route and
-extracted: the slice with +68.0, +44.3, +26.3 and +24.6 ps and the top with
-+99.2, +50.2, +21.0 and +36.5 ps, against 60, 40, 20 and 0 ps (Stage margins
+extracted: the slice with +66.1, +42.3, +32.9 and +33.6 ps and the top with
++119.7, +48.7, +23.9 and +16.9 ps, against 60, 40, 20 and 0 ps (Stage margins
 of the release build).
 
 The sign-off's DRC deck ran on a sample of windows, 36 of 110 in the slice
 and 234 of 1,170 at the top. At both grades the slice's mutation check caught
-27 of 30 mutants and 20 of 20 of the control draw, and the top's 29 of 30 and
+28 of 30 mutants and 20 of 20 of the control draw, and the top's 29 of 30 and
 19 of 20. The surviving mutants are listed in the Verification document
-(section Mutant survivors).
+(section Mutant survivors). The top's check did not try its survivors for
+equivalence: the sign-off's proof step had not finished after 15 minutes,
+and a second step was stopped or timed out as well.
 
 ``make signoff`` runs the project's checks once every level has signed off,
 all of them at 1.10 GHz (``make -k checks``) and those that read the
 functional constraints again at 1.06 GHz (``make -k checks-grade
-CHECK_GRADE=1060``). On the release build it passed every check except the
+CHECK_GRADE=1060``). On the release 1.6 build it passed every check except the
 correlation of global route with extraction at both grades, and so ended with
 an error, as it must while that target is missed. The table gives every
 check's result.
@@ -966,28 +970,28 @@ check's result.
        400 cycles after reset, in the RTL and the final netlists
    * - ``check-targets``
      - pass
-     - SLVT share without the spare cells of 4.3% in the slice, 30.2% in the
-       top's own cells and 7.8% with six slices, against 35% (4.1% and 28.1%
-       with them), a starting slice utilization of 51.6% against 52%, and
+     - SLVT share without the spare cells of 3.7% in the slice, 32.0% in the
+       top's own cells and 7.5% with six slices, against 35% (3.6% and 29.6%
+       with them), a starting slice utilization of 51.5% against 52%, and
        channels of 8.64 um between the slices
    * - ``check-bumps``
      - pass
      - 4,140 feed points match the bump list
    * - ``check-clock-arrival``, both grades
      - pass
-     - slice clock pins 8.5 ps apart at SS, against 15 ps
+     - slice clock pins 4.5 ps apart at SS, against 15 ps
    * - ``check-clock-slew``, both grades
      - pass
      - every clock pin at SS, TT and FF in both modes within 120 ps, worst
-       63.7 ps in the slice (a cloned clock gate of the register block) and
-       99.5 ps at the top (a slice tap's delay cell), both at SS
+       55.5 ps in the slice (the root buffer of its tree) and 96.8 ps at the
+       top (the trunk's west branch driver), both at SS
    * - ``check-rule-spacing``
      - pass
-     - 65 nets of the clock rule, every M6 and M7 wire at least 64 nm from
+     - 52 nets of the clock rule, every M6 and M7 wire at least 64 nm from
        the next
    * - ``check-eco-roots``
      - pass
-     - ``clk_axil``'s root made 21.8 ps late on the routed top, 3.7 ps early
+     - ``clk_axil``'s root made 37.3 ps late on the routed top, 0.3 ps early
        after the ECO's rebalancing, every group and root within 10 ps and the
        slice pins within 15 ps
    * - ``check-flat-timing``, both grades
@@ -995,11 +999,11 @@ check's result.
      - both modes at SS and FF, in the table below
    * - ``check-correlation``, 1.10 GHz
      - fail
-     - slice: 15 of the 500 worst paths more than 5% apart, WNS 0.6 ps apart;
-       top: 104 of 500, WNS 17.0 ps apart (limits 0 paths and 15 ps)
+     - slice: 11 of the 500 worst paths more than 5% apart, WNS 0.8 ps apart;
+       top: 58 of 500, WNS 20.7 ps apart (limits 0 paths and 15 ps)
    * - ``check-correlation``, 1.06 GHz
      - fail
-     - slice: 16 of 500, WNS 1.7 ps apart; top: 104 of 500, WNS 13.4 ps apart
+     - slice: 13 of 500, WNS 1.4 ps apart; top: 55 of 500, WNS 12.7 ps apart
 
 The flat timing check times the top's final netlist with six copies of the
 slice's, with the final extraction of both levels and propagated clocks, at SS
@@ -1015,33 +1019,32 @@ and FF. Its worst slacks in ps are these.
      - Hold WNS, both grades
    * - func
      - SS
-     - +70.5
-     - +36.5
-     - +28.4
+     - +51.0
+     - +16.9
+     - +27.8
    * - func
      - FF
-     - +270.7
-     - +253.7
-     - +8.8
+     - +256.5
+     - +239.5
+     - +9.3
    * - shift
      - SS
-     - +4,657.0
-     - +4,657.0
-     - +28.4
+     - +4,616.4
+     - +4,616.4
+     - +23.3
    * - shift
      - FF
-     - +4,799.2
-     - +4,799.2
-     - +8.8
+     - +4,785.0
+     - +4,785.0
+     - +9.3
 
 Flat timing counts the port budgets from the same reference registers as
 sign-off and reads the top's worst paths on the flow's extraction. The worst
-hold in both modes at FF (+8.8 ps) lies inside a slice, in the decode copy of
-``u_slice3``. The worst setup at SS is a completion traversal, from the
-select register of destination 2's multiplexer to the header register of
-``u_slice2`` (+38.9 ps at 1.10 GHz, +72.9 ps at 1.06 GHz). The top's
-register-block read data, the worst path of release 1.3 (+18.2 ps at
-943 ps), keeps +51.8 ps at 909 ps on the extracted layout (run record r19).
+hold in both modes at FF (+9.3 ps) lies inside a slice, from the decode
+output to the request source's wait register of ``u_slice0``. The worst setup
+at SS is the fence drain, from ``u_fence.decrement_q[5]`` to the retire
+register of ``u_slice0`` at the west end (+16.9 ps at 1.10 GHz, +51.0 ps at
+1.06 GHz).
 
 Metal ECOs
 ----------
@@ -1057,7 +1060,7 @@ every group's place and purpose. The spares are in every view: they count in
 the timing models' clock pins, the power and the LEF's obstructions, and the
 scan chains pass through their flip-flops.
 
-``ID`` bits 3:0 read the top's metal revision, 0 on release 1.5. Every metal
+``ID`` bits 3:0 read the top's metal revision, 0 on release 1.6. Every metal
 ECO raises it by one, including an ECO of the slice alone, by moving the net
 of a bit from its ``TIELOx1`` to the ``TIEHIx1`` beside it
 (``u_reg_master.u_metal_revision.g_bit[N].tie_low`` and ``tie_high``), so
@@ -1094,8 +1097,9 @@ Known limits
    * - Limit
      - Effect on integration
    * - The correlation of global route and extraction (``check-correlation``)
-       misses at both levels and grades: 9 and 52 of the 500 worst paths
-       more than 5% apart at 1.10 GHz, with WNS within 15 ps.
+       misses at both levels and grades: 11 and 58 of the 500 worst paths
+       more than 5% apart at 1.10 GHz, and the top's WNS 20.7 ps apart there,
+       over the 15 ps bound; 13 and 55 at 1.06 GHz, WNS within 15 ps.
      - The flow's estimates before extraction read the top's long data nets
        5% to 12% off in either direction (Implementation plan, section Layer
        values). On the unrepaired layout the global-route estimate read the

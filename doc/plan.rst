@@ -383,8 +383,9 @@ input may change at that arrival except the crossbar inputs, whose earliest
 change was measured in the top at FF (``scripts/slice_port_arrival.tcl`` on the
 final layout of the top). On the release 1.0 layout a grant came no earlier
 than 32 ps after the slice's mean register arrival and a header input no
-earlier than 22 ps after it, both from registers of the top's crossbar, and on
-the 909 ps layout of release 1.4 69.2 and 24.9 ps after it. The slice pads
+earlier than 22 ps after it, both from registers of the top's crossbar, on
+the 909 ps layout of release 1.4 69.2 and 24.9 ps after it, and on release
+1.6 55.7 and 16.3 ps after it. The slice pads
 hold for 20 ps on the grants and 15 ps on the headers, and the top's own hold
 check at the slice pins covers the rest.
 

@@ -62,11 +62,13 @@ apart.
 Each run prints a line per phase and ends with ``BENCH PASS``. A failed check
 prints ``BENCH FAIL`` with the cycle and the reason, and the run stops with
 ``$error``. A watchdog stops any run that exceeds its cycle budget. Each run
-prints ``FIGURE cycles N`` before its last line. In the simulator, with its
-build and four threads, the longest run takes 7.5 s (``timeouts``, 70,800
-cycles), followed by ``reset_core`` with 6.1 s and 70,700 cycles, ``hdm`` with
-4.4 s and 38,100 cycles and ``errors`` with 4.2 s and 35,600 cycles, and all
-twelve take 38.1 s one after another. Run alone with their bring-up, the
+prints ``FIGURE cycles N`` before its last line. The longest runs are
+``timeouts`` (72,500 cycles in the simulator), ``reset_core`` (71,100),
+``hdm`` (38,100) and ``errors`` (36,600). In the sign-off's Verilator build
+the twelve runs took 45 s together in the release 1.6 record run of the
+slice, over the 40 s that the sign-off asks for so that its netlist runs and
+mutants stay short; the sign-off notes this and passes (release 1.5's bench
+already took 41 to 49 s on the same machine). Run alone with their bring-up, the
 resets on every allocation (``+test=reset_allocation``) take 4.1 s and 62,800
 cycles in Verilator, the phases of Forwarded tag (``+test=forwarding``) 2.7 s
 and 20,600 cycles in the simulator, and the last three of them
@@ -986,7 +988,11 @@ slice caught 27 of 30 and 20 of 20 at both grades, with survivors 5, 14 and 28,
 and the top 29 of 30 and 19 of 20. The release 1.5 build (run so08) adds
 spare cells and the metal revision to the RTL, where no mutant of the draws
 lies, and keeps the bench: the same draws gave the same counts and survivors
-at both levels and grades.
+at both levels and grades. In the release 1.6 record runs, with the mended
+slice and the bench of this revision, the slice caught 28 of 30 and 20 of 20
+at both grades: mutant 5 is now caught by the last phase of ``errors``, and
+14 and 28 survive. The top caught 29 of 30 and 19 of 20 at both grades, with
+the same survivors 22 and 98.
 
 The table lists every survivor of these runs, by level, draw and number, with
 the check that now catches it or the reason why none does. It also lists slice
@@ -1008,11 +1014,11 @@ purpose.
      - ``request_release`` drops its pending handle when a decode-miss
        release comes with no discard beside it (``first_valid`` stuck at 0
        in the update of ``pending_valid``)
-     - survives
-     - not reachable at the pins from release 1.3, by an argument and one
-       simulation, not by proof (below). ``errors`` caught it on the
-       release 1.2 RTL, where a completion retired the tag of a request that
-       was never forwarded.
+     - caught
+     - ``errors``, the release channel beside a discard: since release 1.6 a
+       fence's handle release follows a decode miss's release beside a
+       discard, and the fence's handle is lost (below). From release 1.3 to
+       1.5 it survived; ``errors`` caught it on the release 1.2 RTL.
    * - slice
      - all, 6
      - ``request_source`` lets the wait register request in the cycle after
@@ -1087,42 +1093,22 @@ purpose.
      - not reachable (below); caught in so02 only by a failed grant race
 
 Pending handle (slice, all 5). The request release channel sends one handle a
-cycle and holds one more when a decode miss and a discarded request release
-in the same cycle. The mutant loses a decode-miss handle that is released
-while the held handle has no discard beside it. A discard comes only from a
-request whose tag timed out while it waited for credit, in the cycle after the
-tick for the send register and in the next cycle for the wait register. The
-mutant therefore needs a miss beside the first discard and the next miss two
-cycles later, with no discard beside it. A decode miss does not take the own
-completion register twice in a row while a timeout waits, and the timeout of
-a discarded request's tag is offered from the cycle of the second discard, so
-it takes the register in the cycle in which that next miss would come.
-
-Up to release 1.2 a completion for a request that was never forwarded retired
-its tag. The request was then discarded with no timeout offered, and the
-``errors`` phase with completions for writes held in the send and wait
-registers caught the mutant (``handle 0192 of request 402 (port 0) was never
-released``). From release 1.3 that completion is dropped and every discard
-comes with its timeout. The phase still places the first discard beside a
-miss, and a simulation that printed the slice's release inputs showed the
-timeout taking the register two cycles after that miss. With the mutant
-applied to a copy of the release 1.3 RTL, all twelve runs pass, so it stays a
-survivor.
-
-That the mutant cannot be reached at the pins rests on this argument and that
-one simulation, and on nothing stronger. A property on the slice RTL was
-tried and not proven (``formal/``, ``make formal-release``). It asserts that
-``request_release`` never sees a decode-miss handle over a held handle with no
-discard beside it, out of reset, with the register files' read data left free.
-With the grant pins free the case is reachable at the slice's pins: a grant
-with no request ends a wait for an own completion whose register was never
-loaded since reset, and that completion retires a tag whose request still
-waits, so its discard later comes without a timeout. The top's arbiters never
-grant without a request. Under that rule a bounded run found no case in
-20 core cycles (23 in a longer run), and an unbounded proof (``abc pdr``,
-task ``legal_pdr``) was still undecided after 30 minutes, so it proves
-nothing. With the miss interlock of the own completion register cut, the
-bounded run finds the case, as it must.
+cycle and holds one more when two releases come in one cycle. The mutant
+loses a first-input release that comes while a handle is held with no discard
+beside it. A discard comes only from a request whose tag timed out while it
+waited for credit. From release 1.3 to release 1.5 only a decode miss used
+the first input, and a decode miss does not take the own completion register
+twice in a row while a timeout waits, so the case rested on an argument and
+one simulation as unreachable at the pins. From release 1.6 a fence releases
+its handle on the same input when it takes its tag, which needs no own
+completion register, so a fence right behind a decode miss released beside a
+discard reaches the case. The formal check of the request release
+(``formal/``, ``make formal-release``) finds it under the top's grant rule
+within its bound, as it finds it with free grants and with the miss
+interlock cut. The last phase of ``errors`` sweeps the miss and the fence
+around the discard, and with the mutant applied to a copy of the RTL it fails
+with ``handle 3132 of fence 12594 of port 2 was never released on
+pb2_rq_rel``. The sign-off's draw caught it in the same run.
 
 Bad source beside tag-check drops (slice, all 15 of the release 1.3 draw).
 The completion release channel of a slice sends one handle a cycle and holds
