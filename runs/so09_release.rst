@@ -85,6 +85,13 @@ the 40 s it asks for; the check passed.
 
 Not run here: the sign-off's release runs (``--release``), which need the
 recorded figures first and would have taken as long again as the record runs;
-CI on a clean clone of this commit (the landing runs it); ``make model``
+``make model``
 (unchanged protocol models; the reference model's tests passed under pytest);
 ``make rtl-equiv``, since the slice's function changed.
+
+CI: a clean clone of ``210c87f`` (the release record's commit; its build
+inputs are those of ``b75fec7``) ran ``.ci/run`` with an empty HOME and no
+input and printed ``ci: every check passed`` after 27.7 minutes (``real
+27m43s``). The top's function checks, which run beside the rest, set the
+time: their mutant check took 1,641 s, with the bench's runs at 43 s in all.
+That is over the 20 minutes that CI should take.

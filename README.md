@@ -82,7 +82,7 @@ moved.
 | Floorplan and scan targets, both placed levels | utilization, keep-outs, pin sides, macro orientation, chains, routing layers | slice 38 items, top 31 items pass (`make slice-check`, `make top-check`); the top's check fails on its bad copy as it must | | met |
 | Bench run time in the sign-off | all runs under 40 s together | 45 s (slice's record run), 42 s (top's) | 48 s (slice) | missed: the sign-off notes it and passes; release 1.5's bench took 41 to 49 s too |
 | Hand-off views read back | no error, no unmatched object | 42 sessions pass on the clean build (one Liberty per level, mode and corner; an SDC per grade, mode and corner) | | met |
-| CI | near 20 minutes | not run on a clean clone of this release before it landed; release 1.5's landing took 21.9 minutes | | open |
+| CI | near 20 minutes | 27.7 minutes on a clean clone of `210c87f` with an empty HOME and no input, every check passed (release 1.5's landing: 21.9 minutes); the top's function checks, beside the rest, set the time, their mutant check alone taking 27 minutes with a bench of 43 s | | missed: over the 20 minutes |
 
 The stage-margin tables of the release build are in `runs/stage_margins.rst`,
 and the census of placed cells by cause, which explains the top's overrun of
