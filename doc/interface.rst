@@ -565,9 +565,11 @@ Each slice owns 256 tags, in two banks of 128 (index bit 7). Either bank can
 allocate in every cycle, so one request a cycle is forwarded as long as tags
 are free. A tag's entry holds the requester ID, the requester's tag, the
 target port and whether the request is a write, a read or a fence. The
-generation of an index advances by one at each allocation. Each bank holds
-its next tag ready, the lowest free index of the bank when its last tag was
-taken, and a request takes bank 0's next tag while bank 0 has one.
+generation of an index advances by one at each allocation. A core reset sets
+every generation to 0, so the first tag of an index after the reset carries
+generation 1. Each bank holds its next tag ready, the lowest free index of the
+bank when its last tag was taken, and a request takes bank 0's next tag while
+bank 0 has one.
 
 A tag is retired by the first completion that passes the check for it, or by
 its timeout. 256 tags sustain one request a cycle while the round trip outside
