@@ -63,16 +63,21 @@ Each run prints a line per phase and ends with ``BENCH PASS``. A failed check
 prints ``BENCH FAIL`` with the cycle and the reason, and the run stops with
 ``$error``. A watchdog stops any run that exceeds its cycle budget. Each run
 prints ``FIGURE cycles N`` before its last line. The longest runs are
-``timeouts`` (72,500 cycles in the simulator), ``reset_core`` (71,100),
-``hdm`` (38,100) and ``errors`` (36,600). In the sign-off's Verilator build
-the twelve runs took 45 s together in the release 1.6 record run of the
-slice, over the 40 s that the sign-off asks for so that its netlist runs and
-mutants stay short; the sign-off notes this and passes (release 1.5's bench
-already took 41 to 49 s on the same machine). Run alone with their bring-up, the
-resets on every allocation (``+test=reset_allocation``) take 4.1 s and 62,800
-cycles in Verilator, the phases of Forwarded tag (``+test=forwarding``) 2.7 s
-and 20,600 cycles in the simulator, and the last three of them
-(``+test=forwarding_late``) 0.9 s and 6,200 cycles.
+``timeouts`` (72,200 cycles), ``hdm`` (38,100), ``errors`` (36,400) and
+``reset_core`` (35,300). In the sign-off's Verilator build the twelve runs
+took 39.4 s together in a function run of the slice after release 1.6, with
+a top sign-off running beside it, under the 40 s that the sign-off asks for
+so that its netlist runs and mutants stay short (the release 1.6 bench took
+42 to 49 s). The waits were shortened where a phase does not depend on their
+length: the quarantine after a core reset runs out on a short tick while the
+maps are programmed, range registers that a core reset has cleared are not
+written again with 0, a wait of whole tick periods became a wait for the end
+of the quarantine, and the scoreboard formats its debug messages only when
+tracing. No check, phase, sweep case or seed was removed. Run alone with their
+bring-up, the resets on every allocation (``+test=reset_allocation``) take
+4.6 s and 31,700 cycles in Verilator, the phases of Forwarded tag
+(``+test=forwarding``) 2.6 s and 20,400 cycles, and the last three of them
+(``+test=forwarding_late``) 0.9 s and 5,800 cycles.
 
 Clocks
 ------
@@ -337,7 +342,7 @@ Runs
        a ``clk_axil`` edge with a read address on the first ``clk_axil`` edge
        of the reset. Then 128 core resets, each placed in the cycle in which
        slice 0 allocates the next index of tag bank 0, and every index
-       allocated again with generation 1 after its reset.
+       up to that one forwarded again with generation 1 after its reset.
      - R17, old completion after a core reset, reset assertion, no credit
        after ``ready`` fell
    * - ``reset_other``
@@ -961,7 +966,9 @@ Two accesses presented on the read and write channels in the same cycle, and
 misaligned addresses, are not tried. The phases of Forwarded tag place every
 completion at the owner without contention. The allocation and the tick are
 not seen at the pins, so those phases cover each with completions in several
-cycles around it.
+cycles around it. The lone writes of ``fences`` do not reach every tag index:
+on the release 1.6 bench 22 indices per port were never taken by a lone
+write, and the count was not repeated after the waits were shortened.
 
 Mutant survivors
 ----------------
@@ -1150,15 +1157,27 @@ so the increment can win only in the first reset cycle, and the second cycle
 clears the generation again. The last phase of ``reset_core`` places a core
 reset on the allocation of each index of bank 0 of slice 0 in turn. Port 0
 streams reads to port 1, whose completer holds them, so read j of a burst
-takes index j. The reset port falls three cycles after read j entered the
-block, which on the RTL puts the first reset cycle of slice 0 on the
-allocation of index j for every j from 0 to 127. The run checks that every
-read of a burst that was forwarded took its own index after the same latency,
-and the next burst allocates the index again, where the check of the first
-generation after a core reset applies. The mutant passes this phase, because a
-slice reset lasts longer than one cycle. The minimum low time of
-``rst_core_n`` is 16 cycles, so the mutant is equivalent at the pins for every
-reset that the specification allows, and it stays a survivor.
+takes index j. The reads ahead of read j enter back to back, then the bench
+pauses four cycles, and the reset port falls three cycles after read j
+entered the block, which on the RTL puts the first reset cycle of slice 0 on
+the allocation of index j for every j from 0 to 127. The run checks that
+every read of a burst that was forwarded took its own index after the same
+latency, that every read ahead of read j was forwarded before the reset, and
+that read j entered exactly five cycles after the read ahead of it. The next
+burst thus allocates the index that the reset met, and forwards it, where
+the check of the first generation after a core reset applies. In release 1.6
+and earlier the reads ahead of read j came without the pause, and the last three of
+them were still in the slice when it entered the reset and were lost there,
+so that only index 127 was forwarded again after the reset that met it. With
+the mutant's increment held through the whole reset in a copy of the RTL, the
+mended phase fails with ``tag index 124 of port 0 first allocated after the
+core reset with generation 2, expected 1``, and the phase of release 1.6
+passes that copy. The mutant itself passes, because a slice reset lasts
+longer than one cycle and the second reset cycle clears the generation again
+(a probe of the mutated netlist reads generation 1 for index 124 in the
+first reset cycle and 0 in the next). The minimum low time of
+``rst_core_n`` is 16 cycles, so the mutant is equivalent at the pins for
+every reset that the specification allows, and it stays a survivor.
 
 Decode copy on the falling edge (top, all 22). With the clock inverted at its
 gate, the range 2 decode copy of slice 5 loads on the falling edge inside the
