@@ -17,8 +17,9 @@ build's byte for byte, with the sign-off's record runs (``--record``) on the
 development build and the project's checks and views on the clean build. In
 that build both levels pass the sign-off command at both grades, the slice on
 28 checks and the top on 29, the record check aside, which a record run does
-not judge. The sign-off's release runs (``--release``) were not run on release
-1.6. Every project check passes at both grades except the correlation of
+not judge. The sign-off's release runs (``--release``) on the same build
+(run so10) pass at both levels and grades as well, the slice on 29 checks and
+the top on 30, the record check included. Every project check passes at both grades except the correlation of
 global route with extraction, which misses at both levels, so the router is
 not yet signed off as a whole. Sign-off results and Known limits give the
 details.
@@ -874,11 +875,16 @@ given for SS, TT and FF.
      - ``upr_slice_1100``
      - ``upr_top``
      - ``upr_top_1100``
-   * - Verdict
+   * - Verdict, record run
      - pass, 28 checks
      - pass, 28 checks
      - pass, 29 checks
      - pass, 29 checks
+   * - Verdict, release run (so10)
+     - pass, 29 checks
+     - pass, 29 checks
+     - pass, 30 checks
+     - pass, 30 checks
    * - Setup, func
      - +33.7, +80.9, +101.9
      - +33.7, +80.9, +101.9

@@ -68,7 +68,8 @@ prints ``FIGURE cycles N`` before its last line. The longest runs are
 took 39.4 s together in a function run of the slice after release 1.6, with
 a top sign-off running beside it, under the 40 s that the sign-off asks for
 so that its netlist runs and mutants stay short (the release 1.6 bench took
-42 to 49 s). The waits were shortened where a phase does not depend on their
+42 to 49 s). In CI, where the function checks of both levels and the flow
+run at once, they took 45 s at both levels (run so10). The waits were shortened where a phase does not depend on their
 length: the quarantine after a core reset runs out on a short tick while the
 maps are programmed, range registers that a core reset has cleared are not
 written again with 0, a wait of whole tick periods became a wait for the end
@@ -999,7 +1000,10 @@ at both levels and grades. In the release 1.6 record runs, with the mended
 slice and the bench of this revision, the slice caught 28 of 30 and 20 of 20
 at both grades: mutant 5 is now caught by the last phase of ``errors``, and
 14 and 28 survive. The top caught 29 of 30 and 19 of 20 at both grades, with
-the same survivors 22 and 98.
+the same survivors 22 and 98. The release runs of release 1.6 (run so10) gave
+the same counts and survivors. With the shorter bench of ``fb4ba36`` the
+slice again caught 28 of 30 and 20 of 20, with survivors 14 and 28, and the
+top 29 of 30 and 19 of 20, with survivors 22 and 98 (CI, run so10).
 
 The table lists every survivor of these runs, by level, draw and number, with
 the check that now catches it or the reason why none does. It also lists slice

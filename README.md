@@ -31,8 +31,12 @@ development build give SIGNOFF PASS for all four configurations (`upr_slice`,
 `upr_slice_1100`, `upr_top`, `upr_top_1100`), and the project's checks on the
 clean build pass at both grades except the correlation of global route with
 extraction (build record `runs/so09_release.rst`). The sign-off's release runs
-(`--release`) of release 1.6 were not run: they need the recorded figures
-first, and the four record runs took the time that they would have taken. The
+(`--release`) on the same build give SIGNOFF PASS for all four as well, the
+record check included (run record `runs/so10_release_runs.rst`). After
+the release build only the testbench changed (`fb4ba36`): the resets on every
+allocation now forward each index again after the reset that met it, and
+waits that no phase depends on are shorter, so the bench's runs took 39.4 s
+in one function run, against 42 to 49 s, and 45 s under CI's load. The
 block is not signed off as a whole, because the correlation misses at both
 grades, after five attempts. Every open item stands in `signoff/pending`
 with its reason, and the records of the runs are in `runs/`. Earlier
@@ -51,8 +55,8 @@ moved.
 
 | Target | Requirement | 1.06 GHz (943 ps) | 1.10 GHz (909 ps) | Status |
 |---|---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | PASS, 28 checks with `--record` (`upr_slice`) | PASS, 28 checks (`upr_slice_1100`) | met; release runs not run |
-| Sign-off, top | SIGNOFF PASS | PASS, 29 checks with `--record` (`upr_top`), slices by their views | PASS, 29 checks (`upr_top_1100`) | met; release runs not run |
+| Sign-off, slice | SIGNOFF PASS | PASS, 29 checks with `--release` (`upr_slice`, run so10; 28 with `--record`) | PASS, 29 checks with `--release` (`upr_slice_1100`) | met |
+| Sign-off, top | SIGNOFF PASS | PASS, 30 checks with `--release` (`upr_top`, run so10; 29 with `--record`), slices by their views | PASS, 30 checks with `--release` (`upr_top_1100`) | met |
 | Slice setup / hold, extracted, OCV 5%, both modes, SS to FF | >= 0 | +33.7 / +8.9 ps (+25.8 / +8.3) | +33.7 / +8.9 ps | met |
 | Top setup / hold, both modes, SS to FF | >= 0 | +67.0 / +11.2 ps (+97.2 / +12.4) | +33.0 / +11.2 ps (+63.2 / +12.4) | met |
 | Flat timing across the levels | >= 0, both modes at SS and FF | setup +51.0, hold +9.3 ps (+70.5 / +8.8) | setup +16.9, hold +9.3 ps (+36.5 / +8.8) | met |
@@ -80,9 +84,9 @@ moved.
 | Mutants caught (all / control draw) | every survivor explained | slice 93.3% / 100% (90.0% / 100%), top 96.7% / 95% | the same | survivors in the verification document; the top's survivors were not tried for equivalence (the sign-off's proof step stopped) |
 | Scan shift, reset X check | every chain, no X | pass at both levels; chains of 1,325 and 1,326 in the slice, 8,328 to 8,337 through the top | the same | met |
 | Floorplan and scan targets, both placed levels | utilization, keep-outs, pin sides, macro orientation, chains, routing layers | slice 38 items, top 31 items pass (`make slice-check`, `make top-check`); the top's check fails on its bad copy as it must | | met |
-| Bench run time in the sign-off | all runs under 40 s together | 45 s (slice's record run), 42 s (top's) | 48 s (slice) | missed: the sign-off notes it and passes; release 1.5's bench took 41 to 49 s too |
+| Bench run time in the sign-off | all runs under 40 s together | 39.4 s in a function run of the slice on `fb4ba36` with a top sign-off beside it, 45 s at both levels in CI, where both levels' function checks and the flow run at once (run so10; release 1.6's bench 42 to 49 s, 45 and 43 s in CI) | | missed under CI's load; walltimes vary by up to a fifth with the machine's load |
 | Hand-off views read back | no error, no unmatched object | 42 sessions pass on the clean build (one Liberty per level, mode and corner; an SDC per grade, mode and corner) | | met |
-| CI | near 20 minutes | 27.7 minutes on a clean clone of `210c87f` with an empty HOME and no input, every check passed (release 1.5's landing: 21.9 minutes); the top's function checks, beside the rest, set the time, their mutant check alone taking 27 minutes with a bench of 43 s | | missed: over the 20 minutes |
+| CI | near 20 minutes | 26.3 minutes on a clean clone of `fb4ba36` with an empty HOME and the CI machine's path order (a Python without pytest first), every check passed (run so10; 27.5 minutes on `c3f5c03` with the release 1.6 bench); the top's function checks set the time, their mutant check taking 26 minutes, 15 of them in the proof of its two survivors | | missed: over the 20 minutes, because the sign-off's proof of the top's two mutant survivors runs to its 15-minute time-out after the mutant runs |
 
 The stage-margin tables of the release build are in `runs/stage_margins.rst`,
 and the census of placed cells by cause, which explains the top's overrun of
