@@ -20,7 +20,7 @@ help:
 	@echo "make signoff   every level from a clean checkout to sign-off"
 	@echo "make model     protocol model checks (outside CI)"
 	@echo "make views     hand-off views of both levels, read back by make check-views"
-	@echo "make rtl-equiv the working tree's RTL against RTL_EQUIV_BASE (release 1.4), both levels"
+	@echo "make rtl-equiv the working tree's RTL against RTL_EQUIV_BASE (release 1.6), both levels"
 
 # Content stamps, so that a stage is redone when the content of its sources
 # changes, not their dates (a fresh checkout gives every file a new date)

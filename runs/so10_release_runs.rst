@@ -111,3 +111,9 @@ caught because a run hung under them, where ``timeouts`` failed under them in
 CI and in the release runs. The top caught 29 of 30 and 19 of 20 with
 survivors 22 and 98, in 1,565 s against 1,636 s, of which the proof of the
 survivors took its 15-minute time-out again. CI thus stays over its 20 minutes.
+
+``make rtl-equiv`` now compares with release 1.6's RTL (``RTL_EQUIV_BASE``
+``b75fec7``, in place of release 1.4's, to which the slice's function is no
+longer equal). On ``e3649bb`` both levels passed against it, the top with
+1,821 outputs and 3,492 slice pins compared, and ``make rtl-equiv-bad`` saw
+the raised metal revision fail at ``axil_rdata[0]``, as it must.

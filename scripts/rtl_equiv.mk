@@ -2,7 +2,7 @@
 
 # RTL_EQUIV_NEW_DIR is a tree with rtl/ and designs/ to compare in place of
 # the working tree, such as a scratch copy with a change that must be found.
-RTL_EQUIV_BASE ?= 0af724e
+RTL_EQUIV_BASE ?= b75fec7
 RTL_EQUIV_NEW_DIR ?= .
 RTL_EQUIV_LEVELS ?= upr_slice upr_top
 RTL_EQUIV_OUT ?= $(BUILD)/rtl_equiv

@@ -130,7 +130,7 @@ top with a wide channel, a cell on a slice and two ports swapped. `make signoff`
 | `make checks` | the project's own checks: scan shift, reset X, targets, bump feed points, slice clock pins, clock slew, the clock rule's spacing, the ECO's correction of a late clock root, flat timing, correlation, at the 1.10 GHz grade |
 | `make checks-grade CHECK_GRADE=1060` | the checks that read the functional constraints (slice clock pins, flat timing, clock slew, correlation) at the 1.06 GHz grade |
 | `make class-paths` | worst path of each path class of both levels after placement, the tree, global route and extraction |
-| `make rtl-equiv` | equivalence of the working tree's RTL with the RTL of commit `RTL_EQUIV_BASE` (default `0af724e`, release 1.4) at both levels, the top with the slices as black boxes; `make rtl-equiv-bad` must see it fail on a raised metal revision. Release 1.6 changes the slice's function, so the slice's RTL is no longer equivalent to release 1.4's (not run on release 1.6) |
+| `make rtl-equiv` | equivalence of the working tree's RTL with the RTL of commit `RTL_EQUIV_BASE` (default `b75fec7`, release 1.6) at both levels, the top with the slices as black boxes; `make rtl-equiv-bad` must see it fail on a raised metal revision. Both passed on `e3649bb` (run so10) |
 | `make metal-eco ECO_LEVEL=upr_top ECO_PATCH=flow/patches/<file>` | metal-only ECO of a routed level from a patch file, with its views in `build/<level>/metal_eco/` (plan and integration notes, section Metal ECOs) |
 | `make metal-eco-synth ECO_LEVEL=upr_top` | synthesis of the ECO's RTL apart from the base, for the ECO's sign-off (`signoff/*_metal_eco.toml`) |
 | `make eco-base-check` | the rebuilt routed databases against the release record's hashes (`runs/eco_base.sha256`) |
