@@ -117,3 +117,10 @@ survivors took its 15-minute time-out again. CI thus stays over its 20 minutes.
 longer equal). On ``e3649bb`` both levels passed against it, the top with
 1,821 outputs and 3,492 slice pins compared, and ``make rtl-equiv-bad`` saw
 the raised metal revision fail at ``axil_rdata[0]``, as it must.
+
+A further shortening of ``timeouts`` was tried in a scratch copy and not
+taken: two waits of its tick races came one tick period shorter, for 70,316
+cycles against 72,224 (2.6%), too little to bring the twelve runs under 40 s
+in CI's load, and one of them rests on a reading of the Interface
+specification (whether the quarantine after a timeout counts from the tick or
+from the retirement of the tag) that the specification leaves open.
